@@ -1,0 +1,39 @@
+// Single-port SRAM 256x64
+
+module sram_1p_256x64 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write_enable,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data,
+  input  logic        bist_enable,
+  input  logic        bist_read,
+  input  logic        bist_write,
+  input  logic [7:0]  bist_address,
+  input  logic [63:0] bist_write_data
+);
+
+  // Read only when enabled without a write, so read data holds during a write.
+  // The BIST clock is tied to the functional clock, and A_DLY is tied high.
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write_enable),
+    .A_REN       (enable & ~write_enable),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        (64'hFFFF_FFFF_FFFF_FFFF),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_read | bist_write),
+    .A_BIST_WEN  (bist_write),
+    .A_BIST_REN  (bist_read),
+    .A_BIST_ADDR (bist_address),
+    .A_BIST_DIN  (bist_write_data),
+    .A_BIST_BM   (64'hFFFF_FFFF_FFFF_FFFF)
+  );
+
+endmodule
