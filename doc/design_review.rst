@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work against the requirements alone, by working concrete cases through
 it. Every fault that was shown with a failing case is listed below with its fix and the test or run that
 covers it. A second review of the fixed plan added cases R1 to R6. Bench runs are selected with
-``+test=NAME`` on the top-level testbench. Model tests are in ``model/tests``.
+``+test=NAME`` on the top-level testbench, and model tests are in ``model/tests``. Cycle figures are at
+R = 14.
 
 .. list-table::
    :header-rows: 1
@@ -16,25 +17,26 @@ covers it. A second review of the fixed plan added cases R1 to R6. Bench runs ar
      - Fix
      - Covered by
    * - 1
-     - A retune reaches the notch 28 cycles into the tone's interval, so the synthesizer runs the new word for
-       228 cycles while the NCO advances by the old one, and the demodulated point turns away from the fit.
+     - A retune reaches the notch 26 cycles into the tone's interval, so the synthesizer runs the new word for
+       230 cycles while the NCO advances by the old one, and the demodulated point turns away from the fit.
      - high
      - The synthesizer applies a word from the start of the tone's next sample interval, and the NCO writes
        back the phase read plus the word read at every slot.
-     - ``+test=retune``, model test of large loop retunes against a synthesizer model
+     - ``+test=retune``, ``model/tests/test_engine.py::test_loop_retunes_in_large_steps_and_stays_coherent``
    * - 2
      - A host read of a tone that never has a slot holds ``apb_pready`` low for ever. A host write in an idle
        cycle is overwritten by the tone's write-back still in flight.
      - high
-     - Host accesses use only the tone's own slot, and end with an error after 512 cycles without one.
-       Idle cycles are not used, and no sample is dropped for a host access.
-     - ``+test=host_absent``, ``+test=host_slots``
+     - Host accesses use only the tone's own slot and end with ``cfg_error`` 513 cycles after ``cfg_req``
+       without one. Idle cycles are not used, and no sample is dropped for a host access.
+     - ``+test=host_absent``, ``+test=host_slots``, ``model/tests/test_engine.py::test_absent_tone_times_out``
    * - 3
      - ``presetn`` alone makes a stale acknowledge answer the next access. ``rst_n`` alone stalls APB
        accesses into logic held in reset.
      - high
-     - A synchronized copy of the core reset makes the bridge answer at once with ``apb_pslverr``. The
-       bridge uses a four-phase level handshake with a busy level, so no stale answer is taken (R5).
+     - A four-phase level handshake with a busy level (R5). ``presetn`` does not drop a request that the core
+       has taken, so it finishes and the next access waits for it. A core-ready flag, cleared by the core
+       reset, makes the bridge answer at once with ``apb_pslverr``.
      - ``+test=apb_reset``, ``+test=core_reset``
    * - 4
      - The 50 um strip beside the notch needs about 240 vertical wires for P0 and P1 and has 229 tracks.
@@ -42,47 +44,55 @@ covers it. A second review of the fixed plan added cases R1 to R6. Bench runs ar
      - The strip is 120 um wide. Partition pins toward the top logic sit in the lowest 180 um of the east
        edge, so only P0's connections use the strip, and configuration, BIST, frame and test inputs are
        broadcast.
-     - Top global route without overflow, floorplan check of pin sides and strip width
+     - Top global route without overflow, ``make check-floorplan`` (pin sides and strip width). Not run yet.
    * - 5
      - The PI stage needs the old tone word and the phase stage needs the reference angle and scale, but
        the memory ports are busy with other tones then.
      - medium
      - The tone word and scale travel with the sample, the vectoring CORDIC starts at minus the reference
        angle, and the reference model fixes the loop form and every memory word.
-     - ``+test=workload`` (every update and result against the model), arithmetic vectors
+     - ``+test=workload`` (every update and result against the model), the 2,000 arithmetic vectors checked
+       at the start of every bench run
    * - 6
      - An asynchronous ``rst_n`` lands in a macro's setup window and writes an undefined word.
      - medium
      - Registers that drive macro inputs have no asynchronous reset and clear their enables from the
        synchronized reset. A core reset keeps per-tone memory except the write-backs in flight.
-     - ``+test=core_reset``
+     - ``+test=core_reset``,
+       ``model/tests/test_engine.py::test_core_reset_keeps_memory_but_loses_inflight_writes``
    * - 7
      - At the shortest frame a drain that starts at the next ``frame_start`` has no slack, so one stall cycle
        drops a frame.
      - medium
-     - The drain starts when the buffer is FULL, about 284 cycles after ``frame_start``, which leaves a
-       stall allowance of 738 cycles at R = 16.
-     - ``+test=drain_stall``, model test of the allowance
+     - The drain starts 6 cycles after its buffer closes, 286 cycles after ``frame_start``, which leaves a
+       cumulative stall allowance of 742 cycles.
+     - ``+test=drain_stall`` (measures the figure),
+       ``model/tests/test_top.py::test_stall_allowance_at_shortest_frame``. The model's top latencies give
+       739 cycles, so the model checks the rule and the bench the figure.
    * - 8
      - ``mbist`` held only ``mbist_en``, the partition had no BIST mode input to hold, and ``bist_en``
        changed while functional enables were high.
      - medium
      - The mode table holds every test input at both levels. ``bist_en`` is registered in each partition,
-       functional enables are held low, BIST clock pins are tied to the clock pins, and the controller idles
-       one cycle on each side of a change.
-     - Sign-off timing in ``func``, ``shift`` and ``mbist`` at both levels, ``+test=bist`` on the final netlist
+       functional enables are held low while it or its registered copy is high, BIST clock pins are tied to
+       the clock pins, and the controller idles on each side of a change.
+     - Sign-off timing in ``func``, ``shift`` and ``mbist`` at both levels, ``+test=bist`` on the final
+       netlist. Not run yet on a netlist.
    * - 9
      - Four 512x32 macros rotated to face west need 2.74 mm in an arm 1.87 mm tall.
      - medium
      - Two face-to-face pairs (R0 over MX) around 80 um register channels form one 1,039 um column at the
        east side of the arm, channel mouths west.
-     - Top floorplan check of macro orientation and pin-edge facing, top global route without overflow
+     - ``make check-floorplan`` (macro orientation and pin-edge facing), top global route without overflow.
+       Not run yet.
    * - 10
      - A host tone word replaces the write-back, but ``upd_word`` still carries the loop's word.
      - low
      - In a slot where the host writes the word, ``upd_word`` carries the host's word, with or without a
        valid sample.
-     - ``+test=retune`` (host retune in mid-traffic), model test of host word writes
+     - ``+test=retune`` (host retune in mid-traffic),
+       ``model/tests/test_engine.py::test_host_word_reaches_synthesizer_and_nco`` and
+       ``test_host_word_write_on_invalid_slot_sends_update``
    * - 11
      - The March test's addresses 256 to 511 alias onto words 0 to 255 of the partition macros, and every
        partition fail bit sets on a good die.
@@ -94,18 +104,18 @@ covers it. A second review of the fixed plan added cases R1 to R6. Bench runs ar
      - high
      - Every tone has a slot every 256 cycles, a slot without a sample reports the absent marker, and a
        buffer closes 320 cycles after its ``frame_start`` at the latest.
-     - ``+test=absent_tone``
+     - ``+test=absent_tone``, ``model/tests/test_engine.py::test_one_report_per_tone_per_frame``
    * - R2
      - A missing or dropped sample skips the tone's phase advance, and the NCO falls behind the synthesizer.
      - high
      - Every slot advances the phase, valid or not, and host accesses never drop a sample.
-     - ``+test=retune``, model test of missing samples
+     - ``+test=retune``, ``model/tests/test_engine.py::test_missing_samples_keep_phase``
    * - R3
      - A host fit write as two 32-bit halves leaves a half-written fit, or removes the visit's fit read.
      - medium
      - The low half goes to ``FIT_LOW`` and the high half commits one 64-bit word in the tone's slot,
        passed to the visit as if read.
-     - ``+test=fit_write``, model test of the same-visit fit
+     - ``+test=fit_write``, ``model/tests/test_engine.py::test_host_fit_write_reaches_the_same_visit``
    * - R4
      - An asynchronous ``rst_n`` assertion changes a macro address while its enable is high.
      - medium
@@ -115,12 +125,15 @@ covers it. A second review of the fixed plan added cases R1 to R6. Bench runs ar
    * - R5
      - One sequence bit cannot tell an old acknowledge from a new one after two ``presetn`` pulses.
      - high
-     - Four-phase level handshake with a busy level. The ``pclk`` side raises a new request only while busy
-       is low.
+     - Four-phase level handshake with a busy level. The ``pclk`` side raises a new request only while
+       request, busy and acknowledge are low, and ``presetn`` does not drop a request the core has taken.
      - ``+test=apb_reset``
    * - R6
      - At the shortest frame a stall is never made up, so separate stalls add toward a dropped frame.
      - medium
      - The drain has no idle cycle while ``res_ready`` is high, and the specification gives the allowance
-       as cumulative. A run of over 1,000 frames does not fit the bench's time budget and is not part of it.
-     - ``+test=drain_stall`` (repeated stalls), model test of cumulative stalls
+       as cumulative.
+     - ``+test=drain_stall`` (repeated stalls),
+       ``model/tests/test_top.py::test_stall_allowance_is_cumulative`` (three stalls adding up to the
+       allowance lose nothing, one cycle more drops one frame). A run over 1,000 consecutive frames does not
+       fit the bench's time budget, and no such RTL run has been made.

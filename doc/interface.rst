@@ -5,7 +5,7 @@ Opah-TRK takes four lanes of channelizer samples on its west edge, sends four la
 synthesizer from the notch, and streams results on a valid/ready port on its south edge. You configure it and
 reach every per-tone memory word through an APB slave. Each of the four ``tone_engine`` partitions has the
 same ports toward the top logic. The function and the arithmetic behind these ports are given in the
-specification.
+specification. Cycle numbers below use R = ``ROTATIONS`` (14 in the design).
 
 Top ports
 ---------
@@ -23,17 +23,17 @@ Lane k of a lane-sliced port uses bits [16k+15:16k] of a 16-bit field, [8k+7:8k]
    * - ``clk``
      - in
      - 1
-     - 
+     -
      - core clock, 120 MHz
    * - ``rst_n``
      - in
      - 1
      - async
-     - core reset, active low, at least 4 ``clk`` cycles
+     - core reset, active low
    * - ``pclk``
      - in
      - 1
-     - 
+     -
      - APB clock, 50 MHz, asynchronous to ``clk``
    * - ``presetn``
      - in
@@ -64,7 +64,7 @@ Lane k of a lane-sliced port uses bits [16k+15:16k] of a 16-bit field, [8k+7:8k]
      - out
      - 40
      - ``clk``
-     - lane k global tone index {k, tone}
+     - lane k global tone index {k, tone} (bits 10k+9:10k+8 are the constant k)
    * - ``tone_word``
      - out
      - 128
@@ -109,7 +109,7 @@ Lane k of a lane-sliced port uses bits [16k+15:16k] of a 16-bit field, [8k+7:8k]
      - out
      - 32
      - ``pclk``
-     - read data, valid with ``apb_pready``
+     - read data, valid with ``apb_pready`` on a read without ``apb_pslverr``
    * - ``apb_pready``
      - out
      - 1
@@ -119,27 +119,27 @@ Lane k of a lane-sliced port uses bits [16k+15:16k] of a 16-bit field, [8k+7:8k]
      - out
      - 1
      - ``pclk``
-     - the access failed and changed nothing
+     - the access was refused or failed
    * - ``test_mode``
      - in
      - 1
-     - 
+     -
      - bypasses reset synchronizers and clock gates for scan
    * - ``scan_en``
      - in
      - 1
-     - 
+     -
      - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
      - 5 each
      - ``clk`` or ``pclk``
-     - chains 0 to 3 run through ``u_engine0`` to ``u_engine3`` after a top ``clk`` segment, chain 4 holds the
-       ``pclk`` flops
+     - chains 0 to 3 run through a top ``clk`` segment and then ``u_engine0`` to ``u_engine3``, chain 4 holds
+       the ``pclk`` flops
    * - ``mbist_en``
      - in
      - 1
-     - ``clk``
+     - async
      - a rising edge starts the memory BIST
    * - ``mbist_done``, ``mbist_fail``
      - out
@@ -172,15 +172,15 @@ Partition ports
    * - ``upd_valid``, ``upd_tone``, ``upd_word``
      - out
      - 1, 8, 32
-     - tone update, 10 + R cycles after its slot
+     - tone update
    * - ``frame_start``
      - in
      - 1
-     - one-cycle pulse, clears the snapshot flags
+     - one-cycle pulse that starts a frame
    * - ``rpt_valid``, ``rpt_tone``, ``rpt_data``
      - out
      - 1, 8, 32
-     - report of a tone's first visit in the frame, 10 + R cycles after its slot
+     - report of a tone's first visit in the frame
    * - ``cfg_req``
      - in
      - 1
@@ -188,7 +188,7 @@ Partition ports
    * - ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 1, 12, 32
-     - held from ``cfg_req`` until ``cfg_ack``
+     - captured in the ``cfg_req`` cycle
    * - ``cfg_ack``
      - out
      - 1
@@ -196,7 +196,7 @@ Partition ports
    * - ``cfg_rdata``, ``cfg_error``
      - out
      - 32, 1
-     - valid in the ``cfg_ack`` cycle
+     - valid in the ``cfg_ack`` cycle. ``cfg_rdata`` holds the last answer and is 0 after a write or an error.
    * - ``bist_en``
      - in
      - 1
@@ -231,35 +231,86 @@ interval. The result port transfers a word in every cycle with ``res_valid`` and
 While ``res_valid`` is high and ``res_ready`` is low, ``res_data`` and ``res_last`` hold.
 
 The APB slave follows APB3. An access has a setup phase (``apb_psel`` high, ``apb_penable`` low) and an
-access phase with ``apb_penable`` high, which lasts until ``apb_pready`` is high. The slave inserts wait
-states while the core answers, at least the bridge's synchronizer cycles and at most about 520 ``clk``
-cycles for a per-tone access whose tone has no slot. ``apb_pslverr`` is valid with ``apb_pready``.
+access phase with ``apb_penable`` high, which lasts until ``apb_pready`` is high. ``apb_pslverr`` is valid
+with ``apb_pready``. An access that ends with ``apb_pslverr`` changes nothing, except that an access cut off
+by a reset may or may not have been performed (see After a reset).
 
-In the partition, the top raises ``cfg_req`` for one cycle and holds ``cfg_write``, ``cfg_addr`` and
-``cfg_wdata`` until ``cfg_ack``. Only one access is outstanding. With ``cfg_req`` in cycle r:
+In the partition, the top raises ``cfg_req`` for one cycle with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``,
+which the partition captures in that cycle. Only one access is outstanding.
+
+Partition timing
+----------------
+
+In this table c is the cycle in which a slot is on the partition's input pins and r is the cycle of
+``cfg_req``.
 
 .. list-table::
    :header-rows: 1
 
+   * - Event
+     - Cycle
+   * - Tone update on ``upd_*``
+     - c + 10 + R
+   * - Report on ``rpt_*``
+     - c + 11 + R
+   * - ``cfg_ack`` of a per-tone access (regions 0 to 4, except a region 3 write)
+     - c + 11 + R, where c is the first slot of the tone on the pins in cycles r to r + 511 that is not dropped
+   * - ``cfg_ack`` with ``cfg_error`` when no such slot comes (``TIMEOUTS`` + 1)
+     - r + 513
+   * - ``cfg_ack`` of a region 15 access, a region 3 write, or an access answered with ``cfg_error`` at once
+     - r + 2
+   * - A write to ``CTRL``, ``KP``, ``KI`` or ``DISS_SHIFT`` applies to
+     - every slot on the pins from cycle r - 5 - R on, including slots already in the pipeline
+   * - ``frame_start`` on the pins
+     - the slot of the same cycle is the first of the new frame
+   * - ``bist_fail`` after a read on the ``bist_*`` pins in cycle k
+     - from cycle k + 4
+
+At the top, a slot presented at the sample ports in cycle c is on its partition's pins in cycle c + 1, and
+its tone update is on ``tone_*`` in cycle c + 12 + R (26 at R = 14).
+
+APB bridge
+----------
+
+The bridge carries one access at a time across the two clocks with a four-phase level handshake:
+
+#. The ``pclk`` side raises a request level and holds the address and data.
+#. The core side accepts it (its busy level goes high), performs the access and raises an acknowledge level
+   with the answer held.
+#. The ``pclk`` side ends the APB transfer and drops the request.
+#. The core side drops acknowledge and busy once it sees the request low.
+
+The ``pclk`` side raises a new request only when it sees request, busy and acknowledge all low. ``presetn``
+resets the APB slave's state and outputs but not the request level, so a request that the core has taken
+always finishes its handshake. Its answer is discarded, and the next access waits for it with wait states.
+A core-ready flag (``core_ready``) is cleared by the core reset and set once the core sees the request low.
+While the ``pclk`` side sees the flag clear, the request is withdrawn and every access ends with
+``apb_pslverr`` and no wait state. Because the flag is held in the core, the ``pclk`` side cannot miss a short
+core reset.
+
+.. list-table:: Wait states (``pclk`` cycles of the access phase with ``apb_pready`` low)
+   :header-rows: 1
+
    * - Access
-     - ``cfg_ack``
-   * - Region 15 register, or region 3 write
-     - cycle r + 2
-   * - Per-tone access (regions 0 to 4, except a region 3 write)
-     - cycle c + 10 + R, where c is the cycle of the first slot of the tone that is on the input pins in
-       cycles r to r + 511 and is not dropped
-   * - Per-tone access with no such slot
-     - cycle r + 513, with ``cfg_error``, ``TIMEOUTS`` + 1
-   * - Any other region
-     - cycle r + 2, with ``cfg_error``
+     - Wait states
+   * - Top register (region 14 of lane 0)
+     - 4, from 3 to 5 with the synchronizers' phase
+   * - Partition register, region 3 write, or an access answered with ``cfg_error`` at once
+     - 6 to 8
+   * - Per-tone access
+     - as a partition register access, plus the partition's cycles from ``cfg_req`` to ``cfg_ack`` beyond the
+       first 2 (at most 511 ``clk`` cycles more, on a timeout)
+   * - Any access while the ``pclk`` side sees ``core_ready`` clear
+     - 0, with ``apb_pslverr``
+   * - An access after ``presetn`` while the core still holds an older access
+     - as above, plus the time until the older access has finished
 
 APB address map
 ---------------
 
 ``apb_paddr[15:14]`` selects the lane (partition) and ``apb_paddr[13:2]`` is that partition's ``cfg_addr``.
-Region 14 of lane 0 (0x3800 to 0x3BFC) is the top's own register block. Region 14 of lanes 1 to 3 and every
-unmapped top address answer with ``apb_pslverr``, as does every access that ends with ``cfg_error``. A write
-to a read-only register answers with ``apb_pslverr`` and changes nothing.
+Region 14 of lane 0 (0x3800 to 0x3BFC) is the top's own register block, and region 14 never reaches a
+partition.
 
 .. list-table:: Top registers
    :header-rows: 1
@@ -272,19 +323,18 @@ to a read-only register answers with ``apb_pslverr`` and changes nothing.
    * - 0x3800
      - ``ID``
      - read
-     - 0x4F54_0100 + R
+     - 0x4F54_0100 + R (0x4F54_010E)
      - ``ROTATIONS`` in bits 7:0
    * - 0x3804
      - ``CTRL``
      - read, write
      - 0
-     - bit 0 ``FRAME_ENABLE``
+     - bit 0 ``FRAME_ENABLE``, other bits ignored and read as 0
    * - 0x3808
      - ``FRAME_LENGTH``
      - read, write
      - 1,024
-     - frame period in ``clk`` cycles, 1,024 to 65,535. A write outside that range answers with
-       ``apb_pslverr`` and changes nothing.
+     - frame period in ``clk`` cycles, 1,024 to 65,535 in bits 15:0
    * - 0x380C
      - ``FRAMES_DROPPED``
      - read
@@ -330,16 +380,20 @@ Partition map
      - replaces the visit's loop-state write-back (written even without a valid sample)
    * - 3
      - low half {center_q, center_i} of the circle fit read by the visit
-     - loads ``FIT_LOW`` only, answered at once
+     - loads ``FIT_LOW`` only
    * - 4
      - high half {scale, ref_angle} of the circle fit read by the visit
      - writes {wdata, ``FIT_LOW``} as one 64-bit word in place of the visit's fit read, and the visit uses it
    * - 15
      - partition registers
      - partition registers
-   * - 5 to 14
+   * - 5 to 13
      - ``cfg_error``
      - ``cfg_error``
+
+A region 3 or 4 read and a region 4 write access the circle fit in their slot even when the slot has no
+sample. To write a circle fit, write the low half to region 3 (or ``FIT_LOW``) and then the high half to
+region 4 of the tone.
 
 .. list-table:: Partition registers (region 15)
    :header-rows: 1
@@ -358,17 +412,17 @@ Partition map
      - ``KP``
      - read, write
      - 0
-     - proportional gain, 16 bits unsigned
+     - proportional gain, bits 15:0, unsigned
    * - 2
      - ``KI``
      - read, write
      - 0
-     - integral gain, 16 bits unsigned
+     - integral gain, bits 15:0, unsigned
    * - 3
      - ``DISS_SHIFT``
      - read, write
      - 4
-     - dissipation filter shift, 4 bits
+     - dissipation filter shift, bits 3:0
    * - 4
      - ``REPEAT_DROPS``
      - read
@@ -390,8 +444,22 @@ Partition map
      - R
      - ``ROTATIONS`` in bits 7:0
 
-Indices 8 to 255 answer with ``cfg_error``. To write a circle fit, write the low half to region 3 (or
-``FIT_LOW``) and then the high half to region 4 of the tone.
+Unused register bits are ignored on a write and read as 0.
+
+Error answers
+-------------
+
+These accesses end with ``apb_pslverr`` (and, inside a partition, ``cfg_error``) and change nothing:
+
+* region 14 of lanes 1 to 3, and indices 7 to 255 of the top's block (0x381C to 0x3BFC)
+* a write to ``ID``, ``FRAMES_DROPPED``, ``FRAMES_SENT``, ``SLOT_ERRORS`` or ``MBIST_STATUS``
+* a write to ``FRAME_LENGTH`` outside 1,024 to 65,535 (bits 31:16 must be 0)
+* regions 5 to 13 of any lane, and indices 8 to 255 of region 15
+* a write to ``REPEAT_DROPS``, ``TIMEOUTS`` or ``INFO``
+* a per-tone access whose tone has no slot in time (timeout)
+* every access while the ``pclk`` side sees ``core_ready`` clear
+
+``apb_prdata`` carries no meaning after a write or an error.
 
 When requests meet
 ------------------
@@ -415,23 +483,23 @@ When requests meet
    * - Host circle fit write (region 4) and the visit
      - The visit computes with the new fit, and the new fit is written.
    * - Host access to a tone that has no slot
-     - The access ends with ``cfg_error`` (``apb_pslverr``) 513 cycles after ``cfg_req`` and changes nothing.
-       ``TIMEOUTS`` counts it. No sample is dropped.
+     - The access times out and changes nothing. No sample is dropped.
    * - Two requests on one tone
      - The bridge takes one access at a time, so the second starts after the first has ended. They are
        performed in order in two different visits of the tone, one access per visit.
+   * - Loop register write and visits in the pipeline
+     - The new value applies to whole visits from the cycle given under Partition timing, never to part of one.
    * - Port A read and port B write of one two-port macro
-     - Never on the same address in the same cycle. A tone returns only every 256 cycles, its write-back
-       comes at most 28 cycles after its read, and a repeat within 31 cycles is dropped. A host access uses
-       the slot's own read or write-back and adds no access.
+     - Never on the same address in the same cycle. A tone returns only every 256 cycles, its write-backs end
+       11 + R cycles after its slot, and a repeat within 31 cycles is dropped. A host access uses the slot's
+       own read or write-back and adds no access.
    * - Host fit access and the pipeline on the single-port circle fit
      - One access per slot. A host fit write takes the place of the visit's read.
    * - Frame buffer writes and the drain
      - Reports are written to the FILLING buffer and the drain reads the DRAINING one, which are never the
-       same buffer. A ``frame_start`` that finds no EMPTY buffer drops the frame whole and counts it in
-       ``FRAMES_DROPPED``.
-   * - ``frame_start`` and a slot in the same cycle at the partition
-     - The slot is the first of the new frame.
+       same buffer. A ``frame_start`` that finds no EMPTY buffer drops the frame whole.
+   * - ``frame_start`` and a buffer's last read in the same cycle
+     - The buffer is still DRAINING in that cycle, so the frame does not get it.
    * - BIST and functional use
      - While ``bist_en`` is high the functional memory enables are held low, so samples and host accesses
        neither read nor write any macro. Tone updates, reports and per-tone answers during BIST carry no
@@ -440,12 +508,54 @@ When requests meet
 After a reset
 -------------
 
-After ``rst_n`` rises, the core leaves reset on the second ``clk`` edge, and the APB side sees it two
-``pclk`` edges later. An APB access that starts in the first ``pclk`` cycle after ``rst_n`` rises therefore
-ends at once with ``apb_pslverr`` and changes nothing. Samples in the first three ``clk`` cycles after
-``rst_n`` rises may be discarded, and from the fourth cycle every slot is processed. No result is offered and
-no report is taken until the first ``frame_start``.
+Each reset goes through a two-flop synchronizer. Below, E1 is the ``clk`` edge that ends the cycle in which
+``rst_n`` changes, and E2 and E3 are the next two edges. P1 to P3 are the same for ``presetn`` and ``pclk``.
+Each step can come one cycle later when a synchronizer resolves late. The minimum reset widths, which make
+sure that the APB side sees every core reset, are given in the integration notes.
 
-After ``presetn`` rises, the slave leaves reset on the second ``pclk`` edge. An access that starts in the
-first ``pclk`` cycle after ``presetn`` rises is held with ``apb_pready`` low until the slave is out of reset
-and the core has finished any access from before the reset, and is then performed normally.
+.. list-table:: Core reset (``rst_n``)
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` falls
+     - The core reset asserts at E2, and the first cycle in which a partition's ``rst_n`` is low (k) is the
+       cycle after E2. From cycle k on there is no ``upd_*``, ``rpt_*`` or ``cfg_ack``, and an outstanding
+       partition access gets no ``cfg_ack``.
+   * - Write-backs kept across the reset, for a slot on the partition pins in cycle c
+     - phase if c + 4 <= k, circle fit (host write) if c + 3 + R/2 <= k, tone word if c + 10 + R <= k, loop
+       state if c + 11 + R <= k. Other write-backs of visits in flight are lost.
+   * - During the reset
+     - Samples are discarded, ``tone_valid`` and ``res_valid`` are low, ``res_ready`` is ignored, and a result
+       frame in progress stops without ``res_last``. Every APB access ends with ``apb_pslverr``.
+   * - ``rst_n`` rises
+     - The core reset releases at E2. A partition processes the slot on its pins in the first cycle its
+       ``rst_n`` is high. At the top this is the slot presented at the sample ports in the cycle ending at E2,
+       which is processed without its sample, and the first sample taken is the one presented in the cycle
+       ending at E3.
+   * - Frame counter after the release
+     - The count is 0 in the cycle ending at E3 and every ``FRAME_LENGTH`` cycles after while the length is
+       unchanged. A frame starts with the slot presented at the sample ports in a cycle in which the count is
+       0 and ``FRAME_ENABLE`` is set.
+   * - APB after the release
+     - Accesses end with ``apb_pslverr`` until the ``pclk`` side sees ``core_ready`` set, about 2 ``clk`` plus 2
+       to 3 ``pclk`` cycles after the release. An access that starts in the first ``pclk`` cycle after
+       ``rst_n`` rises therefore ends with ``apb_pslverr``.
+   * - An APB access in progress when the reset starts
+     - It ends with ``apb_pslverr``, and may or may not have been performed.
+
+.. list-table:: APB reset (``presetn``)
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``presetn`` falls
+     - From P3 until the release the slave ignores the bus and drives ``apb_pready``, ``apb_pslverr`` and
+       ``apb_prdata`` low. The core keeps running.
+   * - An access cut off by ``presetn``
+     - It may or may not have been performed. If the core has taken it, the core finishes it and its answer
+       is discarded.
+   * - ``presetn`` rises
+     - The slave leaves reset at P2. An access whose setup phase falls in the release, including one that
+       starts in the first ``pclk`` cycle after ``presetn`` rises, is taken up in its access phase and
+       performed normally, with wait states until the core has finished any older access.

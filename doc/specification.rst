@@ -9,8 +9,9 @@ synthesizer. The top logic feeds the four sample lanes, merges the four tone-upd
 and streams one frame of results, a tone offset and a filtered dissipation for every tone, once per frame
 period. Throughput is four samples per cycle, so every tone is visited once every 256 cycles.
 
-The ports, registers and the outcome of colliding requests are given in the interface document. The Python
-reference model in ``model/`` is bit-exact per tone and is the reference for everything stated here.
+The ports, registers, cycle numbers and the outcome of colliding requests are given in the interface
+document, and the chip team's obligations in the integration notes. The Python reference model in ``model/``
+is bit-exact per tone and is the reference for everything stated here.
 
 Levels and names
 ----------------
@@ -31,9 +32,10 @@ Levels and names
      - the block
      - yes
 
-Kit cells and macros are instantiated only inside the wrappers ``sram_2p_256x32``, ``sram_1p_256x64``,
-``sram_2p_512x32``, ``clock_gate`` and ``sync_2ff``. The sign-off configurations are
-``signoff/tone_engine.toml`` and ``signoff/opah_trk.toml``.
+Both modules have the parameter ``ROTATIONS`` (R), the number of micro-rotations in each CORDIC. The design
+value is R = 14, and the RTL, the model and the testbench default to it. Kit cells and macros are instantiated
+only inside the wrappers ``sram_2p_256x32``, ``sram_1p_256x64``, ``sram_2p_512x32``, ``clock_gate`` and
+``sync_2ff``. The sign-off configurations are ``signoff/tone_engine.toml`` and ``signoff/opah_trk.toml``.
 
 Clocks, resets and modes
 ------------------------
@@ -58,34 +60,27 @@ Clocks, resets and modes
      - ``presetn``
 
 The two clocks are asynchronous. Each reset is synchronized into its own domain by a plain two-flop
-synchronizer without asynchronous set or clear, so the internal reset asserts and releases on clock edges.
-``clk`` must run while ``rst_n`` is low, and ``rst_n`` must stay low for at least 4 ``clk`` cycles. The
-partitions receive the synchronized core reset on their ``rst_n`` port and have no other clock or reset. In
-``test_mode`` every reset synchronizer output and every clock gate is bypassed from its port, so that scan
-controls every flop.
+synchronizer without asynchronous set or clear, so the internal reset asserts and releases on clock edges,
+and the clock must run while its reset is low. The partitions receive the synchronized core reset on their
+``rst_n`` port and have no other clock or reset. In ``test_mode`` every reset synchronizer output and every
+clock gate is bypassed from its port, so that scan controls every flop.
 
 A core reset (``rst_n`` alone) does the following:
 
-* Every ``clk`` register returns to its reset value. The loop is disabled, ``KP`` and ``KI`` are zero,
-  ``DISS_SHIFT`` is 4, the frame counter stops with ``FRAME_LENGTH`` at 1,024, both frame buffers are empty
-  and every counter is zero.
+* Every ``clk`` register returns to its reset value. The loop is disabled, the frame counter restarts with
+  ``FRAME_ENABLE`` clear, both frame buffers are EMPTY, every counter and ``MBIST_STATUS`` are zero, and a
+  result frame in progress stops at once without ``res_last``.
 * Per-tone memory keeps its contents. Registers that drive macro inputs have no asynchronous reset and clear
   their enables synchronously, so no macro sees a changing address with an enable high.
 * Write-backs of visits still in the pipeline are lost, and slots that arrive while the reset is asserted
-  are not processed. Every tone with such a slot keeps its old NCO phase, which is then behind the
-  synthesizer by the word of the interval it missed. Reload the NCO phases (or restart the synthesizer)
-  after a core reset before you enable the loop.
-* ``tone_valid`` and ``res_valid`` are low, samples are discarded and ``res_ready`` is ignored.
-* The APB slave keeps running. While the synchronized copy of the core reset in the ``pclk`` domain is
-  asserted, every APB access ends at once with ``apb_pslverr`` and nothing changes.
+  are not processed. Every tone with such a slot keeps its old NCO phase, which is then one interval behind
+  the synthesizer. The interface document gives the cycle rule for each memory, and the integration notes
+  say how to recover.
+* No sample, tone update or result is transferred, and every APB access ends with ``apb_pslverr``.
 
-An APB reset (``presetn`` alone) returns the APB slave and the ``pclk`` half of the bridge to idle. The core
-keeps running, tracking continues and results keep streaming. An access that was cut by the reset may or
-may not have been performed, and its answer is discarded. After the reset, the first access waits until the
-core has finished any access from before it.
-
-No port accepts a transfer while the logic behind it is in reset. While ``presetn`` is low the APB slave
-ignores the bus and drives ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` low.
+An APB reset (``presetn`` alone) returns the APB slave to idle. The core keeps running, tracking continues and
+results keep streaming. An access that the core has already taken is finished by the core and its answer is
+discarded, so an access cut off by ``presetn`` may or may not have been performed.
 
 Every timing mode holds each test input by case analysis.
 
@@ -118,9 +113,9 @@ interval* is the 256 cycles that end at its slot, as seen at the channelizer out
 integrates interval n.
 
 Every slot advances the tone's NCO phase by the tone word in force. Only a slot with a valid sample runs the
-circle transform, the phase and dissipation stage, the loop and the tone-word write-back. Because a tone
-returns only every 256 cycles and every state word is written back within 28 cycles of its read, the
-pipeline has no stalls, bypasses or hazard logic.
+circle transform, the phase and dissipation stage, the loop and the tone-word write-back. A tone returns only
+every 256 cycles and every write-back is done within 11 + R cycles of its slot, so the pipeline has no
+stalls, bypasses or hazard logic.
 
 A repeat detector drops a slot whose tone equals the tone of any slot that was not dropped in the previous
 31 cycles. A dropped slot has no memory access, no phase advance and no output, and increments
@@ -148,9 +143,9 @@ Pipeline and latency
    * - Stage
      - Work
      - Cycles
-     - At R = 16
+     - At R = 14
    * - Input register
-     - sample and tone from the top
+     - sample, tone and ``frame_start`` from the top
      - 1
      - 1
    * - Sequencer
@@ -164,25 +159,25 @@ Pipeline and latency
    * - Demodulating CORDIC
      - two micro-rotations a cycle
      - R/2
-     - 8
+     - 7
    * - Scale correction
-     - shift-and-add gain correction
+     - shift-and-add gain correction as two multi-operand sums
      - 1
      - 1
    * - Circle transform
-     - subtracts the fitted center (circle fit read earlier)
+     - last carry-propagate add of the correction, subtracts the fitted center (circle fit read earlier)
      - 1
      - 1
    * - Vectoring CORDIC
      - two micro-rotations a cycle
      - R/2
-     - 8
-   * - Phase and dissipation
-     - rounds the phase, corrects and scales the magnitude
+     - 7
+   * - Phase
+     - rounds the phase, scales the magnitude
      - 1
      - 1
    * - PI loop
-     - new tone word, loop state and tone word written back
+     - new tone word, tone word written back
      - 2
      - 2
    * - Output register
@@ -190,9 +185,15 @@ Pipeline and latency
      - 1
      - 1
 
-A slot on the partition's input pins in cycle c gives its tone update on ``upd_*`` in cycle c + 10 + R, and
-its report on ``rpt_*`` in the same cycle. At the top the ingress and merge registers add one cycle each, so
-the retune latency from a sample at the west ports to its tone word at the notch ports is 12 + R cycles.
+The gain correction's four shift-and-add steps did not fit one cycle as a chain of adders. Each value is
+instead formed as one multi-operand sum, using the identity that the floor of a sum equals the sum of the
+floors plus the carry out of the dropped low bits, which was checked exhaustively over every 22-bit and
+23-bit input. The magnitude correction and the dissipation filter run off the loop path and take one cycle
+more, so the report and the loop-state write-back come one cycle after the tone update.
+
+A tone update leaves the partition 10 + R cycles after its slot. At the top the ingress and merge registers
+add one cycle each, so the retune latency from a sample at the west ports to its tone word at the notch
+ports is 12 + R cycles.
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +202,7 @@ the retune latency from a sample at the west ports to its tone word at the notch
      - Partition
      - Retune latency
      - Limit
-   * - 14
+   * - 14 (design)
      - 24
      - 26
      - 32
@@ -258,31 +259,33 @@ word that the visit reads. A write replaces that visit's write-back of the same 
 write is also passed to the visit as if it had been read. A tone word written by the host goes out on
 ``upd_word`` in the same slot, so the synthesizer and the NCO take it for the same interval. No sample is
 ever dropped for a host access, and an access whose tone has no slot within 512 cycles ends with an error and
-changes nothing. The cycle rules are given in the interface document.
+changes nothing. A write to a loop register (``CTRL``, ``KP``, ``KI``, ``DISS_SHIFT``) applies to whole
+visits, including visits already in the pipeline.
 
 Results
 ~~~~~~~
 
-A ``frame_start`` pulse clears the partition's 256 snapshot flags. The first slot of each tone that is not
-dropped and arrives in or after the cycle of ``frame_start`` reports once. A slot with a valid sample
-reports {upper 16 bits of the tone word after the visit, diss_filt'}. A slot without one reports the
-absent marker 0x8000_8000, which a real dissipation never produces because diss_filt is at most 32,767. So
-every tone reports once within 256 + 10 + R cycles of ``frame_start``. After a core reset all flags are set,
-and nothing reports before the first ``frame_start``.
+A ``frame_start`` pulse travels with the slot of its cycle, which is the first slot of the new frame, and
+clears the partition's 256 snapshot flags. The first slot of each tone in the frame that is not dropped
+reports once. A slot with a valid sample reports {upper 16 bits of the tone word in force after the visit,
+diss_filt'}, where diss_filt' is the value the visit computed even if the host wrote the loop state. A slot
+without one reports the absent marker 0x8000_8000, which a real dissipation never produces because diss_filt
+is at most 32,767. So every tone reports once within the first 256 slots of a frame. After a core reset all
+flags read as reported, and nothing reports before the first ``frame_start``.
 
 Arithmetic
 ----------
 
 The reference model (``model/opah_model/arith.py``) defines every value bit for bit. ``>>>`` is an
-arithmetic right shift (floor), every width is two's complement unless stated, and R is the
-SystemVerilog parameter ``ROTATIONS`` of both CORDICs, even and from 14 to 18. Each micro-rotation has its
-shift hardwired, and two are cascaded per pipeline cycle, as in the hardwired pre-shifted bi-rotation CORDIC
-paper, section III. The NCO phase is an accumulator that generates the rotation angle of each visit, as the
-twiddle angles are generated in the reduced memory architecture for CORDIC-based FFT paper, section III.
+arithmetic right shift (floor), every width is two's complement unless stated, and R is even and from 14 to
+18. Each micro-rotation has its shift hardwired, and two are cascaded per pipeline cycle, as in the hardwired
+pre-shifted bi-rotation CORDIC paper, section III. The NCO phase is an accumulator that generates the
+rotation angle of each visit, as the twiddle angles are generated in the reduced memory architecture for
+CORDIC-based FFT paper, section III. The data paths carry four guard bits (G = 4).
 
 The angle table holds ATAN[i] = round(atan(2^-i) / (2 pi) x 2^20) for i from 0 to R - 1, in turns x 2^20.
 
-.. list-table:: Demodulating CORDIC (rotation mode, 20-bit data, 20-bit angle)
+.. list-table:: Demodulating CORDIC (rotation mode, 22-bit data, 20-bit angle)
    :header-rows: 1
 
    * - Step
@@ -294,13 +297,13 @@ The angle table holds ATAN[i] = round(atan(2^-i) / (2 pi) x 2^20) for i from 0 t
    * - Fold
      - (I, Q) sign-extended, then q = 0 gives (I, Q), 1 gives (Q, -I), 2 gives (-I, -Q), 3 gives (-Q, I)
    * - Start
-     - x = folded x << 2, y = folded y << 2, z = -r
+     - x = folded x << 4, y = folded y << 4, z = -r
    * - Micro-rotation i
      - d = +1 if z >= 0 else -1, x' = x - d (y >>> i), y' = y + d (x >>> i), z' = z - d ATAN[i]
 
 The gain correction is the shift-and-add product form of the hardwired pre-shifted bi-rotation CORDIC paper,
 section V, with K close to 2^-1 (1 + 2^-2)(1 - 2^-5)(1 + 2^-9)(1 + 2^-10) and a relative error of 1.5e-5.
-Applied to a value v of width n:
+Applied to a value v of width n, it gives exactly:
 
 .. code-block:: text
 
@@ -310,15 +313,15 @@ Applied to a value v of width n:
    v4 = v3 + (v3 >>> 10)
    out = v4 >>> 1
 
-The demodulated sample (xd, yd) is the corrected x and y, 20 bits each, in sample units x 4.
+The demodulated sample (xd, yd) is the corrected x and y, 22 bits each, in sample units x 16.
 
-.. list-table:: Circle transform and vectoring CORDIC (21-bit data, 20-bit angle)
+.. list-table:: Circle transform and vectoring CORDIC (23-bit data, 20-bit angle)
    :header-rows: 1
 
    * - Step
      - Rule
    * - Circle transform
-     - x = xd - (center_i << 2), y = yd - (center_q << 2), 21 bits
+     - x = xd - (center_i << 4), y = yd - (center_q << 4), 23 bits
    * - Fold
      - if x < 0, (x, y) = (-x, -y) and z = -(ref_angle << 4) + 2^19, else z = -(ref_angle << 4), mod 2^20
    * - Micro-rotation i
@@ -326,7 +329,7 @@ The demodulated sample (xd, yd) is the corrected x and y, 20 bits each, in sampl
    * - Phase
      - phase = (z_R + 8) >>> 4, wrapped to 16 bits (turns x 2^16)
    * - Magnitude
-     - m = x_R, 21 bits, never negative
+     - m = x_R, 23 bits, never negative
 
 .. list-table:: Phase, dissipation and loop
    :header-rows: 1
@@ -334,9 +337,9 @@ The demodulated sample (xd, yd) is the corrected x and y, 20 bits each, in sampl
    * - Value
      - Rule
    * - Corrected magnitude
-     - mc = the product-form correction of m, 21 bits
+     - mc = the product-form correction of m, 23 bits
    * - Dissipation
-     - d = min((mc x scale) >> 12, 32767), mc and scale unsigned
+     - d = min((mc x scale) >> 14, 32767), mc and scale unsigned
    * - Filter
      - diss_filt' = diss_filt + ((d - diss_filt) >>> DISS_SHIFT), 17-bit difference, result in 0 to 32,767
    * - Phase change
@@ -347,11 +350,13 @@ The demodulated sample (xd, yd) is the corrected x and y, 20 bits each, in sampl
      - word' = word + dw modulo 2^32 while ``LOOP_ENABLE`` is set, else word
 
 The loop is the incremental form of a proportional-integral controller. Because dphi is not wrapped, the
-proportional steps of successive visits add up to exactly KP times the change of phase.
+proportional steps of successive visits add up to exactly KP times the change of phase. The shift of 14 in
+the dissipation keeps the meaning of ``scale`` independent of the guard bits.
 
-Every register stays within its width for every input. The vector generator checks this at R = 14, 16 and
-18 over its edge cases (full-scale corners, -32768, zero vectors, quadrant boundaries, the vectoring fold,
-large centers and saturation).
+Every register stays within its width for every input. The vector generator
+(``python3 model/gen_vectors.py``) checks this at R = 14, 16 and 18 over its edge cases (full-scale corners,
+-32768, zero vectors, quadrant boundaries, the vectoring fold, large centers and saturation) and writes
+``tests/cases/arith_vectors.txt`` (2,000 cases at R = 14).
 
 Phase error budget
 ------------------
@@ -359,15 +364,16 @@ Phase error budget
 The budget is set for each CORDIC at its own input radius, in units of the 16-bit phase (2^-16 turn):
 
 * The demodulated sample and the vectoring phase are each within 2^-13 turn (8 units) of exact arithmetic
-  for every input of radius 2,048 sample units or more.
-* The tone phase is within 2^-12 turn (16 units) of exact arithmetic for every circle of radius 2,048
+  for every input of radius 1,024 sample units or more.
+* The tone phase is within 2^-12 turn (16 units) of exact arithmetic for every circle of radius 1,024
   sample units or more whose center lies within two radii of the origin.
 
 The figures below are the worst errors over 4,000 random cases at each radius, with random NCO phase and
-reference angle, from ``python3 model/phase_error.py`` (about 15 s). The exact value is computed in double
-precision from the same 16-bit samples.
+reference angle, from ``python3 model/phase_error.py`` (about 15 s), which ends with ``phase_error: PASS``
+when every path meets its budget. The exact value is computed in double precision from the same 16-bit
+samples.
 
-.. list-table:: Worst phase error (2^-16 turn) against radius (sample units)
+.. list-table:: Worst phase error (2^-16 turn) against radius (sample units), four guard bits
    :header-rows: 1
 
    * - Path
@@ -380,81 +386,81 @@ precision from the same 16-bit samples.
      - 46,000
    * - Demodulation
      - 14
-     - 13.18
-     - 7.06
-     - 4.57
-     - 2.49
-     - 1.85
-     - 1.58
+     - 3.83
+     - 2.53
+     - 1.90
+     - 1.66
+     - 1.57
+     - 1.49
    * - Demodulation
      - 16
-     - 16.21
-     - 7.86
-     - 3.87
-     - 1.85
-     - 1.09
-     - 0.64
+     - 3.38
+     - 1.83
+     - 1.19
+     - 0.84
+     - 0.63
+     - 0.55
    * - Demodulation
      - 18
-     - 16.21
-     - 7.86
-     - 3.87
-     - 1.76
-     - 0.94
+     - 4.04
+     - 1.91
+     - 1.07
      - 0.62
+     - 0.42
+     - 0.38
    * - Vectoring
      - 14
-     - 8.42
-     - 4.99
      - 3.06
      - 2.51
      - 2.14
      - 1.86
+     - 1.86
+     - 1.85
    * - Vectoring
      - 16
-     - 9.42
-     - 4.83
      - 2.71
      - 1.73
      - 1.17
-     - 1.11
+     - 1.08
+     - 0.95
+     - 0.95
    * - Vectoring
      - 18
-     - 9.73
-     - 5.14
      - 2.71
      - 1.63
      - 1.17
-     - 0.87
+     - 0.82
+     - 0.78
+     - 0.77
    * - Tone phase
      - 14
-     - 20.79
-     - 9.23
-     - 6.47
-     - 5.13
-     - 3.61
+     - 6.31
+     - 5.11
+     - 4.93
+     - 4.63
+     - 3.12
      -
    * - Tone phase
      - 16
-     - 19.79
-     - 8.78
-     - 4.30
-     - 2.67
-     - 1.70
+     - 4.57
+     - 3.02
+     - 2.43
+     - 1.90
+     - 1.35
      -
    * - Tone phase
      - 18
-     - 19.79
-     - 9.07
-     - 4.71
-     - 2.92
-     - 1.57
+     - 5.22
+     - 2.99
+     - 1.74
+     - 1.52
+     - 1.03
      -
 
 Two error sources set these figures. At small radii the floor shifts of the data path dominate, and the
 error falls by half for each doubling of the radius. At large radii the angle path dominates (the rounding of
-the ATAN table and the residual angle after R micro-rotations), so R = 14 stays near 1.6 to 1.9 units while
-R = 16 and 18 reach 0.6 to 1.1. Each guard bit halves the small-radius error:
+the ATAN table and the residual angle after R micro-rotations), so R = 14 stays near 1.5 to 1.9 units while
+R = 16 and 18 reach 0.4 to 1.0. Each guard bit halves the small-radius error:
 
 .. list-table:: Worst error at R = 16 against guard bits (2^-16 turn)
    :header-rows: 1
@@ -474,28 +480,22 @@ R = 16 and 18 reach 0.6 to 1.1. Each guard bit halves the small-radius error:
      - 15.44
      - 18.25
      - 9.42
-   * - 2 (design)
-     - 16.21
-     - 7.86
-     - 9.42
-     - 4.83
    * - 3
      - 7.11
      - 3.03
      - 4.83
      - 2.71
-   * - 4
+   * - 4 (design)
      - 3.38
      - 1.83
      - 2.71
      - 1.73
 
-With two guard bits every R from 14 to 18 meets the budget, which therefore sets the smallest radius at
-2,048 sample units. The demodulation figure at that radius (7.86 of 8) leaves no margin. Below it the
-errors double, and a tone of radius 1,024 sees up to 2^-12 turn from the arithmetic, which is more than the
-rounding noise of its own 16-bit samples (2.9 units rms at that radius). Note that the tone phase error grows
-with the distance of the circle center from the origin, because a demodulation angle error moves the sample
-by that angle times the sample's magnitude.
+With two guard bits the demodulation error at radius 1,024 was 16.2 units, twice the budget, and its rms value
+(3.7 units) exceeded the rounding noise of the tone's own 16-bit samples (2.9 units rms at that radius).
+Four guard bits meet the budget at every R from 14 to 18 with a margin of at least half. Note that the tone
+phase error grows with the distance of the circle center from the origin, because a demodulation angle error
+moves the sample by that angle times the sample's magnitude.
 
 Top
 ---
@@ -504,9 +504,9 @@ Ingress and tone merge
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Lane k of the sample ports feeds ``u_engine``\ k through one register at the west edge. The ingress compares
-each lane's ``smp_tone`` with its previous value plus one, modulo 256, in every cycle, and counts each break
-in ``SLOT_ERRORS`` (8 bits a lane, saturating). The first cycle after a core reset is not checked. The slot is
-passed on regardless.
+each lane's ``smp_tone`` with its previous value plus one, modulo 256, and counts each break in
+``SLOT_ERRORS`` (8 bits a lane, saturating). Comparisons start between the first two slots taken after a
+core reset. The slot is passed on regardless.
 
 The tone updates of lane k leave through one register near the lane's notch-edge pins, with the global index
 ``tone_index`` = {k, ``upd_tone``}.
@@ -514,173 +514,257 @@ The tone updates of lane k leave through one register near the lane's notch-edge
 Frame counter
 ~~~~~~~~~~~~~
 
-The frame counter counts ``clk`` cycles from the core reset and wraps every ``FRAME_LENGTH`` cycles (1,024
-to 65,535, reset value 1,024). While ``CTRL.FRAME_ENABLE`` is set it pulses ``frame_start`` to all four
-partitions when it wraps. The first pulse after you set ``FRAME_ENABLE`` therefore comes within one frame
-length, and two pulses are never closer than the shortest frame. A new ``FRAME_LENGTH`` takes effect at once
-and ends the frame in progress when its count has already passed the new length.
+The frame counter runs freely from the release of the core reset and counts 0 to ``FRAME_LENGTH`` - 1.
+``frame_start`` is high in the cycle after a cycle in which the count is 0 and ``FRAME_ENABLE`` is set, and
+goes to all four partitions and the buffer control at once. The first frame after you set ``FRAME_ENABLE``
+can therefore start up to ``FRAME_LENGTH`` cycles later, and frame starts are never less than 1,024 cycles
+apart. ``FRAME_LENGTH`` is 16 bits and accepts 1,024 to 65,535. A new value applies to the frame in progress,
+which ends at once if it has already run longer.
 
 Frame buffers
 ~~~~~~~~~~~~~
 
 Bank k is a ``RM_IHPSG13_2P_512x32_c2_bm_bist`` that holds partition k's half of both buffers, at address
 {buffer, tone}. Port B writes reports and port A reads for the drain. Each buffer is EMPTY, FILLING, FULL or
-DRAINING.
+DRAINING. In the rules below s is the cycle in which ``frame_start`` is high.
 
 .. list-table::
    :header-rows: 1
 
    * - Event
      - Outcome
-   * - ``frame_start`` with a buffer EMPTY
-     - the frame takes it, and it becomes FILLING
-   * - ``frame_start`` with no buffer EMPTY
-     - the frame is dropped whole, its reports are discarded, ``FRAMES_DROPPED`` + 1
-   * - 1,024th report of the frame written
-     - FULL
-   * - 320 cycles after the frame's ``frame_start``
-     - FULL, later reports of the frame are discarded
-   * - drain takes the oldest FULL buffer
+   * - ``frame_start`` with a buffer EMPTY in cycle s
+     - The frame takes it and it becomes FILLING. With both EMPTY the frame takes the one not filled last,
+       and buffer 0 first after a core reset.
+   * - ``frame_start`` with no buffer EMPTY in cycle s
+     - The frame is dropped whole, its reports are discarded, ``FRAMES_DROPPED`` + 1.
+   * - a report reaches the top's report register (one cycle after the ``rpt_*`` pins) in cycles s + 1 to
+       s + 320
+     - It is written to the FILLING buffer and counted.
+   * - 1,024th report counted, or cycle s + 320 reached
+     - The buffer closes (FULL). Later reports of the frame are discarded.
+   * - the drain takes the oldest FULL buffer
      - DRAINING
-   * - last word of the buffer transferred
-     - EMPTY from the next cycle, ``FRAMES_SENT`` + 1
+   * - the read of the buffer's last word is issued
+     - EMPTY from the next cycle
 
 Reports carry no frame number, so the top assigns each one to the frame in progress when it arrives. With the
-slot order intact every report is written within 268 + R cycles of its ``frame_start`` pulse, well inside
-the 320-cycle close. A report missing
-at close can only come from a broken slot order, and its word then holds an older frame's value. The same
-fault can bring a late report of one frame into the next frame's buffer. ``SLOT_ERRORS`` shows the cause in
-both cases.
+slot order intact the buffer closes on its 1,024th report well inside the 320-cycle limit, T_close = 266 + R
+cycles after s (280 at R = 14). A report missing at close can only come from a broken slot order,
+and its word then holds an older frame's value. The same fault can bring a late report of one frame into the
+next frame's buffer, where it counts toward that frame's 1,024. ``SLOT_ERRORS`` shows the cause in both
+cases.
 
 Result drain
 ~~~~~~~~~~~~
 
 The drain sends FULL buffers in the order they were filled, 1,024 words each in global tone order (bank 0
-tones 0 to 255, then bank 1, and so on), with ``res_last`` on the last word. A word transfers in a cycle with
-``res_valid`` and ``res_ready`` both high, and ``res_data`` and ``res_last`` hold while ``res_valid`` is high
-and ``res_ready`` is low. The drain reads ahead, so while ``res_ready`` is high the stream has no idle cycle
-inside a frame or between two FULL buffers.
+tones 0 to 255, then bank 1, and so on), with ``res_last`` on the last word. When the drain is idle,
+``res_valid`` rises 6 cycles after the buffer closes, in cycle s + T_close + 6. The drain keeps up to six reads in
+flight, so while ``res_ready`` is high the stream has no idle cycle inside a frame or between two FULL
+buffers.
 
 Stall allowance
 ~~~~~~~~~~~~~~~
 
-The first word of a frame is ready T = 1 + 255 + (10 + R) + 2 + 2 = 270 + R cycles after the top's
-``frame_start`` pulse: one cycle to the partition, 255 slots until the last tone's first visit, the report
-latency, two cycles into the buffer and two cycles from FULL to ``res_valid``. Its buffer is needed again by
-the frame two periods later, so the drain of 1,024 words must end within 2F - T cycles, where F is
-``FRAME_LENGTH``. The cycles with ``res_ready`` low while a word waits, counted from the last time the stream
-was empty, may therefore add up to
+A buffer that closes at T_close after its ``frame_start`` is needed again by the frame two periods later,
+so its 1,024 words must have been read by then. The cycles in which a word waits with ``res_ready`` low may
+therefore add up to
 
 .. code-block:: text
 
-   A = 2F - 1024 - (270 + R)
+   A = 2F - T_close - 1026
 
-which is 738 cycles at F = 1,024 and R = 16. At the shortest frame the drain runs exactly as fast as frames
-arrive, so the allowance is cumulative and a stall is never made up. At longer frames the stream regains
-F - 1,024 cycles of allowance per frame. One more cycle of stall than the allowance drops the next frame
-whole.
+where F is ``FRAME_LENGTH``. The 1,026 cycles are the 1,024 words and the 6 cycles from close to the first
+word, less the 4 cycles by which the last read is issued ahead of the last word. At F = 1,024 and R = 14 the allowance is A = 2,048 - 280 - 1,026 = 742 cycles. It is
+cumulative: every stall cycle uses up one cycle, counted from the last time the stream was empty, a late close
+uses up the same amount, and at the shortest frame a stall is never made up. Longer frames regain
+F - 1,024 cycles per frame. One stall cycle over the allowance drops the next frame whole. The figure of 742
+comes from the RTL's latencies, and the testbench measures it (``drain_stall``).
 
 Memory BIST
 -----------
 
 The BIST controller at the top starts when ``mbist_en`` rises and tests all 20 macros at speed on ``clk``
-with March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0). It runs the checkerboard background
-(0x5555 and its complement) first and the solid background (zero and all ones) last. A passing BIST
-therefore leaves every word of every macro at zero, which the testbench uses as its known start state.
+with March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0), 10 operations per address over
+512 addresses for each of two backgrounds. It runs the checkerboard background (0x5555 and its complement)
+first and the solid background (zero and all ones) last. A passing BIST therefore leaves every word of every
+macro at zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Value
+   * - Start
+     - Only a rising edge of ``mbist_en`` starts a run, after a two-flop synchronizer. A run always completes.
+       If ``mbist_en`` is held high through a core reset, a run starts after the release.
+   * - Duration
+     - ``mbist_done`` rises 10,252 ``clk`` edges after ``mbist_en`` rises, at the same edge as the broadcast
+       ``bist_en`` falls (10,240 operations)
+   * - ``bist_en`` guard cycles
+     - 1 idle cycle after ``bist_en`` rises, 7 before it falls, fail bits sampled 8 cycles after the last
+       operation
+   * - Result
+     - ``mbist_done``, ``mbist_fail`` and ``MBIST_STATUS`` hold until the next rising edge of ``mbist_en``
+       or a core reset, which clear them
+   * - Conditions
+     - ``FRAME_ENABLE`` = 0 and the result stream idle, otherwise the result is undefined. Visits in the
+       pipeline when the run ends still write back, so keep ``smp_valid`` low during the run to find every
+       word at zero afterwards.
 
 The controller drives a broadcast bus (``bist_en``, ``bist_addr[8:0]``, ``bist_write``, ``bist_read``,
-``bist_pattern[1:0]``, ``bist_compare``). Each partition ignores accesses with ``bist_addr[8]`` set, since its
-macros have 256 words, compares read data locally against the pattern sent with the read, and returns sticky
-fail bits in the order NCO phase, tone word, loop state, circle fit, cleared when ``bist_en`` rises. Each
-partition registers ``bist_en`` once before the macros' BIST enables and holds the functional memory enables
-low from the unregistered bit. The controller idles one cycle before and after changing ``bist_en``, as the
-macro datasheet requires. Two-port macros are written on port B and read on port A. Every macro's BIST clock
-pins are tied to its clock pins inside its wrapper. The result appears on ``mbist_done``, ``mbist_fail`` and
-``MBIST_STATUS``.
+``bist_pattern[1:0]``, ``bist_compare``), registered once at each partition's pins. ``bist_compare`` is set
+with every read. Each partition ignores accesses with ``bist_addr[8]`` set, since its macros have 256 words,
+compares read data locally against the pattern sent with the read, and returns sticky fail bits in the order
+NCO phase, tone word, loop state, circle fit, cleared in the first cycle ``bist_en`` is high at its pins. The
+fail bit of a read on the partition pins in cycle k shows from cycle k + 4. Each partition holds its
+functional memory enables low while ``bist_en`` or its registered copy is high, so no write-back is lost in
+the cycle in which the macros are still in BIST mode. Two-port macros are written on port B and read on port
+A. Every macro's BIST clock pins are tied to its clock pins inside its wrapper.
 
-Floorplan
----------
+Size and floorplan
+------------------
 
-Partition
+Synthesis
 ~~~~~~~~~
 
-The partition outline is 1.62 by 0.80 mm and is fixed at RTL freeze. Its size follows from the macros and
-the cell estimate:
+Every count below is an estimate from synthesis without placement, at the slow corner library.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - R
+     - Cells
+     - Flip-flops
+     - Cell area
+   * - ``tone_engine``, yosys ``read_slang``, ``synth -flatten``, ``abc -D 8333``, macros as black boxes,
+       default adder map (cells include the 4 macros)
+     - 14 / 16 / 18
+     - 23,649 / 25,149 / 26,660
+     - 3,460 / 3,674 / 3,890
+     -
+   * - the same with the Kogge-Stone adder map of the flow
+     - 14 / 16 / 18
+     - 26,818 / 29,018 / 31,381
+     - as above
+     -
+   * - ``tone_engine``, ``make tone_engine-synth`` (the flow's hierarchical synthesis in area mode)
+     - 16
+     - 32,203, of which 1,053 are buffers that the flow removes, so about 31,150 logic cells
+     - 3,798
+     - 457,000 um2
+   * - ``opah_trk``, yosys with the partitions and 512x32 macros as black boxes
+     - any
+     - 4,031
+     - 1,525
+     - 103,800 um2
+
+The requirements estimated 17,000 cells per partition and 11,000 at the top. R = 14 is the value nearest the
+partition estimate, and the partition still comes out about 1.4 to 1.7 times larger. At R = 16 the two
+CORDICs take about 13,000 cells, the PI loop 3,600, phase and dissipation 3,200, the report flags 1,050, the
+carried tone word and scale 900 and the repeat detector 750. The prefix adder map is kept, because yosys'
+default map misses the cycle by 1.5 ns at the slow corner.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition outline is fixed at RTL freeze from the flow's synthesis at R = 14 (``make tone_engine-synth``).
+Until then the figures below are estimates. The outline follows from the cell area and the macro area at 54%
+utilization:
+
+.. code-block:: text
+
+   core area = (cell area + 381,980 um2) / 0.54
+   width = sqrt(core area / 0.48), height = 0.48 x width, plus an 8 um margin on each side
+
+The macro area is three 256x32 two-port macros (702.83 x 136.97 um, 288,800 um2 together) and one 256x64
+single-port macro (784.48 x 118.78 um, 93,180 um2). The aspect ratio of 0.48 is the flow's
+``CORE_ASPECT_RATIO``.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Area
-   * - Three 256x32 two-port macros, 702.83 x 136.97 um each
-     - 288,800 um2
-   * - One 256x64 single-port macro, 784.48 x 118.78 um
-     - 93,180 um2
-   * - Macros
-     - 381,980 um2
-   * - Standard cells, 17,000 at an estimated 18.7 um2 (about 2,600 flip-flops at 49 um2 and 14,400 others)
-     - 318,000 um2
-   * - Total at 54% utilization
-     - 1.296 mm2
+     - R = 16, from the flow's run
+     - R = 14, cell area scaled by 26,818 / 29,018
+   * - Cell area
+     - 457,000 um2
+     - 422,000 um2
+   * - Core area
+     - 1.554 mm2
+     - 1.489 mm2
+   * - Core from the formula
+     - 1.80 x 0.86 mm
+     - 1.76 x 0.85 mm
+   * - Core and die from the flow's floorplan
+     - 1.81 x 0.87 mm, die about 1.83 x 0.89 mm
+     - not yet run, die about 1.78 x 0.86 mm
 
-The width is set by the north macro row, 702.83 + 784.48 = 1,487 um, plus halos and the west edge. The
-height of 0.80 mm leaves a logic band of about 0.50 mm between the two macro rows (136.97 um each). The
-north row holds NCO phase (west) and circle fit (east), and the south row, flipped, holds tone word (west)
-and loop state (east), with all macro pin edges facing the band. Samples enter on the west edge and the
-pipeline runs west to east, so every memory sits beside the stage that reads it. Tone updates, results,
-configuration and BIST pins are on the east edge. The tone update pins sit in the upper half, and all pins
-that go to the top logic sit in the lowest 180 um. The clock enters near the middle of the east edge.
+The north macro row, 702.83 + 784.48 = 1,487 um plus halos, fits the width, and the two rows (136.97 um each)
+leave a logic band of about 0.55 mm. The north row holds NCO phase (west) and circle fit (east), and the
+south row, flipped, holds tone word (west) and loop state (east), with all macro pin edges facing the band.
+Samples enter on the west edge and the pipeline runs west to east, so every memory sits beside the stage that
+reads it. Tone updates, results, configuration and BIST pins are on the east edge. The tone update pins sit
+in the upper half, and all pins that go to the top logic sit in the lowest 180 um. The clock enters near the
+middle of the east edge.
 
-Top
-~~~
+Top outline
+~~~~~~~~~~~
 
-The top is a rectangle of about 3.0 by 3.4 mm with a notch at the northeast for the synthesizer, 40% of the
-width by 45% of the height (1.2 by 1.53 mm).
+The top is a rectangle with a notch at the northeast for the synthesizer, 40% of the width by 45% of the
+height. With a partition die of w by h, the outline follows from three rules:
+
+* The partition column (four partitions in R0, 40 um apart) fills the west side behind a 40 um ingress strip,
+  and the strip beside the notch is 120 um wide, so the notch's west edge at 0.6 W lies at
+  0.04 + w + 0.12 mm.
+* The notch's bottom edge at 0.55 H must lie at least 180 um above the bottom of P1 (2h + 0.08 mm), so that
+  the pins of P1 to P3 that go to the top logic face the arm.
+* The height is at least the column's, 4h + 0.12 mm.
 
 .. list-table::
    :header-rows: 1
 
-   * - Region
-     - Size
-     - Contents
-   * - West strip
-     - 40 um wide
-     - ingress registers, lane k beside ``u_engine``\ k
-   * - Partition column
-     - 1.62 mm wide, 4 x 0.80 mm + 3 x 40 um = 3.32 mm tall
-     - ``u_engine0`` (north) to ``u_engine3`` (south), all R0, 40 um channels
-   * - Strip beside the notch
-     - 120 um wide
-     - lane 0 and 1 output registers, P0's connections to the top logic
-   * - East arm
-     - 1.22 mm wide, 0.55 x 3.4 = 1.87 mm tall
-     - four frame buffers, drain, merge for lanes 2 and 3, APB, BIST
+   * - Item
+     - R = 16 partition (1.83 x 0.89 mm)
+     - R = 14 estimate (1.78 x 0.86 mm)
+   * - Width W = (w + 0.16) / 0.6
+     - 3.32 mm
+     - 3.23 mm
+   * - Height H = max(4h + 0.12, (2h + 0.26) / 0.55)
+     - 3.71 mm
+     - 3.60 mm
+   * - Notch
+     - 1.33 x 1.67 mm
+     - 1.29 x 1.62 mm
+   * - East arm below the notch
+     - 1.33 x 2.04 mm
+     - 1.29 x 1.98 mm
 
-The notch's west edge lies at 0.04 + 1.62 + 0.12 = 1.78 mm, about 0.6 of the width. Its bottom edge at
-1.87 mm lies 0.19 mm above the bottom of P1 (1.68 mm), so P1 to P3 reach the top logic straight across and
-only P0's connections run down the 120 um strip. The strip is not a channel between partitions, so the 50 um
-rule does not apply to it.
-
-The four 512x32 macros (685.49 by 219.77 um, 150,650 um2 each, pins on one long edge) are not rotated. They
-stand in two face-to-face pairs (R0 over MX), each around an 80 um channel that holds the read and write
+Both columns rest on synthesis estimates. The notch rule, not the column, sets the height in both, which
+leaves a band of 30 to 40 um north of P0. The four 512x32 macros (685.49 by 219.77 um, 150,650 um2 each, pins on one long edge) are not rotated.
+They stand in two face-to-face pairs (R0 over MX), each around an 80 um channel that holds the read and write
 registers, forming one column 4 x 219.77 + 2 x 80 = 1,039 um tall at the east side of the arm. The channel
-mouths open west toward the drain logic. The arm holds 602,600 um2 of macros and about 206,000 um2 of cells
-(11,000 at 18.7 um2), 35% of its 2.28 mm2. Lanes 0 and 1 leave on the notch's west edge beside P0 and P1.
-Lanes 2 and 3 cross the arm to the notch's south edge near the inner corner, and P3's lane, about 1.8 mm
-long, gets one timing-driven route within the top's cycle. Results, APB, test ports and clocks are on the
-south edge.
+mouths open west toward the drain logic. The arm holds 602,600 um2 of macros and about 103,800 um2 of cells
+(estimate), about 27% of its area. Lanes 0 and 1 leave on the notch's west edge beside P0 and P1. Lanes 2 and
+3 cross the arm to the notch's south edge near the inner corner, and P3's lane, about 1.8 mm long, gets one
+timing-driven route within the top's cycle. Results, APB, test ports and clocks are on the south edge. The
+strip beside the notch is not a channel between partitions, so the 50 um rule does not apply to it.
 
 Clocking
 --------
 
 ``clk`` enters each partition near the middle of its east edge and is balanced within the partition. At the
 slow corner a 512x32 macro gives read data 6.6 to 6.7 ns after its clock, which with 5% OCV and 250 ps of
-uncertainty leaves under 1 ns. Read data of every macro therefore goes straight into a register beside its
-pins, and macro clocks must not arrive later than those registers' clocks. Two micro-rotations of about 20
-bits take about 4.5 ns at the slow corner and fit one cycle. Clock gates (``sg13g2_slgcp_1`` behind
-``clock_gate``) are placed only where a register group has a rare enable: configuration registers, the BIST
-controller and the APB register block. ``pclk`` drives only the APB slave and its half of the bridge, and
-every crossing between the two clocks goes through ``sync_2ff`` with a four-phase level handshake.
+uncertainty leaves under 1 ns (1.08 ns of slack with ideal clocks before placement, an estimate). Read data
+of every macro therefore goes straight into a register beside its pins, and macro clocks must not arrive
+later than those registers' clocks. Two micro-rotations take about 4.5 ns at the slow corner and fit one
+cycle. Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``) are placed only where a register group has a
+rare enable: the partition's configuration registers, counters and host capture registers, and at the top the
+configuration registers, the BIST controller and the held APB request. ``pclk`` drives only the APB slave and
+its half of the bridge, and every crossing between the two clocks goes through ``sync_2ff`` with a
+four-phase level handshake.
 
 Power grid
 ----------
@@ -703,8 +787,8 @@ add, the limit is divided between them:
 
 Sign-off measures the drop at the workload's power, so each limit is its share divided by 1.25. The workload
 is the peak case: all 1,024 tones tracking full-scale uncorrelated input while 1,024-cycle frames drain at
-full rate. The estimate is 60 mW a partition and 40 mW for the top at the typical corner, which is about
-290 mA a rail at 1.25 times.
+full rate. The first estimate, 60 mW a partition and 40 mW for the top at the typical corner (about 290 mA a
+rail at 1.25 times), predates synthesis and is replaced by the sign-off power of the workload.
 
 The partition grid uses Metal5 straps across the macros' Metal4 supply pins and TopMetal1 straps, and both
 rails are block pins on TopMetal1. The top grid is TopMetal2 (horizontal, power only) over TopMetal1, fed by
@@ -716,15 +800,14 @@ crossed by Metal5 straps. Every supply wire and via stays under 70% of the techn
 Verification
 ------------
 
-The reference model comes first. ``python3 model/gen_vectors.py`` writes ``tests/cases/arith_vectors.txt``
-(2,000 cases at R = 16) for the unit benches, ``python3 model/phase_error.py`` checks the phase error budget,
-and ``python3 -m pytest -q model/tests`` checks the model against its own rules: phase coherence with a
+The reference model comes first. ``python3 model/phase_error.py`` checks the phase error budget, and
+``python3 -m pytest -q model/tests`` checks the model against its own rules: phase coherence with a
 synthesizer model under large retunes, missing samples, host word and fit writes, timeouts, reports, core
 reset, drain order and the stall allowance.
 
 One self-checking top-level testbench, written from this specification, tests the partitions where they
-stand and compares every tone update and result word with the model. Its runs are chosen with
-``+test=NAME``:
+stand and compares every tone update and result word with the model. Each run starts with a core reset and a
+BIST run, which leaves every memory word at zero. Its runs are chosen with ``+test=NAME``:
 
 .. list-table::
    :header-rows: 1
@@ -739,7 +822,7 @@ stand and compares every tone update and result word with the model. Its runs ar
    * - ``host_slots``
      - host accesses meeting the pipeline in the tone's own slot, two requests on one tone
    * - ``host_absent``
-     - an access to a tone that has no slot ends with PSLVERR after 512 cycles, ``TIMEOUTS`` counts it
+     - an access to a tone that has no slot ends with ``apb_pslverr`` after 512 cycles, ``TIMEOUTS`` counts it
    * - ``fit_write``
      - a circle fit written by the host is used by the same visit
    * - ``core_reset``
@@ -747,7 +830,7 @@ stand and compares every tone update and result word with the model. Its runs ar
    * - ``apb_reset``
      - ``presetn`` alone with an access held across it, an access in the first cycle after it
    * - ``drain_stall``
-     - ``res_ready`` low for bursts just under and just over the allowance at the shortest frame
+     - repeated ``res_ready`` bursts adding up to the allowance and to one cycle more at the shortest frame
    * - ``frame_overflow``
      - a whole frame dropped and counted, the stream intact afterwards
    * - ``bist``

@@ -31,7 +31,7 @@ REGISTER_INFO = 7
 class Timing:
     """Cycle offsets from a slot on the partition's input pins."""
     rotations: int = arith.ROTATIONS_DEFAULT
-    phase_write: int = 4
+    phase_write: int = 3
     register_ack: int = 2
     host_tag: int = 0
 
@@ -41,19 +41,23 @@ class Timing:
 
     @property
     def report(self):
-        return 10 + self.rotations
+        return 11 + self.rotations
 
     @property
     def host_ack(self):
-        return 10 + self.rotations
+        return 11 + self.rotations
 
     @property
     def fit_write(self):
-        return 4 + self.rotations // 2
+        return 2 + self.rotations // 2
+
+    @property
+    def word_write(self):
+        return 9 + self.rotations
 
     @property
     def loop_write(self):
-        return 9 + self.rotations
+        return 10 + self.rotations
 
 
 @dataclass
@@ -282,7 +286,7 @@ class ToneEngine:
             word_after = host.wdata
             word_written = word_after
         if word_written is not None:
-            self._schedule(cycle + timing.loop_write, "word", tone, word_written)
+            self._schedule(cycle + timing.word_write, "word", tone, word_written)
             self._emit(cycle + timing.update, "update", tone, word_written)
 
         # report

@@ -86,7 +86,7 @@ def test_host_word_write_on_invalid_slot_sends_update():
     updates = [e for e in partition.events if e.kind == "update"]
     assert [(e.tone, e.data) for e in updates] == [(2, 0x1234_5678)]
     ack = [e for e in partition.events if e.kind == "ack"][0]
-    assert ack.cycle == updates[0].cycle
+    assert ack.cycle == updates[0].cycle + 1
 
 
 def test_host_fit_write_reaches_the_same_visit():

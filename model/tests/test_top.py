@@ -1,7 +1,7 @@
 """Top model rules"""
 
 from opah_model import arith
-from opah_model.engine import ABSENT_MARKER, TONES
+from opah_model.engine import ABSENT_MARKER, TONES, Timing
 from opah_model.top import (FRAME_WORDS, REGISTER_CTRL, REGISTER_FRAME_LENGTH,
                             REGISTER_FRAMES_DROPPED, REGISTER_FRAMES_SENT, REGISTER_ID,
                             REGISTER_MBIST_STATUS, REGISTER_SLOT_ERRORS, OpahTrk)
@@ -9,7 +9,8 @@ from opah_model.top import (FRAME_WORDS, REGISTER_CTRL, REGISTER_FRAME_LENGTH,
 
 def stall_allowance(rotations=arith.ROTATIONS_DEFAULT, frame_length=1024):
     timing = OpahTrk().timing
-    first_word = timing.frame_start + TONES - 1 + 10 + rotations + timing.report_write + timing.drain_start
+    report = Timing(rotations).report
+    first_word = timing.frame_start + TONES - 1 + report + timing.report_write + timing.drain_start
     return 2 * frame_length - first_word - FRAME_WORDS
 
 
@@ -76,7 +77,7 @@ def test_stall_allowance_is_cumulative():
 
 def test_registers_and_errors():
     top = OpahTrk()
-    assert read(top, REGISTER_ID) == 0x4F54_0110
+    assert read(top, REGISTER_ID) == 0x4F54_0100 | arith.ROTATIONS_DEFAULT
     assert top.apb(True, REGISTER_FRAME_LENGTH, 1023).error
     assert read(top, REGISTER_FRAME_LENGTH) == 1024
     assert not top.apb(True, REGISTER_FRAME_LENGTH, 2000).error

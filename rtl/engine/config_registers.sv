@@ -1,7 +1,7 @@
 // Partition registers
 
 module config_registers #(
-  parameter int ROTATIONS = 16
+  parameter int ROTATIONS = 14
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,7 +1,7 @@
 // Rotation-mode CORDIC
 
 module cordic_rotate #(
-  parameter int ROTATIONS = 16,
+  parameter int ROTATIONS = 14,
   parameter int WIDTH = 22
 ) (
   input  logic                    clk,

@@ -1,7 +1,7 @@
 // Vectoring-mode CORDIC
 
 module cordic_vector #(
-  parameter int ROTATIONS = 16,
+  parameter int ROTATIONS = 14,
   parameter int WIDTH = 23
 ) (
   input  logic                    clk,

@@ -1,7 +1,7 @@
 // Tone engine partition
 
 module tone_engine #(
-  parameter int ROTATIONS = 16
+  parameter int ROTATIONS = 14
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,7 +1,7 @@
 // Opah-TRK top
 
 module opah_trk #(
-  parameter int ROTATIONS = 16
+  parameter int ROTATIONS = 14
 ) (
   input  logic         clk,
   input  logic         rst_n,

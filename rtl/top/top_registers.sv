@@ -1,7 +1,7 @@
 // Top register block
 
 module top_registers #(
-  parameter int ROTATIONS = 16
+  parameter int ROTATIONS = 14
 ) (
   input  logic        clk,
   input  logic        reset_n,
