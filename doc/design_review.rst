@@ -65,7 +65,7 @@ R = 14.
        drops a frame.
      - medium
      - The drain starts 6 cycles after its buffer closes, 286 cycles after ``frame_start``, which leaves a
-       cumulative stall allowance of 742 cycles.
+       cumulative stall allowance of 741 cycles.
      - ``+test=drain_stall`` (measures the figure),
        ``model/tests/test_top.py::test_stall_allowance_at_shortest_frame``. The model's top latencies give
        739 cycles, so the model checks the rule and the bench the figure.

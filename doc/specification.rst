@@ -573,14 +573,14 @@ therefore add up to
 
 .. code-block:: text
 
-   A = 2F - T_close - 1026
+   A = 2F - 1293 - R
 
-where F is ``FRAME_LENGTH``. The 1,026 cycles are the 1,024 words and the 6 cycles from close to the first
-word, less the 4 cycles by which the last read is issued ahead of the last word. At F = 1,024 and R = 14 the allowance is A = 2,048 - 280 - 1,026 = 742 cycles. It is
-cumulative: every stall cycle uses up one cycle, counted from the last time the stream was empty, a late close
-uses up the same amount, and at the shortest frame a stall is never made up. Longer frames regain
-F - 1,024 cycles per frame. One stall cycle over the allowance drops the next frame whole. The figure of 742
-comes from the RTL's latencies, and the testbench measures it (``drain_stall``).
+where F is ``FRAME_LENGTH``. The constant holds the 1,024 words, the close at T_close, the 6 cycles from close
+to the first word and the reads that are issued ahead of their words. At F = 1,024 and R = 14 the allowance is
+741 cycles: 741 stall cycles keep every frame and 742 drop the next frame whole. It is cumulative: every stall
+cycle uses up one cycle, counted from the last time the stream was empty, a late close uses up the same amount,
+and at the shortest frame a stall is never made up. Longer frames regain F - 1,024 cycles per frame. The
+testbench measures both edges (``drain_stall``).
 
 Memory BIST
 -----------

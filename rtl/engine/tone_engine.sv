@@ -41,6 +41,10 @@ module tone_engine #(
   localparam int DEMOD_WIDTH = 18 + GUARD_BITS;
   localparam int VECTOR_WIDTH = 19 + GUARD_BITS;
 
+  // Core reset
+  logic reset_retimed;
+  logic reset_n;
+
   // Input slot
   logic        slot_present;
   logic        slot_valid;
@@ -150,12 +154,21 @@ module tone_engine #(
   logic        bist_compare_q;
   logic [31:0] bist_data;
 
+  // Register the core reset at the pin
+  // The top's synchronizer sits up to a die height away, so the partition registers rst_n once
+  // and its reset tree gets a whole cycle. Test mode takes the reset straight from the pin.
+  always_ff @(posedge clk) begin
+    reset_retimed <= rst_n;
+  end
+
+  assign reset_n = test_mode ? rst_n : reset_retimed;
+
   // Leave scan stitching to the flow
   assign scan_out = 4'b0000;
 
   input_register u_input_register (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .smp_valid        (smp_valid),
     .smp_i            (smp_i),
     .smp_q            (smp_q),
@@ -171,7 +184,7 @@ module tone_engine #(
 
   repeat_detector u_repeat_detector (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .slot_present (slot_present),
     .slot_tone    (slot_tone),
     .drop         (drop)
@@ -181,7 +194,7 @@ module tone_engine #(
     .ROTATIONS (ROTATIONS)
   ) u_sequencer (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .slot_present       (slot_present),
     .slot_valid         (slot_valid),
     .slot_frame_start   (slot_frame_start),
@@ -211,7 +224,7 @@ module tone_engine #(
 
   host_access u_host_access (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .test_mode          (test_mode),
     .cfg_req            (cfg_req),
     .cfg_write          (cfg_write),
@@ -252,7 +265,7 @@ module tone_engine #(
     .ROTATIONS (ROTATIONS)
   ) u_config_registers (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .test_mode          (test_mode),
     .write_control      (write_control),
     .write_proportional (write_proportional),
@@ -274,7 +287,7 @@ module tone_engine #(
   // Read phase and word in every slot, straight from the pins
   state_memory u_phase_memory (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .read_request    (1'b1),
     .read_address    (smp_tone),
     .read_cancel     (drop),
@@ -292,7 +305,7 @@ module tone_engine #(
 
   state_memory u_word_memory (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .read_request    (1'b1),
     .read_address    (smp_tone),
     .read_cancel     (drop),
@@ -310,7 +323,7 @@ module tone_engine #(
 
   state_memory u_loop_memory (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .read_request    (loop_valid | (loop_tag & access_loop)),
     .read_address    (loop_tone),
     .read_cancel     (1'b0),
@@ -331,7 +344,7 @@ module tone_engine #(
 
   fit_memory u_fit_memory (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .request         (fit_valid | (fit_tag & access_fit)),
     .write           (fit_tag & access_fit_write),
     .address         (fit_tone),
@@ -468,7 +481,7 @@ module tone_engine #(
 
   pi_loop u_pi_loop (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .phase             (phase),
     .phase_difference  (phase_difference),
     .proportional_gain (proportional_gain),
@@ -490,7 +503,7 @@ module tone_engine #(
 
   result_stage u_result_stage (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .word_update      (word_write),
     .word_tone        (result_tone),
     .word             (word_result),
@@ -510,7 +523,7 @@ module tone_engine #(
   // Memory BIST
   bist_port u_bist_port (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .bist_en      (bist_en),
     .bist_addr    (bist_addr),
     .bist_write   (bist_write),
@@ -533,7 +546,7 @@ module tone_engine #(
 
   bist_compare u_bist_compare (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .test_mode  (test_mode),
     .bist_en    (bist_en),
     .enable     (bist_enable),

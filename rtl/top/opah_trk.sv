@@ -1,8 +1,6 @@
 // Opah-TRK top
 
-module opah_trk #(
-  parameter int ROTATIONS = 14
-) (
+module opah_trk (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         pclk,
@@ -34,6 +32,10 @@ module opah_trk #(
   output logic         mbist_done,
   output logic         mbist_fail
 );
+
+  // Report the partitions' micro-rotation count in the ID register
+  // The hardened partition takes no parameter from here, so this copy must follow its default.
+  localparam int ROTATIONS = 14;
 
   logic         core_reset_n;
   logic         apb_reset_n;
@@ -143,9 +145,7 @@ module opah_trk #(
   );
 
   // Partitions, scan chains 0 to 3 running through them in order
-  tone_engine #(
-    .ROTATIONS (ROTATIONS)
-  ) u_engine0 (
+  tone_engine u_engine0 (
     .clk          (clk),
     .rst_n        (core_reset_n),
     .smp_valid    (lane_valid[0]),
@@ -179,9 +179,7 @@ module opah_trk #(
     .scan_out     (chain_link[3:0])
   );
 
-  tone_engine #(
-    .ROTATIONS (ROTATIONS)
-  ) u_engine1 (
+  tone_engine u_engine1 (
     .clk          (clk),
     .rst_n        (core_reset_n),
     .smp_valid    (lane_valid[1]),
@@ -215,9 +213,7 @@ module opah_trk #(
     .scan_out     (chain_link[7:4])
   );
 
-  tone_engine #(
-    .ROTATIONS (ROTATIONS)
-  ) u_engine2 (
+  tone_engine u_engine2 (
     .clk          (clk),
     .rst_n        (core_reset_n),
     .smp_valid    (lane_valid[2]),
@@ -251,9 +247,7 @@ module opah_trk #(
     .scan_out     (chain_link[11:8])
   );
 
-  tone_engine #(
-    .ROTATIONS (ROTATIONS)
-  ) u_engine3 (
+  tone_engine u_engine3 (
     .clk          (clk),
     .rst_n        (core_reset_n),
     .smp_valid    (lane_valid[3]),
