@@ -30,6 +30,7 @@ module result_drain (
   logic [2:0]  outstanding;
   logic        transfer;
   logic        transfer_seen;
+  logic        last_seen;
   logic [2:0]  read_valid;
   logic [5:0]  read_bank;
   logic [2:0]  read_last;
@@ -83,9 +84,11 @@ module result_drain (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       transfer_seen <= 1'b0;
+      last_seen <= 1'b0;
       outstanding <= 3'd0;
     end else begin
       transfer_seen <= transfer;
+      last_seen <= transfer && res_last;
       outstanding <= outstanding + 3'(issue) - 3'(transfer_seen);
     end
   end
@@ -157,11 +160,11 @@ module result_drain (
     end
   end
 
-  // Count frames sent
+  // Count frames sent from the registered transfer, off the res_ready input path
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       frames_sent <= 32'd0;
-    end else if (transfer && res_last) begin
+    end else if (last_seen) begin
       frames_sent <= frames_sent + 32'd1;
     end
   end

@@ -1,0 +1,43 @@
+# Opah-TRK top sign-off
+include = "signoff/opah_trk.limits.toml"
+design = "designs/opah_trk.json"
+
+[files]
+synth = "build/opah_trk/synth.v"
+odb = "build/opah_trk/final.odb"
+gds = "build/opah_trk/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "tone_engine"
+lef = "build/tone_engine/tone_engine.lef"
+gds = "build/tone_engine/final.gds"
+lib = { slow = "build/tone_engine/tone_engine_slow.lib", typical = "build/tone_engine/tone_engine_typ.lib", fast = "build/tone_engine/tone_engine_fast.lib" }
+
+# Modes, each holding every test input by case analysis
+[[mode]]
+name = "func"
+sdc = ["constraints/opah_trk/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/opah_trk/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/opah_trk/mbist.sdc"]
+
+# Scan chains of the top's own flops, stitched by the flow through the partitions' chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the top's flops for scan flops and stitches them ahead of the partitions' chains after synthesis"
