@@ -41,3 +41,47 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the top's flops for scan flops and stitches them ahead of the partitions' chains after synthesis"
+
+# Ports that the specification leaves open, and the functional ports in shift mode
+# Scan ports outside shift are budgeted like the chip-edge results, and the BIST status is a level
+# that the tester reads. The resets go straight into their synchronizers, which take any arrival,
+# so a short wire is all they need. In shift mode the functional ports keep their functional budgets.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "mbist_*"
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "presetn"
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "tone_*"
+modes = ["shift"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]

@@ -1,0 +1,437 @@
+# Opah-TRK flow library
+
+# Return the one instance of a master whose name matches a pattern
+proc find_macro {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one $master matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# Place a macro with its lower left corner at x y (um), on the cell grid inside the core,
+# rounding its height down or, with ceil, up to a row
+proc place_macro_at {inst x y orient {rounding floor}} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [lindex [[lindex [$block getRows] 0] getSite] 0]
+  set step_x [$site getWidth]
+  set step_y [$site getHeight]
+  set x0 [$core xMin]
+  set y0 [$core yMin]
+  set master [$inst getMaster]
+  set x_max [expr {[$core xMax] - [$master getWidth]}]
+  set y_max [expr {[$core yMax] - [$master getHeight]}]
+  set dbu_x [expr {$x0 + int(floor((min([ord::microns_to_dbu $x], $x_max) - $x0) / double($step_x))) * $step_x}]
+  set rows [tcl::mathfunc::$rounding [expr {(min([ord::microns_to_dbu $y], $y_max) - $y0) / double($step_y)}]]
+  set dbu_y [expr {$y0 + int($rows) * $step_y}]
+  $inst setOrient $orient
+  $inst setLocation $dbu_x $dbu_y
+  set box [$inst getBBox]
+  $inst setLocation [expr {2 * $dbu_x - [$box xMin]}] [expr {2 * $dbu_y - [$box yMin]}]
+  $inst setPlacementStatus FIRM
+  puts "placed [$inst getName] $orient at [ord::dbu_to_microns $dbu_x] [ord::dbu_to_microns $dbu_y]"
+}
+
+# Keep cells off a macro's border, wider on its pin edge
+proc add_keepout {inst margin pin_edge pin_margin} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set side [ord::microns_to_dbu $margin]
+  set wide [ord::microns_to_dbu $pin_margin]
+  set left [expr {$pin_edge eq "west" ? $wide : $side}]
+  set bottom [expr {$pin_edge eq "south" ? $wide : $side}]
+  set right [expr {$pin_edge eq "east" ? $wide : $side}]
+  set top [expr {$pin_edge eq "north" ? $wide : $side}]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - $left}] [expr {[$box yMin] - $bottom}] \
+    [expr {[$box xMax] + $right}] [expr {[$box yMax] + $top}]
+  $inst setHalo $left $bottom $right $top 0
+}
+
+# Return the edge that a macro's signal pins face once placed
+proc pin_edge {inst} {
+  set box [$inst getBBox]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    set sum_x [expr {$sum_x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$pin yMin] + [$pin yMax]) / 2.0}]
+    incr count
+  }
+  set x [expr {($sum_x / $count - [$box xMin]) / double([$box getDX])}]
+  set y [expr {($sum_y / $count - [$box yMin]) / double([$box getDY])}]
+  if {$y < 0.1} { return south }
+  if {$y > 0.9} { return north }
+  if {$x < 0.1} { return west }
+  if {$x > 0.9} { return east }
+  return none
+}
+
+# Swap every flop for its scan twin, with scan data and enable left open
+proc swap_scan_flops {} {
+  scan_replace
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} { incr count }
+  }
+  puts "scan flops: $count"
+}
+
+# Follow a net back through buffers to the port that drives it, if any
+proc driven_by_port {net} {
+  for {set depth 0} {$depth < 4} {incr depth} {
+    if {$net eq "NULL"} { return 0 }
+    if {[llength [$net getBTerms]] > 0} { return 1 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Connect one pin to a net by name, creating the net if needed
+proc connect_pin {inst pin net_name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} { set net [odb::dbNet_create $block $net_name] }
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  $iterm connect $net
+  return $net
+}
+
+# Give an output port a net of its own, free of the tie cell that the RTL left on it
+proc free_port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net ne "NULL"} {
+    $bterm disconnect
+    set iterms [$net getITerms]
+    if {[llength [$net getBTerms]] == 0 && [llength $iterms] <= 1} {
+      foreach iterm $iterms {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+  set net [odb::dbNet_create $block [string map {[ _ ] {}} $name]_chain]
+  $bterm connect $net
+  return $net
+}
+
+# Return the scan flops, each with its location, optionally only those on one clock port
+proc scan_flops {{clock ""}} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {$clock ne "" && [clock_port [[$inst findITerm CLK] getNet]] ne $clock} continue
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+  return [lsort -integer -index 2 $flops]
+}
+
+# Follow a clock net back through buffers and clock gates to its port
+proc clock_port {net} {
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} { set input [$driver findITerm A] }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Order flops in a snake through horizontal strips of about 40 flops a row
+# A chain never ends on a flop whose data comes straight from a port, such as a
+# synchronizer's first stage.
+proc snake {flops} {
+  set rows [expr {max(1, round(sqrt([llength $flops] / 40.0)))}]
+  set ordered {}
+  for {set row 0} {$row < $rows} {incr row} {
+    set slice [lrange $flops [expr {$row * [llength $flops] / $rows}] [expr {($row + 1) * [llength $flops] / $rows - 1}]]
+    set slice [lsort -integer -index 1 $slice]
+    if {$row % 2} { set slice [lreverse $slice] }
+    lappend ordered {*}$slice
+  }
+  for {set turn 0} {$turn < [llength $ordered]} {incr turn} {
+    if {![driven_by_port [[[lindex $ordered end 0] findITerm D] getNet]]} break
+    set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
+  }
+  return $ordered
+}
+
+# Link flops from a head net, and return the net of the last flop's output
+proc link_chain {ordered head enable} {
+  set previous $head
+  foreach entry $ordered {
+    set inst [lindex $entry 0]
+    [$inst findITerm SCE] disconnect
+    [$inst findITerm SCE] connect $enable
+    [$inst findITerm SCD] disconnect
+    [$inst findITerm SCD] connect $previous
+    set previous [[$inst findITerm Q] getNet]
+    if {$previous eq "NULL"} {
+      set previous [connect_pin $inst Q "scan_q_[$inst getId]"]
+    }
+  }
+  return $previous
+}
+
+# Drive a net from a chain's last output through a buffer beside the last flop
+proc end_chain {tail net name near} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  [$buffer findITerm A] connect $tail
+  [$buffer findITerm X] connect $net
+  lassign [$near getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Stitch the scan flops of one clock into chains by location
+# Flops are split into horizontal bands of equal count, so each chain covers one strip.
+proc stitch_scan_chains {chains enable_port in_format out_format} {
+  set block [ord::get_db_block]
+  set flops [scan_flops]
+  set total [llength $flops]
+  set enable [[$block findBTerm $enable_port] getNet]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set band [lrange $flops [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+    set ordered [snake $band]
+    set head [[$block findBTerm [format $in_format $chain]] getNet]
+    set tail [link_chain $ordered $head $enable]
+    end_chain $tail [free_port_net [format $out_format $chain]] "scan_out_buffer_$chain" [lindex $ordered end 0]
+    puts "scan chain $chain: [llength $ordered] flops"
+  }
+  global_connect
+}
+
+# Return the hard block input that a net reaches, directly or through buffers
+proc block_pin_behind {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} { return $iterm }
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# Remove the buffers left driving nothing, back toward the source
+proc remove_unloaded_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} return
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# Stitch the top's flops: host clock flops into the last chain, core flops into a segment
+# ahead of each chain that runs through the partitions
+proc stitch_top_chains {partition_chains enable_port in_format out_format} {
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm $enable_port] getNet]
+
+  set host [snake [scan_flops pclk]]
+  set head [[$block findBTerm [format $in_format $partition_chains]] getNet]
+  set tail [link_chain $host $head $enable]
+  set port [format $out_format $partition_chains]
+  end_chain $tail [free_port_net $port] "scan_out_buffer_$partition_chains" [lindex $host end 0]
+  puts "scan chain $partition_chains: [llength $host] host clock flops"
+
+  set core [scan_flops clk]
+  set total [llength $core]
+  for {set chain 0} {$chain < $partition_chains} {incr chain} {
+    set band [snake [lrange $core [expr {$chain * $total / $partition_chains}] [expr {($chain + 1) * $total / $partition_chains - 1}]]]
+    set head [[$block findBTerm [format $in_format $chain]] getNet]
+    set entry [block_pin_behind $head]
+    if {$entry eq ""} { error "[format $in_format $chain] reaches no partition" }
+    set old [$entry getNet]
+    $entry disconnect
+    remove_unloaded_buffers $old
+    set tail [link_chain $band $head $enable]
+    set segment [odb::dbNet_create $block "scan_segment_$chain"]
+    $entry connect $segment
+    end_chain $tail $segment "scan_segment_buffer_$chain" [lindex $band end 0]
+    puts "scan chain $chain: [llength $band] core flops ahead of [[$entry getInst] getName]"
+  }
+  global_connect
+}
+
+# Return a net's straps on one layer as boxes
+proc straps {net layer} {
+  set found {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq $layer} { lappend found $wire }
+    }
+  }
+  return $found
+}
+
+# Make a supply pin box on a net's own wire, as the block pin that feeds it
+proc add_tap {net layer x0 y0 x1 y1} {
+  set bterm [lindex [$net getBTerms] 0]
+  if {$bterm eq ""} {
+    set bterm [odb::dbBTerm_create $net [$net getName]]
+    $bterm setIoType INOUT
+    $bterm setSigType [$net getSigType]
+    $bterm setSpecial
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+  $pin setPlacementStatus FIRM
+}
+
+# Tap a net at the west edge through stubs out from the straps nearest the given heights,
+# and at the south edge through upright stubs down from its lowest strap at the given places (dbu)
+proc add_supply_taps {net layer west south} {
+  set block [ord::get_db_block]
+  set wires [straps $net $layer]
+  set depth [ord::microns_to_dbu 20]
+  set stubs [odb::dbSWire_create $net ROUTED]
+  set layer_object [[ord::get_db_tech] findLayer $layer]
+  set edge [ord::microns_to_dbu 20]
+  foreach y $west {
+    set best ""
+    foreach wire $wires {
+      if {[$wire xMin] > 3 * $edge} continue
+      set distance [expr {abs(([$wire yMin] + [$wire yMax]) / 2 - $y)}]
+      if {$best eq "" || $distance < $best_distance} { set best $wire; set best_distance $distance }
+    }
+    if {$best eq ""} { error "no [$net getName] strap on $layer near the west edge" }
+    odb::dbSBox_create $stubs $layer_object 0 [$best yMin] [expr {[$best xMin] + $edge}] [$best yMax] STRIPE
+    add_tap $net $layer 0 [$best yMin] $depth [$best yMax]
+    puts "tap [$net getName] west at [ord::dbu_to_microns [expr {([$best yMin] + [$best yMax]) / 2}]] um"
+  }
+  set half [ord::microns_to_dbu 5]
+  foreach x $south {
+    set lowest ""
+    foreach wire $wires {
+      if {[$wire xMin] > $x - $half || [$wire xMax] < $x + $half} continue
+      if {$lowest eq "" || [$wire yMin] < [$lowest yMin]} { set lowest $wire }
+    }
+    if {$lowest eq ""} { error "no [$net getName] strap on $layer above [ord::dbu_to_microns $x] um" }
+    set box [list [expr {$x - $half}] 0 [expr {$x + $half}] [$lowest yMax]]
+    clear_other_nets $net $layer_object {*}$box [ord::microns_to_dbu 3]
+    odb::dbSBox_create $stubs $layer_object {*}$box STRIPE
+    add_tap $net $layer [expr {$x - $half}] 0 [expr {$x + $half}] $depth
+    puts "tap [$net getName] south at [ord::dbu_to_microns $x] um"
+  }
+}
+
+# Cut other supply nets' wires on a layer out of a box and its spacing
+# A stub down to the edge crosses the other rail's lowest strap, which is split around it;
+# the pieces stay joined to the grid through their own vias.
+proc clear_other_nets {net layer x0 y0 x1 y1 space} {
+  set x0 [expr {$x0 - $space}]
+  set x1 [expr {$x1 + $space}]
+  foreach other [[ord::get_db_block] getNets] {
+    if {$other eq $net || ![$other isSpecial]} continue
+    foreach swire [$other getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire xMax] <= $x0 || [$wire xMin] >= $x1 || [$wire yMax] <= $y0 || [$wire yMin] >= $y1} continue
+        if {[$wire isVia]} {
+          set via [$wire getTechVia]
+          if {$via eq "NULL"} { set via [$wire getBlockVia] }
+          if {[$via getTopLayer] eq $layer || [$via getBottomLayer] eq $layer} { odb::dbSBox_destroy $wire }
+          continue
+        }
+        if {[$wire getTechLayer] ne $layer} continue
+        set bottom [$wire yMin]
+        set top [$wire yMax]
+        set left [$wire xMin]
+        set right [$wire xMax]
+        odb::dbSBox_destroy $wire
+        if {$left < $x0} { odb::dbSBox_create $swire $layer $left $bottom $x0 $top STRIPE }
+        if {$right > $x1} { odb::dbSBox_create $swire $layer $x1 $bottom $right $top STRIPE }
+      }
+    }
+  }
+}
+
+# Repair timing on a routed database in one incremental round
+# Unchanged cells are locked around legalization, so only new and resized cells move, and
+# the wires of every net whose pins changed are rebuilt by the incremental router.
+proc repair_round {spef_dir} {
+  set block [ord::get_db_block]
+  foreach corner {slow fast} {
+    read_spef -corner $corner [lindex [glob $spef_dir/${corner}_*.spef] 0]
+  }
+  remove_fillers
+  global_route -start_incremental
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]} continue
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  set touched 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+      }
+    }
+  }
+  puts "eco: rerouting $touched nets"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+
+# Read the kit's and the memories' Liberty at the slow and fast corners
+proc read_views {} {
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+  foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+}

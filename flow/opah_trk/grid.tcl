@@ -1,0 +1,29 @@
+# Opah-TRK power grid
+
+# Connect every supply pin
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the cell grid under TopMetal2 straps that carry power only
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.0 -offset 10.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 80.0 -offset 20.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Join each partition's TopMetal1 supply pins from TopMetal2
+define_pdn_grid -name partitions -macro -cells tone_engine -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+# Cross the frame buffers' upright Metal4 supply pins with Metal5
+define_pdn_grid -name buffers -macro -cells RM_IHPSG13_2P_512x32_c2_bm_bist -voltage_domains CORE \
+  -halo {2 2 2 2} -grid_over_boundary
+add_pdn_stripe -grid buffers -layer Metal5 -width 2.0 -pitch 20.0 -offset 6.0
+add_pdn_connect -grid buffers -layers {Metal4 Metal5}
+add_pdn_connect -grid buffers -layers {Metal5 TopMetal1}
