@@ -17,7 +17,7 @@ results = build/$(1)/results/ihp-sg13g2/$(1)/base
 # Environment that the flow's own scripts read outside the stock flow
 views = eval "$$(make --no-print-directory -s -f flow/$(1)/setup.mk -f flow/views.mk PROJECT_ROOT=$(PROJECT_ROOT) print-views)"
 
-.PHONY: all ci-place check-floorplan early clean
+.PHONY: all ci ci-place check-floorplan early clean
 all: opah_trk-cts
 
 # Stages of each block
@@ -69,6 +69,10 @@ $(PARTITION_VIEW): $(call results,tone_engine)/4_cts.odb
 	    > build/tone_engine/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 opah_trk-synth: tone_engine-abstract
+
+# Tests of every landing: model, testbench, mutants, partition placement and early sign-off
+ci:
+	scripts/ci.sh
 
 # Placement of the main partition, held to its constraints and floorplan
 ci-place: tone_engine-place

@@ -1,4 +1,4 @@
-# Opah-TRK shared constraints
+# Opah-TRK common constraints
 
 # Derate for on-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay

@@ -9,7 +9,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
 # Leave test_mode, scan_en and mbist_en free, so that one repair closes the functional,
 # shift and BIST paths together at the functional periods, hold included.
 
-# Apply the shared constraints
+# Apply the common constraints
 source constraints/opah_trk/common.sdc
 
 # Budget the scan ports like the other chip-edge ports, chain 4 on the host clock

@@ -13,7 +13,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Start the March test
 set_case_analysis 1 [get_ports mbist_en]
 
-# Apply the shared constraints
+# Apply the common constraints
 source constraints/opah_trk/common.sdc
 
 # Budget the scan ports like the other chip-edge ports, chain 4 on the host clock

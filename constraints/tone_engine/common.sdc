@@ -1,4 +1,4 @@
-# Tone engine shared constraints
+# Tone engine common constraints
 
 # Derate for on-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay

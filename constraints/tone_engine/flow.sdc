@@ -8,7 +8,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 # Leave test_mode, scan_en and bist_en free, so that one repair closes the functional,
 # shift and BIST paths together at the functional period, hold included.
 
-# Apply the shared constraints
+# Apply the common constraints
 source constraints/tone_engine/common.sdc
 
 # Budget the scan ports like the other ports

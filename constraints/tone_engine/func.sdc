@@ -12,7 +12,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Keep the macros on their functional ports
 set_case_analysis 0 [get_ports bist_en]
 
-# Apply the shared constraints
+# Apply the common constraints
 source constraints/tone_engine/common.sdc
 
 # Budget the scan ports like the other ports

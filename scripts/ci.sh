@@ -1,0 +1,40 @@
+#!/bin/bash
+# Continuous integration steps
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+# Run one step, keep its log and count it
+step() {
+  local name=$1
+  shift
+  echo "ci: $name"
+  if "$@" > build/ci/$name.log 2>&1; then
+    echo "ci: $name passed"
+    passed=$((passed + 1))
+  else
+    echo "ci: $name FAILED, last lines of build/ci/$name.log:"
+    tail -20 build/ci/$name.log
+    failed=$((failed + 1))
+  fi
+}
+
+# Expect a command to fail
+fails() {
+  ! "$@"
+}
+
+step model python3 -m pytest -q model/tests
+step phase_error python3 model/phase_error.py
+step signoff_tone_engine signoff run signoff/tone_engine.toml --only lock,design,bench,mutants --out build/ci/signoff_tone_engine
+step signoff_opah_trk signoff run signoff/opah_trk.toml --only lock,design,bench,mutants --out build/ci/signoff_opah_trk
+step place_tone_engine make ci-place
+step early_tone_engine signoff run signoff/tone_engine.toml --early build/tone_engine/placed.odb --out build/ci/early_tone_engine
+step synth_opah_trk make opah_trk-synth
+step early_opah_trk signoff run signoff/opah_trk.toml --early build/opah_trk/synth.v --out build/ci/early_opah_trk
+step break_floorplan env CHECK_ODB=build/tone_engine/placed.odb BROKEN_ODB=build/ci/broken.odb openroad -no_init -exit scripts/break_floorplan.tcl
+step floorplan_check_fails fails scripts/check_floorplan.sh tone_engine build/ci/broken.odb
+
+echo "ci: $passed passed, $failed failed"
+test $failed -eq 0
