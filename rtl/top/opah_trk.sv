@@ -68,6 +68,12 @@ module opah_trk (
   logic         bist_read;
   logic [1:0]   bist_pattern;
   logic         bist_compare;
+  logic         column_bist_en;
+  logic [8:0]   column_bist_addr;
+  logic         column_bist_write;
+  logic         column_bist_read;
+  logic [1:0]   column_bist_pattern;
+  logic         column_bist_compare;
   logic [15:0]  engine_fail;
   logic [3:0]   buffer_fail;
   logic [31:0]  mbist_status;
@@ -144,6 +150,27 @@ module opah_trk (
     .tone_word  (tone_word)
   );
 
+  // Register the BIST broadcast once on its way up the partition column
+  // The controller sits at the south edge and u_engine0 about 3 mm away at the top of the column,
+  // so the bus takes a cycle there. The frame buffers beside the controller take it directly.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      column_bist_en <= 1'b0;
+      column_bist_addr <= 9'd0;
+      column_bist_write <= 1'b0;
+      column_bist_read <= 1'b0;
+      column_bist_pattern <= 2'd0;
+      column_bist_compare <= 1'b0;
+    end else begin
+      column_bist_en <= bist_en;
+      column_bist_addr <= bist_addr;
+      column_bist_write <= bist_write;
+      column_bist_read <= bist_read;
+      column_bist_pattern <= bist_pattern;
+      column_bist_compare <= bist_compare;
+    end
+  end
+
   // Partitions, scan chains 0 to 3 running through them in order
   tone_engine u_engine0 (
     .clk          (clk),
@@ -166,12 +193,12 @@ module opah_trk (
     .cfg_ack      (cfg_ack[0]),
     .cfg_rdata    (cfg_rdata[31:0]),
     .cfg_error    (cfg_error[0]),
-    .bist_en      (bist_en),
-    .bist_addr    (bist_addr),
-    .bist_write   (bist_write),
-    .bist_read    (bist_read),
-    .bist_pattern (bist_pattern),
-    .bist_compare (bist_compare),
+    .bist_en      (column_bist_en),
+    .bist_addr    (column_bist_addr),
+    .bist_write   (column_bist_write),
+    .bist_read    (column_bist_read),
+    .bist_pattern (column_bist_pattern),
+    .bist_compare (column_bist_compare),
     .bist_fail    (engine_fail[3:0]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
@@ -200,12 +227,12 @@ module opah_trk (
     .cfg_ack      (cfg_ack[1]),
     .cfg_rdata    (cfg_rdata[63:32]),
     .cfg_error    (cfg_error[1]),
-    .bist_en      (bist_en),
-    .bist_addr    (bist_addr),
-    .bist_write   (bist_write),
-    .bist_read    (bist_read),
-    .bist_pattern (bist_pattern),
-    .bist_compare (bist_compare),
+    .bist_en      (column_bist_en),
+    .bist_addr    (column_bist_addr),
+    .bist_write   (column_bist_write),
+    .bist_read    (column_bist_read),
+    .bist_pattern (column_bist_pattern),
+    .bist_compare (column_bist_compare),
     .bist_fail    (engine_fail[7:4]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
@@ -234,12 +261,12 @@ module opah_trk (
     .cfg_ack      (cfg_ack[2]),
     .cfg_rdata    (cfg_rdata[95:64]),
     .cfg_error    (cfg_error[2]),
-    .bist_en      (bist_en),
-    .bist_addr    (bist_addr),
-    .bist_write   (bist_write),
-    .bist_read    (bist_read),
-    .bist_pattern (bist_pattern),
-    .bist_compare (bist_compare),
+    .bist_en      (column_bist_en),
+    .bist_addr    (column_bist_addr),
+    .bist_write   (column_bist_write),
+    .bist_read    (column_bist_read),
+    .bist_pattern (column_bist_pattern),
+    .bist_compare (column_bist_compare),
     .bist_fail    (engine_fail[11:8]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
@@ -268,12 +295,12 @@ module opah_trk (
     .cfg_ack      (cfg_ack[3]),
     .cfg_rdata    (cfg_rdata[127:96]),
     .cfg_error    (cfg_error[3]),
-    .bist_en      (bist_en),
-    .bist_addr    (bist_addr),
-    .bist_write   (bist_write),
-    .bist_read    (bist_read),
-    .bist_pattern (bist_pattern),
-    .bist_compare (bist_compare),
+    .bist_en      (column_bist_en),
+    .bist_addr    (column_bist_addr),
+    .bist_write   (column_bist_write),
+    .bist_read    (column_bist_read),
+    .bist_pattern (column_bist_pattern),
+    .bist_compare (column_bist_compare),
     .bist_fail    (engine_fail[15:12]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
