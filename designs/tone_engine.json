@@ -66,7 +66,17 @@
     "seconds": 5,
     "instance": "dut.u_engine0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=retune",
+      "+test=host_slots",
+      "+test=host_absent",
+      "+test=fit_write",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=drain_stall",
+      "+test=frame_overflow",
+      "+test=bist",
+      "+test=absent_tone"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,106 @@
+Runs
+====
+
+Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns of setup uncertainty, from
+the flow's own reports, with ideal clocks before the clock tree and propagated clocks after it. Hold is
+at both corners in one session. No run has reached global routing yet, so overflow and DRC counts are
+not measured. The area column is the cell utilization of the core that the flow reports, macros
+included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Source
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - te-place-1
+     - tone_engine
+     - RTL before f150a14, R = 16
+     - placed
+     - -3.28
+     - -257
+     - not run
+     - not run
+     - not run
+     - 61%
+   * - te-place-2
+     - tone_engine
+     - RTL of f150a14, R = 16
+     - placed
+     - -0.21
+     - -7.21
+     - not run
+     - not run
+     - not run
+     - 60.4%
+   * - te-cts-1
+     - tone_engine
+     - RTL of f150a14, R = 16
+     - clock tree, repair
+     - +0.01
+     - 0
+     - +0.06
+     - not run
+     - not run
+     - 63%
+   * - te-place-3
+     - tone_engine
+     - RTL of c592d9f, R = 14
+     - placed
+     - -0.28
+     - -24.5
+     - not run
+     - not run
+     - not run
+     - 60%
+   * - te-cts-2
+     - tone_engine
+     - RTL of c592d9f, R = 14
+     - clock tree, repair
+     - +0.01
+     - 0
+     - +0.06
+     - not run
+     - not run
+     - 63%
+   * - top-place-1
+     - opah_trk
+     - RTL of cc74663
+     - placed
+     - -6.91
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not kept
+   * - top-place-2
+     - opah_trk
+     - RTL of c592d9f
+     - placed
+     - +0.44
+     - 0
+     - not run
+     - not run
+     - not run
+     - 59%
+   * - top-cts-2
+     - opah_trk
+     - RTL of c592d9f
+     - clock tree, repair
+     - -0.32
+     - not kept
+     - +0.06
+     - not run
+     - not run
+     - 59%
+
+The flow scripts of these runs are the ones committed in c869af1. The records below explain the runs
+that decided something: :doc:`te-place-1`, :doc:`te-place-2`, :doc:`te-place-3`, :doc:`top-place-1`
+and :doc:`top-cts-2`.
