@@ -20,9 +20,14 @@ step() {
   fi
 }
 
-# Expect a command to fail
-fails() {
-  ! "$@"
+# Expect the floorplan check to fail on the orientation and the pin side that were broken
+floorplan_fails() {
+  local out=build/ci/floorplan_broken.out
+  if scripts/check_floorplan.sh tone_engine build/ci/broken.odb > $out 2>&1; then
+    return 1
+  fi
+  cat $out
+  grep -q "FAIL  u_loop_memory.* pins facing north" $out && grep -q "FAIL .*smp_valid (east" $out
 }
 
 step model python3 -m pytest -q model/tests
@@ -34,7 +39,7 @@ step early_tone_engine signoff run signoff/tone_engine.toml --early build/tone_e
 step synth_opah_trk make opah_trk-synth
 step early_opah_trk signoff run signoff/opah_trk.toml --early build/opah_trk/synth.v --out build/ci/early_opah_trk
 step break_floorplan env CHECK_ODB=build/tone_engine/placed.odb BROKEN_ODB=build/ci/broken.odb openroad -no_init -exit scripts/break_floorplan.tcl
-step floorplan_check_fails fails scripts/check_floorplan.sh tone_engine build/ci/broken.odb
+step floorplan_check_fails floorplan_fails
 
 echo "ci: $passed passed, $failed failed"
 test $failed -eq 0
