@@ -655,6 +655,11 @@ Every count below is an estimate from synthesis without placement, at the slow c
      - 32,203, of which 1,053 are buffers that the flow removes, so about 31,150 logic cells
      - 3,798
      - 457,000 um2
+   * - the same, run te-place-3 (RTL of c592d9f)
+     - 14
+     - 33,229, about 32,200 without the buffers that the flow removes
+     - 4,021
+     - 467,000 um2
    * - ``opah_trk``, yosys with the partitions and 512x32 macros as black boxes
      - any
      - 4,031
@@ -671,7 +676,7 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 The partition outline is fixed at RTL freeze from the flow's synthesis at R = 14 (``make tone_engine-synth``).
-Until then the figures below are estimates. The outline follows from the cell area and the macro area at 54%
+Until then it follows the latest synthesis. The outline follows from the cell area and the macro area at 54%
 utilization:
 
 .. code-block:: text
@@ -688,19 +693,19 @@ single-port macro (784.48 x 118.78 um, 93,180 um2). The aspect ratio of 0.48 is 
 
    * - Item
      - R = 16, from the flow's run
-     - R = 14, cell area scaled by 26,818 / 29,018
+     - R = 14, run te-place-3
    * - Cell area
      - 457,000 um2
-     - 422,000 um2
+     - 467,000 um2
    * - Core area
      - 1.554 mm2
-     - 1.489 mm2
+     - 1.572 mm2
    * - Core from the formula
      - 1.80 x 0.86 mm
-     - 1.76 x 0.85 mm
+     - 1.81 x 0.87 mm
    * - Core and die from the flow's floorplan
      - 1.81 x 0.87 mm, die about 1.83 x 0.89 mm
-     - not yet run, die about 1.78 x 0.86 mm
+     - core 1.803 x 0.862 mm, die 1.820 x 0.882 mm
 
 The north macro row, 702.83 + 784.48 = 1,487 um plus halos, fits the width, and the two rows (136.97 um each)
 leave a logic band of about 0.55 mm. The north row holds NCO phase (west) and circle fit (east), and the
@@ -728,21 +733,22 @@ height. With a partition die of w by h, the outline follows from three rules:
 
    * - Item
      - R = 16 partition (1.83 x 0.89 mm)
-     - R = 14 estimate (1.78 x 0.86 mm)
+     - R = 14 partition (1.820 x 0.882 mm), run top-place-2
    * - Width W = (w + 0.16) / 0.6
      - 3.32 mm
-     - 3.23 mm
+     - 3.296 mm
    * - Height H = max(4h + 0.12, (2h + 0.26) / 0.55)
      - 3.71 mm
-     - 3.60 mm
+     - 3.723 mm
    * - Notch
      - 1.33 x 1.67 mm
-     - 1.29 x 1.62 mm
+     - 1.318 x 1.675 mm
    * - East arm below the notch
      - 1.33 x 2.04 mm
-     - 1.29 x 1.98 mm
+     - 1.318 x 2.048 mm
 
-Both columns rest on synthesis estimates. The notch rule, not the column, sets the height in both, which
+The R = 14 column is the outline that the flow drew in run top-place-2 (die 3295.6 x 3722.7 um, notch from
+x = 1977.4 um and y = 2047.5 um, channels between partitions 41.65 um). The notch rule, not the column, sets the height in both, which
 leaves a band of 30 to 40 um north of P0. The four 512x32 macros (685.49 by 219.77 um, 150,650 um2 each, pins on one long edge) are not rotated.
 They stand in two face-to-face pairs (R0 over MX), each around an 80 um channel that holds the read and write
 registers, forming one column 4 x 219.77 + 2 x 80 = 1,039 um tall at the east side of the arm. The channel
