@@ -16,6 +16,7 @@ module opah_trk_tb;
   localparam int LANE_NORMAL = 0;
   localparam int LANE_SKIP = 1;
   localparam int LANE_STUCK = 2;
+  localparam int REWIND_TONES = 32;
 
   // Pins
   logic clk;
@@ -89,6 +90,14 @@ module opah_trk_tb;
   bit traffic_valid;
   bit tone_absent[ALL_TONES];
   bit tone_synth[ALL_TONES];
+  bit tone_gaps[ALL_TONES];
+  int gap_slots[ALL_TONES];
+  bit gap_missed[ALL_TONES];
+  int gap_checks;
+  int rewind_frames;
+  longint rewind_start;
+  int rewind_base[LANES];
+  bit rewound_tone[LANES][TONES];
   logic [31:0] synth_phase[ALL_TONES];
   logic [31:0] synth_word[ALL_TONES];
   bit synth_reference_set[ALL_TONES];
@@ -334,6 +343,7 @@ module opah_trk_tb;
               synth_reference_set[g] = 1'b1;
             end else begin
               synth_checks++;
+              if (gap_missed[g]) gap_checks++;
               drift = int'(signed'(16'(v.phase - synth_reference[g])));
               if (drift > 8 || drift < -8) begin
                 fail($sformatf("tone %0d demodulated phase %0d moved from %0d: NCO and synthesizer out of step",
@@ -342,6 +352,7 @@ module opah_trk_tb;
             end
           end
         end
+        if (first && tone_synth[g] && !unsure) gap_missed[g] = !valid;
         first = 1'b0;
         model_state[g][c] = v.next;
         words[c] = v.upd_word;
@@ -379,10 +390,26 @@ module opah_trk_tb;
     bit valid;
     bit live;
     bit unsure;
+    bit rewound;
     if (core_held && !reset_entered && cycle > reset_assert_cycle + 2) begin
       reset_entered = 1'b1;
       enter_core_reset();
     end
+
+    // Present the first tones of a frame twice, the first time without samples
+    if (rewind_frames > 0 && origin_known && cycle >= frame_origin && (cycle - frame_origin) % frame_length == 0) begin
+      rewind_frames--;
+      rewind_start = cycle;
+      for (int k = 0; k < LANES; k++) rewind_base[k] = next_tone[k];
+    end
+    rewound = rewind_start >= 0 && cycle - rewind_start < REWIND_TONES;
+    if (rewound) begin
+      for (int k = 0; k < LANES; k++) rewound_tone[k][next_tone[k]] = 1'b1;
+    end
+    if (rewind_start >= 0 && cycle - rewind_start == REWIND_TONES) begin
+      for (int k = 0; k < LANES; k++) next_tone[k] = rewind_base[k];
+    end
+
     for (int k = 0; k < LANES; k++) begin
       case (lane_mode[k])
         LANE_SKIP: begin
@@ -399,7 +426,13 @@ module opah_trk_tb;
         end
       endcase
       g = k * TONES + tone;
-      valid = traffic_valid && !tone_absent[g];
+      valid = traffic_valid && !tone_absent[g] && !rewound;
+
+      // Leave out one sample, then three, in every eight slots of a gapped tone
+      if (tone_gaps[g]) begin
+        if (gap_slots[g] % 8 == 2 || (gap_slots[g] % 8 >= 4 && gap_slots[g] % 8 <= 6)) valid = 1'b0;
+        gap_slots[g]++;
+      end
       if (tone_synth[g]) begin
         synth_sample(g, sample_i, sample_q);
         synth_phase[g] = synth_phase[g] + synth_word[g];
@@ -1161,6 +1194,8 @@ module opah_trk_tb;
     for (int k = 0; k < LANES; k++) begin
       tone_synth[k * TONES + 17 + 40 * k] = 1'b1;
       tone_synth[k * TONES + 130 + 20 * k] = 1'b1;
+      tone_synth[k * TONES + 240 - 30 * k] = 1'b1;
+      tone_gaps[k * TONES + 240 - 30 * k] = 1'b1;
     end
     for (int g2 = 0; g2 < ALL_TONES; g2++) synth_phase[g2] = $urandom;
     program_loops(1'b1, 16'h0240, 16'h0103, 4'd4);
@@ -1190,7 +1225,9 @@ module opah_trk_tb;
     wait_frames(2, 4000);
     wait_cycles(600);
     if (synth_checks < 40) fail($sformatf("only %0d synthesized-tone checks ran", synth_checks));
-    $display("[cycle %0d] %0d demodulated phases of synthesized tones checked", cycle, synth_checks);
+    if (gap_checks < 16) fail($sformatf("only %0d synthesized-tone checks followed missing samples", gap_checks));
+    $display("[cycle %0d] %0d demodulated phases of synthesized tones checked, %0d after missing samples", cycle,
+             synth_checks, gap_checks);
   endtask
 
   // Write a tone word in the first visit of a frame, so that its report carries the host word
@@ -1676,6 +1713,10 @@ module opah_trk_tb;
   endtask
 
   task automatic test_absent_tone();
+    logic [31:0] slot_errors;
+    int checked_before;
+    int absent_before;
+    int expected_absent;
     tone_absent[2 * TONES + 77] = 1'b1;
     program_loops(1'b1, 16'h0660, 16'h0306, 4'd4);
     traffic_valid = 1'b1;
@@ -1683,6 +1724,36 @@ module opah_trk_tb;
     wait_frames(4, 8000);
     if (absent_words != frames_checked) fail($sformatf("%0d absent markers in %0d frames", absent_words, frames_checked));
     $display("[cycle %0d] absent marker seen in each of %0d frames", cycle, frames_checked);
+
+    // Repeat the first 32 tones of every lane after eight frame starts, the first pass without samples.
+    // Only a tone's first visit in the frame reports, so each repeated tone must drain as the absent marker.
+    if (origin_spread != 0) fail("bench timing: frame start not known to the cycle");
+    reg_read(TOP_SLOT_ERRORS, slot_errors);
+    for (int k = 0; k < LANES; k++) slot_breaks[k] = 0;
+    checked_before = frames_checked;
+    absent_before = absent_words;
+    rewind_frames = 8;
+    $display("[cycle %0d] every lane repeats the first %0d tones of the next %0d frames", cycle, REWIND_TONES,
+             rewind_frames);
+    while (rewind_frames > 0) wait_cycles(16);
+    wait_frames(2, 4000);
+    for (int k = 0; k < LANES; k++) begin
+      for (int tone = 0; tone < TONES; tone++) begin
+        if (!rewound_tone[k][tone]) fail($sformatf("lane %0d tone %0d was never repeated after a frame start", k, tone));
+      end
+    end
+
+    // Expect the absent tone once per frame, less the repeated block that holds it
+    expected_absent = (frames_checked - checked_before) + 8 * LANES * REWIND_TONES - 1;
+    if (absent_words - absent_before != expected_absent) begin
+      fail($sformatf("%0d absent markers in %0d frames with repeated tones, expected %0d", absent_words - absent_before,
+                     frames_checked - checked_before, expected_absent));
+    end
+    for (int k = 0; k < LANES; k++) slot_errors[8*k +: 8] = 8'(int'(slot_errors[8*k +: 8]) + slot_breaks[k]);
+    reg_expect(TOP_SLOT_ERRORS, slot_errors);
+    check_partition_counters();
+    $display("[cycle %0d] %0d absent markers of first visits in frames with repeated tones", cycle,
+             absent_words - absent_before - (frames_checked - checked_before));
 
     // Stop frames in mid-frame, then no further frame may come
     while (((cycle - frame_origin) % frame_length) != 500) wait_cycles(1);
@@ -1711,6 +1782,9 @@ module opah_trk_tb;
     max_latency = 0;
     window_samples = 0;
     synth_checks = 0;
+    gap_checks = 0;
+    rewind_frames = 0;
+    rewind_start = -1;
     frames_on = 1'b0;
     origin_known = 1'b0;
     frame_origin = 0;
@@ -1778,11 +1852,15 @@ module opah_trk_tb;
       previous_tone[k] = -1;
       slot_breaks[k] = 0;
       skip_limit[k] = TONES - 1;
+      for (int tone = 0; tone < TONES; tone++) rewound_tone[k][tone] = 1'b0;
       stuck_tone[k] = 0;
     end
     for (int g = 0; g < ALL_TONES; g++) begin
       tone_absent[g] = 1'b0;
       tone_synth[g] = 1'b0;
+      tone_gaps[g] = 1'b0;
+      gap_slots[g] = 0;
+      gap_missed[g] = 1'b0;
       synth_phase[g] = '0;
       synth_word[g] = '0;
       synth_reference_set[g] = 1'b0;
