@@ -98,7 +98,8 @@ R = 14.
        partition fail bit sets on a good die.
      - low
      - A partition ignores BIST accesses with ``bist_addr[8]`` set.
-     - ``+test=bist`` (a pass, and a forced fault that sets exactly its macro's bit)
+     - ``+test=bist`` (a pass on good memories), ``scripts/bist_fault.sh`` (a fault forced into one macro of
+       each kind sets exactly its bit)
    * - R1
      - A tone without samples never reports, so its frame never completes and the stream stops.
      - high

@@ -824,7 +824,8 @@ BIST run, which leaves every memory word at zero. Its runs are chosen with ``+te
      - all tones tracking full-scale input with 1,024-cycle frames drained at full rate, prints
        ``FIGURE samples_per_cycle`` and ``FIGURE retune_latency_cycles``, gives the activity for power
    * - ``retune``
-     - large loop and host retunes, every demodulated sample against the model with its synthesizer timing
+     - large loop and host retunes, every demodulated sample against the model with its synthesizer timing,
+       and one tone a lane that misses samples, checked right after every gap
    * - ``host_slots``
      - host accesses meeting the pipeline in the tone's own slot, two requests on one tone
    * - ``host_absent``
@@ -840,6 +841,8 @@ BIST run, which leaves every memory word at zero. Its runs are chosen with ``+te
    * - ``frame_overflow``
      - a whole frame dropped and counted, the stream intact afterwards
    * - ``bist``
-     - BIST passing on good memories, and failing exactly one bit with a fault forced in one macro
+     - BIST passing on good memories (a fault forced into one macro is shown by ``scripts/bist_fault.sh``,
+       outside the testbench, which cannot reach into the design)
    * - ``absent_tone``
-     - a tone without valid samples reports the absent marker and the frame still closes
+     - a tone without valid samples reports the absent marker and the frame still closes, and tones visited
+       twice after a frame start, first without a sample, report the first visit
