@@ -17,7 +17,7 @@ results = build/$(1)/results/ihp-sg13g2/$(1)/base
 # Environment that the flow's own scripts read outside the stock flow
 views = eval "$$(make --no-print-directory -s -f flow/$(1)/setup.mk -f flow/views.mk PROJECT_ROOT=$(PROJECT_ROOT) print-views)"
 
-.PHONY: all ci ci-place check-floorplan early clean
+.PHONY: all ci ci-place check-floorplan early clean tone_engine-abstract tone_engine-eco-final
 all: opah_trk-cts
 
 # Stages of each block
@@ -41,8 +41,12 @@ $(1)-cts: $(1)-place
 $(1)-route: $(1)-cts
 	$$(call orfs,$(1),route)
 	ln -sf results/ihp-sg13g2/$(1)/base/5_route.odb build/$(1)/routed.odb
+# The stock rule streams the GDS again on every call, with a new time stamp, so a
+# finished block is left alone until its routed database changes.
 $(1)-final: $(1)-route
-	$$(call orfs,$(1),finish)
+	if [ ! $(call results,$(1))/6_final.gds -nt $(call results,$(1))/5_route.odb ]; then \
+	  $$(call orfs,$(1),finish); \
+	fi
 	ln -sf results/ihp-sg13g2/$(1)/base/6_final.odb build/$(1)/final.odb
 	ln -sf results/ihp-sg13g2/$(1)/base/6_final.gds build/$(1)/final.gds
 endef
@@ -56,15 +60,21 @@ $(call results,$(1))/clock_period.txt: $(wildcard constraints/$(1)/*.sdc)
 endef
 $(foreach block,$(BLOCKS),$(eval $(call constraint_files,$(block))))
 
-# Timing views of the partition with its clock tree, one corner a session
-# A view from before the tree counts the unbuffered clock net into every arc (23 ns).
+# Timing views of the routed partition, one corner a session
 PARTITION_VIEW = build/tone_engine/tone_engine_slow.lib
-tone_engine-abstract: tone_engine-cts
+# The views follow build/tone_engine/final.odb, which the ECO moves to its own database.
+# CI stops the partition at its clock tree and takes the views from there, with estimated
+# parasitics, by PARTITION_STAGE=cts.
+PARTITION_STAGE ?= final
+tone_engine-abstract:
+	test -e build/tone_engine/$(PARTITION_STAGE).odb || $(MAKE) --no-print-directory tone_engine-$(PARTITION_STAGE)
 	$(MAKE) --no-print-directory $(PARTITION_VIEW)
-$(PARTITION_VIEW): $(call results,tone_engine)/4_cts.odb
+$(PARTITION_VIEW): build/tone_engine/$(PARTITION_STAGE).odb
 	eval "$$(make --no-print-directory -s -f flow/tone_engine/setup.mk -f flow/views.mk PROJECT_ROOT=$(PROJECT_ROOT) print-abstract)"; \
+	odb=$$(readlink -f $<); \
+	spef=$(if $(filter final,$(PARTITION_STAGE)),$${odb%.odb}.spef,); \
 	for corner in fast typ slow; do \
-	  ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$< ABSTRACT_DIR=build/tone_engine \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$$odb ABSTRACT_SPEF=$$spef ABSTRACT_DIR=build/tone_engine \
 	    taskset -c $(CPUS) openroad -no_init -threads $(THREADS) -exit flow/abstract.tcl \
 	    > build/tone_engine/abstract_$$corner.log 2>&1 || exit 1; \
 	done
@@ -98,6 +108,18 @@ $(1)-eco:
 endef
 $(foreach block,$(BLOCKS),$(eval $(call block_eco,$(block))))
 
+# Finish the partition's ECO database as a flow variant of its own, with the final report,
+# the GDS and the hand-off names pointing at it
+ECO_RESULTS = build/tone_engine/results/ihp-sg13g2/tone_engine/eco
+tone_engine-eco-final: build/tone_engine/eco.odb
+	mkdir -p $(ECO_RESULTS)
+	cp build/tone_engine/eco.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(call results,tone_engine)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(call results,tone_engine)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(call orfs,tone_engine,FLOW_VARIANT=eco do-6_report do-6_final.sdc do-gds)
+	ln -sf results/ihp-sg13g2/tone_engine/eco/6_final.odb build/tone_engine/final.odb
+	ln -sf results/ihp-sg13g2/tone_engine/eco/6_final.gds build/tone_engine/final.gds
+
 check-floorplan:
 	scripts/check_floorplan.sh tone_engine build/tone_engine/placed.odb
 	scripts/check_floorplan.sh opah_trk build/opah_trk/placed.odb
@@ -108,3 +130,24 @@ early:
 
 clean:
 	rm -rf $(foreach block,$(BLOCKS),build/$(block))
+
+# Project checks beside the sign-off command: four-state and BIST fault runs on the RTL and
+# the netlists, and a scan shift through every chain of the stitched databases
+CHECK_TOP_NETLIST ?= build/opah_trk/synth.v
+CHECK_PARTITION_NETLIST ?= build/tone_engine/synth.v
+SCAN_PARTITION ?= build/tone_engine/placed.odb
+SCAN_TOP ?= build/opah_trk/placed.odb
+
+.PHONY: four-state bist-fault scan-shift checks
+four-state:
+	scripts/four_state.sh
+	scripts/four_state.sh $(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST)
+
+bist-fault:
+	scripts/bist_fault.sh
+	scripts/bist_fault.sh $(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST)
+
+scan-shift:
+	scripts/scan_shift.sh $(SCAN_PARTITION) $(SCAN_TOP)
+
+checks: four-state bist-fault scan-shift

@@ -5,7 +5,13 @@ set corner $::env(ABSTRACT_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty $lib }
 read_db $::env(ABSTRACT_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Read the routed block's extracted parasitics, or estimate them before routing
+if {$::env(ABSTRACT_SPEF) ne ""} {
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # Read the constraints against the built tree
 set ::clock_tree_built 1

@@ -400,6 +400,9 @@ proc repair_round {spef_dir} {
     dict set before [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   }
+  # Buffer nets over their capacitance limit with margin, since the routed wire of a
+  # long macro output net came out up to 11% over the estimate that repair used
+  repair_design -cap_margin 10
   repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -410,10 +413,12 @@ proc repair_round {spef_dir} {
   detailed_placement
   set touched 0
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
+    set status [$inst getPlacementStatus]
+    if {$status eq "LOCKED"} {
       $inst setPlacementStatus PLACED
       continue
     }
+    if {$status eq "FIRM"} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -425,6 +430,13 @@ proc repair_round {spef_dir} {
   puts "eco: rerouting $touched nets"
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt
+
+  # Repair antennas on the rerouted nets
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas -iterations 5 -ratio_margin 30
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt
+  }
+
   filler_placement $::env(FILL_CELLS)
   global_connect
 }

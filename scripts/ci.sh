@@ -32,11 +32,13 @@ floorplan_fails() {
 
 step model python3 -m pytest -q model/tests
 step phase_error python3 model/phase_error.py
+step four_state scripts/four_state.sh
+step bist_fault scripts/bist_fault.sh
 step signoff_tone_engine signoff run signoff/tone_engine.toml --only lock,design,bench,mutants --out build/ci/signoff_tone_engine
 step signoff_opah_trk signoff run signoff/opah_trk.toml --only lock,design,bench,mutants --out build/ci/signoff_opah_trk
 step place_tone_engine make ci-place
 step early_tone_engine signoff run signoff/tone_engine.toml --early build/tone_engine/placed.odb --out build/ci/early_tone_engine
-step synth_opah_trk make opah_trk-synth
+step synth_opah_trk make opah_trk-synth PARTITION_STAGE=cts
 step early_opah_trk signoff run signoff/opah_trk.toml --early build/opah_trk/synth.v --out build/ci/early_opah_trk
 step break_floorplan env CHECK_ODB=build/tone_engine/placed.odb BROKEN_ODB=build/ci/broken.odb openroad -no_init -exit scripts/break_floorplan.tcl
 step floorplan_check_fails floorplan_fails

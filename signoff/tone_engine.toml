@@ -52,3 +52,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches four chains by location after synthesis"
+
+# Power at the testbench's peak window, all tones tracking while frames drain
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -65,3 +65,10 @@ export SETUP_SLACK_MARGIN = 0.0
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Antenna repair with margin in the hook, in place of the stock round without one
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tone_engine/route.tcl
+
+# Fill, without the kit's decap cells, whose layout breaks M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
