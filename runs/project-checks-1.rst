@@ -105,8 +105,8 @@ run with the top's synthesized netlist, and its final database with the top's pl
      - pass, the four runs as above
      - 451 s
    * - ``scan_shift.sh``
-     - pass, the same chain lengths as the placed databases
-     - 41 s for the partition
+     - pass, the same chain lengths as the placed databases, through the top too
+     - 41 s for the partition, 771 s for the top
 
 In the RTL, ``scan_out`` is tied low. Once the flow has stitched the chains, each ``scan_out`` pin shows
 the last flop of its chain in functional mode too, and the four chains of the partition end on data

@@ -3,8 +3,9 @@ Runs
 
 Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns of setup uncertainty, from
 the flow's own reports, with ideal clocks before the clock tree and propagated clocks after it. Hold is
-at both corners in one session. No run has reached global routing yet, so overflow and DRC counts are
-not measured. The area column is the cell utilization of the core that the flow reports, macros
+at both corners in one session; te-route-1's figures come from the flow's final report with OpenRCX
+parasitics and its hold from the fast corner. Overflow is the global router's, and DRC is the detailed
+router's own count; neither is the sign-off deck's. The area column is the cell utilization of the core that the flow reports, macros
 included.
 
 .. list-table::
@@ -70,6 +71,16 @@ included.
      - not run
      - not run
      - 63%
+   * - te-route-1
+     - tone_engine
+     - RTL of 4e1f7f4, R = 14
+     - routed, GDS
+     - +0.30
+     - 0
+     - +0.52
+     - 0
+     - 0
+     - 63%
    * - top-place-1
      - opah_trk
      - RTL of cc74663
@@ -102,5 +113,5 @@ included.
      - 59%
 
 The flow scripts of these runs are the ones committed in c869af1. The records below explain the runs
-that decided something: :doc:`te-place-1`, :doc:`te-place-2`, :doc:`te-place-3`, :doc:`top-place-1`
-and :doc:`top-cts-2`.
+that decided something: :doc:`te-place-1`, :doc:`te-place-2`, :doc:`te-place-3`, :doc:`te-route-1`,
+:doc:`top-place-1` and :doc:`top-cts-2`. The project's own checks are in :doc:`project-checks-1`.
