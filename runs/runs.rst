@@ -112,6 +112,8 @@ included.
      - not run
      - 59%
 
-The flow scripts of these runs are the ones committed in c869af1. The records below explain the runs
+The flow scripts of the placement and clock-tree runs are the ones committed in c869af1, and those of
+te-route-1 the ones committed in ff8930c. The records below explain the runs
 that decided something: :doc:`te-place-1`, :doc:`te-place-2`, :doc:`te-place-3`, :doc:`te-route-1`,
-:doc:`top-place-1` and :doc:`top-cts-2`. The project's own checks are in :doc:`project-checks-1`.
+:doc:`top-place-1` and :doc:`top-cts-2`. The project's own checks are in :doc:`project-checks-1` and the mutants in
+:doc:`mutants-1`.

@@ -16,17 +16,17 @@ The picture is the top after placement (run top-place-2 in [runs/runs.rst](runs/
 
 ## Targets and results
 
-The design is **not signed off**. Figures come from commit 4e1f7f4 and the runs named beside them.
-Physical figures are from the flow's own reports before routing; no `signoff` run of timing, layout or
-decks has been made yet.
+The design is **not signed off**. Figures come from commit 794eb87 and the runs named beside them.
+Physical figures are from the flow's own reports; no whole `signoff` run has been completed at either
+level yet, so none of its timing, layout or deck figures is quoted here.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Throughput 4 samples a cycle | 4.0 | testbench `+test=workload`, `signoff --only bench` |
 | Retune latency at most 32 cycles | 26 cycles (R = 14) | testbench `+test=workload` |
-| Core clock 8.333 ns at slow 1.08 V 125 C with 5% OCV, partition | placed WNS -0.28 ns; after clock tree +0.01 ns | te-place-3, te-cts-2 (flow reports) |
+| Core clock 8.333 ns at slow 1.08 V 125 C with 5% OCV, partition | placed WNS -0.28 ns; after clock tree +0.01 ns; routed +0.30 ns | te-place-3, te-cts-2, te-route-1 (flow reports) |
 | Core clock, top | placed WNS +0.44 ns; after clock tree -0.32 ns | top-place-2, top-cts-2 (flow reports) |
-| Hold at the fast corner | +0.06 ns at both levels after repair | te-cts-2, top-cts-2 (flow reports) |
+| Hold at the fast corner | +0.06 ns at both levels after the clock tree; partition routed +0.52 ns | te-cts-2, top-cts-2, te-route-1 (flow reports) |
 | Partition start utilization 54% | core sized at 54%, 1803 x 862 um | te-place-3 |
 | Channels between partitions at most 50 um | 41.65 um | top-place-2 |
 | Notched outline, 40% of width by 45% of height | die 3295.6 x 3722.7 um, notch from 0.6 W and 0.55 H | top-place-2 |
@@ -35,16 +35,23 @@ decks has been made yet.
 | Top cells, estimate 11,000 | 5,664, partitions and macros included as cells | top-place-2 (synthesis) |
 | Static IR drop at most 2% a rail at 1.25 times peak | not run | |
 | Current density under 70% of the DC limit | not run | |
-| DRC and LVS clean, scan and BIST on the final netlist | not run | |
+| DRC and LVS clean | partition: detailed router ends with 0 violations; sign-off decks not yet run to the end | te-route-1 |
+| Scan and BIST shown on the final netlist | partition routed netlist: BIST fault check and scan shift pass, four-state check fails on `scan_out` | project-checks-1 |
 
 ## What is closed and what is open
 
 Closed: the specification, the bit-exact reference model and its phase error budget, the RTL at full
-size, the self-checking testbench (all 11 runs pass; coverage and mutants pass their bars at the top level, while at the partition level 25 of 30 mutants are caught against a bar of 26), the
-constraints of the three modes at both levels with early sign-off passing, and placement of both
-levels on their designed floorplans. Open: clock-tree closure of the top, routing, GDS, the hand-off
-views, the whole sign-off run at both levels, the power-grid analysis and the project's own
-sign-off scripts. The run records in [runs/](runs/) say what each run decided.
+size, the self-checking testbench (all 11 runs pass; coverage 99.45% of lines and 97.02% of branches;
+mutants caught 29 of 30 and 18 of 20 at the top, 28 of 30 and 16 of 20 at the partition), the
+constraints of the three modes at both levels with early sign-off passing, placement of both levels on
+their designed floorplans, the partition routed to GDS, and the project's own four-state, BIST fault
+and scan shift checks. Open: the whole sign-off run at both levels, the top's placement again with the
+registered BIST broadcast and its routing, the hand-off views, the power-grid analysis at the real taps
+and current density, and the scan chain ends (the partition's chains end on data registers without
+reset, so the four-state check sees `scan_out` unknown on the routed netlist, and the top's pclk chain
+ends on a synchronizer's first stage). Mutants that no pin-level test can see are listed in
+[runs/mutants-1.rst](runs/mutants-1.rst).
+The run records in [runs/](runs/) say what each run decided.
 
 ## Building and testing
 
