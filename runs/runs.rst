@@ -111,9 +111,29 @@ included.
      - not run
      - not run
      - 59%
+   * - top-place-3
+     - opah_trk
+     - RTL of 4e1f7f4, partition views of te-route-1's ECO database
+     - placed
+     - +0.39
+     - 0
+     - not run
+     - not run
+     - not run
+     - 59%
+   * - top-cts-3
+     - opah_trk
+     - RTL of 4e1f7f4, partition views of te-route-1's ECO database
+     - clock tree, repair
+     - -0.04
+     - not kept
+     - +0.06
+     - not run
+     - not run
+     - 59%
 
 The flow scripts of the placement and clock-tree runs are the ones committed in c869af1, and those of
 te-route-1 the ones committed in ff8930c. The records below explain the runs
 that decided something: :doc:`te-place-1`, :doc:`te-place-2`, :doc:`te-place-3`, :doc:`te-route-1`,
-:doc:`top-place-1` and :doc:`top-cts-2`. The project's own checks are in :doc:`project-checks-1` and the mutants in
+:doc:`top-place-1`, :doc:`top-cts-2` and :doc:`top-cts-3`. The project's own checks are in :doc:`project-checks-1` and the mutants in
 :doc:`mutants-1`.
