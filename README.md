@@ -12,30 +12,32 @@ the ports and registers are in [doc/interface.rst](doc/interface.rst), and the c
 
 ![opah_trk placed: four partitions in the west column, frame buffers in the east arm, notch at the northeast](runs/opah_trk_placed.png)
 
-The picture is the top after placement (run top-place-2 in [runs/runs.rst](runs/runs.rst)).
+The picture is the top after placement (run top-place-3 in [runs/runs.rst](runs/runs.rst)).
 
 ## Targets and results
 
 The design is **not signed off**. Figures come from commit 794eb87 and the runs named beside them.
-Physical figures are from the flow's own reports; no whole `signoff` run has been completed at either
-level yet, so none of its timing, layout or deck figures is quoted here.
+Physical figures are from the flow's own reports, except those marked signoff-te-1, the partition's first
+whole `signoff` run (verdict FAIL on three items, listed in `signoff/pending`). The top has had no
+whole run yet.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Throughput 4 samples a cycle | 4.0 | testbench `+test=workload`, `signoff --only bench` |
 | Retune latency at most 32 cycles | 26 cycles (R = 14) | testbench `+test=workload` |
-| Core clock 8.333 ns at slow 1.08 V 125 C with 5% OCV, partition | placed WNS -0.28 ns; after clock tree +0.01 ns; routed +0.30 ns | te-place-3, te-cts-2, te-route-1 (flow reports) |
-| Core clock, top | placed WNS +0.44 ns; after clock tree -0.32 ns | top-place-2, top-cts-2 (flow reports) |
-| Hold at the fast corner | +0.06 ns at both levels after the clock tree; partition routed +0.52 ns | te-cts-2, top-cts-2, te-route-1 (flow reports) |
+| Core clock 8.333 ns at slow 1.08 V 125 C with 5% OCV, partition | +0.176 ns setup in every mode with extracted parasitics | signoff-te-1 |
+| Core clock, top | placed WNS +0.39 ns; after clock tree -0.04 ns | top-place-3, top-cts-3 (flow reports) |
+| Hold at the fast corner | partition +0.009 ns (signoff-te-1); top +0.06 ns after its clock tree (flow report) | signoff-te-1, top-cts-3 |
 | Partition start utilization 54% | core sized at 54%, 1803 x 862 um | te-place-3 |
 | Channels between partitions at most 50 um | 41.65 um | top-place-2 |
 | Notched outline, 40% of width by 45% of height | die 3295.6 x 3722.7 um, notch from 0.6 W and 0.55 H | top-place-2 |
 | Five TopMetal2 taps a rail, west and south, none at the notch | placed, grid connected | top-place-2 |
 | Partition cells, estimate 17,000 | 33,229 at R = 14 | te-place-3 (synthesis) |
-| Top cells, estimate 11,000 | 5,664, partitions and macros included as cells | top-place-2 (synthesis) |
-| Static IR drop at most 2% a rail at 1.25 times peak | not run | |
+| Top cells, estimate 11,000 | 5,724, partitions and macros included as cells | top-place-3 (synthesis) |
+| Static IR drop, partition share 0.64% at the workload | VDD 0.045%, VSS 0.051% over the block pins, 90.1 mW | signoff-te-1 |
+| Static IR drop at the top's real taps, 0.96% at the workload | not run | |
 | Current density under 70% of the DC limit | not run | |
-| DRC and LVS clean | partition: detailed router ends with 0 violations; sign-off decks not yet run to the end | te-route-1 |
+| DRC and LVS clean | partition: DRC 0 markers, LVS clean; top not run | signoff-te-1 |
 | Scan and BIST shown on the final netlist | partition routed netlist: BIST fault check and scan shift pass, four-state check fails on `scan_out` | project-checks-1 |
 
 ## What is closed and what is open
@@ -45,8 +47,9 @@ size, the self-checking testbench (all 11 runs pass; coverage 99.45% of lines an
 mutants caught 29 of 30 and 18 of 20 at the top, 28 of 30 and 16 of 20 at the partition), the
 constraints of the three modes at both levels with early sign-off passing, placement of both levels on
 their designed floorplans, the partition routed to GDS, and the project's own four-state, BIST fault
-and scan shift checks. Open: the whole sign-off run at both levels, the top's placement again with the
-registered BIST broadcast and its routing, the hand-off views, the power-grid analysis at the real taps
+and scan shift checks. Open: the whole sign-off run at both levels (the partition's first one passes all but
+the rtl comparison, the memory read-data capacitance at the slow corner and the record, listed in
+`signoff/pending`), the top's last 0.04 ns after its clock tree and its routing, the hand-off views, the power-grid analysis at the real taps
 and current density, and the scan chain ends (the partition's chains end on data registers without
 reset, so the four-state check sees `scan_out` unknown on the routed netlist, and the top's pclk chain
 ends on a synchronizer's first stage). Mutants that no pin-level test can see are listed in
