@@ -44,7 +44,8 @@ R = 14.
      - The strip is 120 um wide. Partition pins toward the top logic sit in the lowest 180 um of the east
        edge, so only P0's connections use the strip, and configuration, BIST, frame and test inputs are
        broadcast.
-     - Top global route without overflow, ``make check-floorplan`` (pin sides and strip width). Not run yet.
+     - Top global route without overflow (not run yet), ``make check-floorplan`` (pin sides and strip width),
+       which passes on the placed top (run top-place-2).
    * - 5
      - The PI stage needs the old tone word and the phase stage needs the reference angle and scale, but
        the memory ports are busy with other tones then.
@@ -76,15 +77,16 @@ R = 14.
      - The mode table holds every test input at both levels. ``bist_en`` is registered in each partition,
        functional enables are held low while it or its registered copy is high, BIST clock pins are tied to
        the clock pins, and the controller idles on each side of a change.
-     - Sign-off timing in ``func``, ``shift`` and ``mbist`` at both levels, ``+test=bist`` on the final
-       netlist. Not run yet on a netlist.
+     - Sign-off timing in ``func``, ``shift`` and ``mbist`` at both levels (the partition passes in run
+       signoff-te-1, the top is not run yet), ``+test=bist`` in the partition's gate simulation (passes in
+       signoff-te-1).
    * - 9
      - Four 512x32 macros rotated to face west need 2.74 mm in an arm 1.87 mm tall.
      - medium
      - Two face-to-face pairs (R0 over MX) around 80 um register channels form one 1,039 um column at the
        east side of the arm, channel mouths west.
-     - ``make check-floorplan`` (macro orientation and pin-edge facing), top global route without overflow.
-       Not run yet.
+     - ``make check-floorplan`` (macro orientation and pin-edge facing), which passes on the placed top (run
+       top-place-2), and the top's global route without overflow (not run yet).
    * - 10
      - A host tone word replaces the write-back, but ``upd_word`` still carries the loop's word.
      - low

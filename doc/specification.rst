@@ -794,7 +794,9 @@ add, the limit is divided between them:
 Sign-off measures the drop at the workload's power, so each limit is its share divided by 1.25. The workload
 is the peak case: all 1,024 tones tracking full-scale uncorrelated input while 1,024-cycle frames drain at
 full rate. The first estimate, 60 mW a partition and 40 mW for the top at the typical corner (about 290 mA a
-rail at 1.25 times), predates synthesis and is replaced by the sign-off power of the workload.
+rail at 1.25 times), predated synthesis. The partition's first sign-off run measured 90.1 mW on the workload
+at the typical corner (run signoff-te-1), half as much again, and the top grid is sized from the measured
+figures.
 
 The partition grid uses Metal5 straps across the macros' Metal4 supply pins and TopMetal1 straps, and both
 rails are block pins on TopMetal1. The top grid is TopMetal2 (horizontal, power only) over TopMetal1, fed by
