@@ -40,7 +40,9 @@ The three misses stand in ``signoff/pending``:
 * rtl: 271 of 3,692 registers, among them ``u_phase_dissipation.shift_carry[0]`` and
   ``u_circle_transform.x_out[1]`` to ``[20]``, and the ``A_MEN`` and ``A_REN`` inputs of the phase and word
   memories, are listed as unmatched in ``rtl/points.txt``, while equivalence with the synthesized netlist,
-  gate simulation of all 11 runs and the outputs' proof pass. The cause was not found in this session.
+  gate simulation of all 11 runs and the outputs' proof pass. Synthesis flattens small unpacked arrays into one vector under the first element's name
+  (``shift_carry[0][0..11]``), so the comparison cannot pair those registers; packed arrays in the RTL or a
+  naming step in synthesis, and a new route, are the fix.
 * electrical: five memory read-data pins exceed their 64 fF limit at the slow corner, worst
   ``u_phase_memory`` ``A_DOUT[5]`` at 71.07 fF. Repair judged those nets on an estimate that the routed wire
   exceeded by up to 11%; the ECO round that followed buffers with a 10% margin.
