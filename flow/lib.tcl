@@ -385,6 +385,38 @@ proc clear_other_nets {net layer x0 y0 x1 y1 space} {
   }
 }
 
+# Buffer each memory output whose extracted load exceeds a limit (pF), beside the pin and just
+# outside its keep-out. repair_design misses these on a routed database, since it judges wires
+# by its own estimate rather than by the parasitics that were read.
+proc buffer_macro_outputs {limit} {
+  set block [ord::get_db_block]
+  set_max_capacitance $limit [current_design]
+  with_output_to_variable report {
+    report_check_types -max_capacitance -violators
+  }
+  set_max_capacitance 1.0 [current_design]
+  set count 0
+  foreach line [split $report "\n"] {
+    if {[llength $line] < 4 || ![string match *VIOLATED* $line]} continue
+    set name [lindex $line 0]
+    set inst [$block findInst [file dirname $name]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    set pin [[$inst findITerm [file tail $name]] getBBox]
+    set macro [$inst getBBox]
+    set x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set gap [expr {$::env(MACRO_PIN_KEEPOUT) + 2}]
+    if {[$pin yMin] > ([$macro yMin] + [$macro yMax]) / 2} {
+      set y [expr {[ord::dbu_to_microns [$pin yMax]] + $gap}]
+    } else {
+      set y [expr {[ord::dbu_to_microns [$pin yMin]] - $gap - 4}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects [get_pins $name]]] \
+      -location [list $x $y] -buffer_name eco_output_buffer_$count
+    incr count
+  }
+  puts "eco: buffered $count memory outputs loaded over [expr {$limit * 1000}] fF"
+}
+
 # Repair timing on a routed database in one incremental round
 # Unchanged cells are locked around legalization, so only new and resized cells move, and
 # the wires of every net whose pins changed are rebuilt by the incremental router.
@@ -400,9 +432,8 @@ proc repair_round {spef_dir} {
     dict set before [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   }
-  # Buffer nets over their capacitance limit with margin, since the routed wire of a
-  # long macro output net came out up to 11% over the estimate that repair used
-  repair_design -cap_margin 10
+  # Keep the memories' outputs under 90% of their 64 fF limit
+  buffer_macro_outputs 0.0576
   repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -16,4 +16,4 @@ print-abstract:
 	  TYP_LIB_FILES=\"$(TYP_LIB_FILES)\"
 
 print-eco:
-	@echo export FLOW_SDC=$(FLOW_SDC) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) FILL_CELLS=\"sg13g2_fill_1 sg13g2_fill_2\"
+	@echo export FLOW_SDC=$(FLOW_SDC) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) MACRO_PIN_KEEPOUT=$(MACRO_PIN_KEEPOUT) FILL_CELLS=\"sg13g2_fill_1 sg13g2_fill_2\"

@@ -135,5 +135,5 @@ included.
 The flow scripts of the placement and clock-tree runs are the ones committed in c869af1, and those of
 te-route-1 the ones committed in ff8930c. The records below explain the runs
 that decided something: :doc:`te-place-1`, :doc:`te-place-2`, :doc:`te-place-3`, :doc:`te-route-1`,
-:doc:`signoff-te-1`, :doc:`top-place-1`, :doc:`top-cts-2` and :doc:`top-cts-3`. The project's own checks are in :doc:`project-checks-1` and the mutants in
+:doc:`signoff-te-1`, :doc:`signoff-te-2`, :doc:`top-place-1`, :doc:`top-cts-2` and :doc:`top-cts-3`. The project's own checks are in :doc:`project-checks-1` and the mutants in
 :doc:`mutants-1`.

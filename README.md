@@ -17,27 +17,28 @@ The picture is the top after placement (run top-place-3 in [runs/runs.rst](runs/
 ## Targets and results
 
 The design is **not signed off**. Figures come from commit 794eb87 and the runs named beside them.
-Physical figures are from the flow's own reports, except those marked signoff-te-1, the partition's first
-whole `signoff` run (verdict FAIL on three items, listed in `signoff/pending`). The top has had no
-whole run yet.
+Physical figures are from the flow's own reports, except those marked signoff-te-1 and signoff-te-2, the
+partition's whole `signoff` runs before and after its ECO rounds. The partition now stands open on two
+items, listed in `signoff/pending`: the rtl comparison, which cannot pair 271 registers that synthesis
+flattened from small arrays, and the record row. The top has had no whole run yet.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Throughput 4 samples a cycle | 4.0 | testbench `+test=workload`, `signoff --only bench` |
 | Retune latency at most 32 cycles | 26 cycles (R = 14) | testbench `+test=workload` |
-| Core clock 8.333 ns at slow 1.08 V 125 C with 5% OCV, partition | +0.176 ns setup in every mode with extracted parasitics | signoff-te-1 |
+| Core clock 8.333 ns at slow 1.08 V 125 C with 5% OCV, partition | +0.177 ns setup in every mode with extracted parasitics | signoff-te-2 |
 | Core clock, top | placed WNS +0.39 ns; after clock tree -0.04 ns | top-place-3, top-cts-3 (flow reports) |
-| Hold at the fast corner | partition +0.009 ns (signoff-te-1); top +0.06 ns after its clock tree (flow report) | signoff-te-1, top-cts-3 |
+| Hold at the fast corner | partition +0.064 ns; top +0.06 ns after its clock tree (flow report) | signoff-te-2, top-cts-3 |
 | Partition start utilization 54% | core sized at 54%, 1803 x 862 um | te-place-3 |
 | Channels between partitions at most 50 um | 41.65 um | top-place-2 |
 | Notched outline, 40% of width by 45% of height | die 3295.6 x 3722.7 um, notch from 0.6 W and 0.55 H | top-place-2 |
 | Five TopMetal2 taps a rail, west and south, none at the notch | placed, grid connected | top-place-2 |
 | Partition cells, estimate 17,000 | 33,229 at R = 14 | te-place-3 (synthesis) |
 | Top cells, estimate 11,000 | 5,724, partitions and macros included as cells | top-place-3 (synthesis) |
-| Static IR drop, partition share 0.64% at the workload | VDD 0.045%, VSS 0.051% over the block pins, 90.1 mW | signoff-te-1 |
+| Static IR drop, partition share 0.64% at the workload | 0.051% over the block pins at 90.2 mW | signoff-te-2 |
 | Static IR drop at the top's real taps, 0.96% at the workload | not run | |
 | Current density under 70% of the DC limit | not run | |
-| DRC and LVS clean | partition: DRC 0 markers, LVS clean; top not run | signoff-te-1 |
+| DRC and LVS clean | partition: DRC 0 markers, LVS clean; top not run | signoff-te-2 |
 | Scan and BIST shown on the final netlist | partition routed netlist: BIST fault check and scan shift pass, four-state check fails on `scan_out` | project-checks-1 |
 
 ## What is closed and what is open
@@ -47,9 +48,8 @@ size, the self-checking testbench (all 11 runs pass; coverage 99.45% of lines an
 mutants caught 29 of 30 and 18 of 20 at the top, 28 of 30 and 16 of 20 at the partition), the
 constraints of the three modes at both levels with early sign-off passing, placement of both levels on
 their designed floorplans, the partition routed to GDS, and the project's own four-state, BIST fault
-and scan shift checks. Open: the whole sign-off run at both levels (the partition's first one passes all but
-the rtl comparison, the memory read-data capacitance at the slow corner and the record, listed in
-`signoff/pending`), the top's last 0.04 ns after its clock tree and its routing, the hand-off views, the power-grid analysis at the real taps
+and scan shift checks. Open: sign-off at both levels (the partition passes all but the rtl comparison and the record,
+listed in `signoff/pending`; the top has had no whole run), the top's last 0.04 ns after its clock tree and its routing, the hand-off views, the power-grid analysis at the real taps
 and current density, and the scan chain ends (the partition's chains end on data registers without
 reset, so the four-state check sees `scan_out` unknown on the routed netlist, and the top's pclk chain
 ends on a synchronizer's first stage). Mutants that no pin-level test can see are listed in
