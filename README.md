@@ -16,7 +16,7 @@ The picture is the top after placement (run top-place-3 in [runs/runs.rst](runs/
 
 ## Targets and results
 
-The design is **not signed off**. Figures come from commit 794eb87 and the runs named beside them.
+The design is **not signed off**. Figures come from commit 8d395ba and the runs named beside them.
 Physical figures are from the flow's own reports, except those marked signoff-te-1 and signoff-te-2, the
 partition's whole `signoff` runs before and after its ECO rounds. The partition now stands open on two
 items, listed in `signoff/pending`: the rtl comparison, which cannot pair 271 registers that synthesis
