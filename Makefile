@@ -120,6 +120,22 @@ tone_engine-eco-final: build/tone_engine/eco.odb
 	ln -sf results/ihp-sg13g2/tone_engine/eco/6_final.odb build/tone_engine/final.odb
 	ln -sf results/ihp-sg13g2/tone_engine/eco/6_final.gds build/tone_engine/final.gds
 
+# Hand-off views of each finished block: layout, abstract, timing views one corner a session,
+# netlist, parasitics and constraints, each from the database that final.odb names
+.PHONY: handoff
+handoff: $(PARTITION_VIEW)
+	for block in $(BLOCKS); do \
+	  test -e build/$$block/final.odb || { echo "handoff: build/$$block/final.odb missing"; exit 1; }; \
+	  results=$$(dirname $$(readlink -f build/$$block/final.odb)); \
+	  out=build/handoff/$$block; rm -rf $$out; mkdir -p $$out; \
+	  for file in 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
+	    test -s $$results/$$file || { echo "handoff: $$results/$$file missing"; exit 1; }; \
+	    cp $$results/$$file $$out/$$block.$${file##*.}; \
+	  done; \
+	done
+	cp build/tone_engine/tone_engine.lef build/tone_engine/tone_engine_{slow,typ,fast}.lib build/handoff/tone_engine/
+	ls -l build/handoff/*
+
 check-floorplan:
 	scripts/check_floorplan.sh tone_engine build/tone_engine/placed.odb
 	scripts/check_floorplan.sh opah_trk build/opah_trk/placed.odb

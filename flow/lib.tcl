@@ -176,11 +176,41 @@ proc snake {flops} {
     if {$row % 2} { set slice [lreverse $slice] }
     lappend ordered {*}$slice
   }
+  # Where the strip has flops with a reset pin in use, end on one of them, so that the scan
+  # output is known from reset on
+  set need_reset 0
+  foreach entry $ordered {
+    if {[has_reset [lindex $entry 0]]} { set need_reset 1; break }
+  }
   for {set turn 0} {$turn < [llength $ordered]} {incr turn} {
-    if {![driven_by_port [[[lindex $ordered end 0] findITerm D] getNet]]} break
+    if {[chain_end_ok [lindex $ordered end 0] $need_reset]} break
     set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
   }
+  if {![chain_end_ok [lindex $ordered end 0] $need_reset]} {
+    error "no flop in the strip can end a chain"
+  }
   return $ordered
+}
+
+# True when a flop's reset pin is driven by logic rather than a tie cell
+proc has_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A chain may end on a flop that is no synchronizer's first stage (by its data from a port
+# or by its name in sync_2ff) and, where asked, that has a reset
+proc chain_end_ok {inst need_reset} {
+  if {[driven_by_port [[$inst findITerm D] getNet]]} { return 0 }
+  if {[string match *first_stage* [$inst getName]]} { return 0 }
+  if {$need_reset && ![has_reset $inst]} { return 0 }
+  return 1
 }
 
 # Link flops from a head net, and return the net of the last flop's output
@@ -477,4 +507,105 @@ proc read_views {} {
   define_corners slow fast
   foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
   foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+}
+
+# Return a location (dbu) just outside a hard block's edge beside one of its pins, clear of a
+# keep-out, for a cell of the given master
+proc beside_block_pin {iterm master gap} {
+  set box [[$iterm getInst] getBBox]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set distances [list \
+    west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+    south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+  set side west
+  foreach {edge distance} $distances {
+    if {$distance < [dict get $distances $side]} { set side $edge }
+  }
+  switch $side {
+    west { return [list [expr {[$box xMin] - $gap - [$master getWidth]}] $y] }
+    east { return [list [expr {[$box xMax] + $gap}] $y] }
+    south { return [list $x [expr {[$box yMin] - $gap - [$master getHeight]}]] }
+    north { return [list $x [expr {[$box yMax] + $gap}]] }
+  }
+}
+
+# Put an antenna diode on a net at a location (dbu), to be legalized later
+proc add_diode {master net location name} {
+  set diode [odb::dbInst_create [ord::get_db_block] $master $name]
+  [$diode findITerm A] connect $net
+  $diode setLocation {*}$location
+  $diode setPlacementStatus PLACED
+  return $diode
+}
+
+# Place a diode beside each input of every instance of a hard block, and beside each gate input
+# that the block's outputs drive. The block's abstract carries no antenna values, so the router
+# cannot see these nets' ratios.
+proc add_block_diodes {block_master diode_name keepout} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster $diode_name]
+  set gap [ord::microns_to_dbu [expr {$keepout + 1.0}]]
+  set inputs 0
+  set loads 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $block_master} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      if {[$iterm isInputSignal]} {
+        add_diode $diode $net [beside_block_pin $iterm $diode $gap] "partition_input_diode_$inputs"
+        incr inputs
+        continue
+      }
+      if {![$iterm isOutputSignal]} continue
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        if {![$load isInputSignal] || [[$load_inst getMaster] getName] eq $block_master} continue
+        if {[[$load_inst getMaster] isBlock]} {
+          set location [beside_block_pin $load $diode $gap]
+        } else {
+          set location [list [[$load_inst getBBox] xMax] [[$load_inst getBBox] yMin]]
+        }
+        add_diode $diode $net $location "partition_load_diode_$loads"
+        incr loads
+      }
+    }
+  }
+  puts "antenna diodes: $inputs at $block_master inputs, $loads at gates that it drives"
+}
+
+# Move each port's pin shapes along the edge onto the nearest routing track of its layer
+proc snap_pins_to_tracks {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      set shapes {}
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set grid [$block findTrackGrid $layer]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          lassign [$grid getGridPatternY 0] origin count step
+          set center [expr {([$box yMin] + [$box yMax]) / 2}]
+          set shift [expr {$origin + round(double($center - $origin) / $step) * $step - $center}]
+          lappend shapes [list $layer [$box xMin] [expr {[$box yMin] + $shift}] [$box xMax] [expr {[$box yMax] + $shift}]]
+        } else {
+          lassign [$grid getGridPatternX 0] origin count step
+          set center [expr {([$box xMin] + [$box xMax]) / 2}]
+          set shift [expr {$origin + round(double($center - $origin) / $step) * $step - $center}]
+          lappend shapes [list $layer [expr {[$box xMin] + $shift}] [$box yMin] [expr {[$box xMax] + $shift}] [$box yMax]]
+        }
+        if {$shift != 0} { incr moved }
+      }
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      foreach shape $shapes { odb::dbBox_create $bpin {*}$shape }
+      $bpin setPlacementStatus $status
+    }
+  }
+  puts "pins moved onto tracks: $moved"
 }

@@ -53,6 +53,9 @@ export PLACE_DENSITY = 0.62
 export POST_RESIZE_TCL = $(FLOW_DIR)/supply_connect.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The memories' read data pins allow 64 fF at the slow corner, and the extracted load of their
+# long nets to the read registers came out about 11% over the estimate that repair reads
+export CAP_MARGIN = 15
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8

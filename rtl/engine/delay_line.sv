@@ -9,7 +9,7 @@ module delay_line #(
   output logic [WIDTH-1:0] data_out
 );
 
-  logic [WIDTH-1:0] stage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] stage;
 
   always_ff @(posedge clk) begin
     stage[0] <= data_in;

@@ -27,9 +27,9 @@ module phase_dissipation #(
   logic [WIDTH+7:0]                product_high;
   logic [WIDTH+15-PRODUCT_SHIFT:0] product_scaled;
   logic [14:0]                     dissipation;
-  logic [15:0]                     filter_state [4];
-  logic signed [15:0]              phase_carry [3];
-  logic [3:0]                      shift_carry [3];
+  logic [3:0][15:0]                filter_state;
+  logic [2:0][15:0]                phase_carry;
+  logic [2:0][3:0]                 shift_carry;
   logic signed [16:0]              filter_error;
   logic signed [16:0]              filter_step;
   logic [15:0]                     filter_next;

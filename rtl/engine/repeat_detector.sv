@@ -11,7 +11,7 @@ module repeat_detector (
   localparam int HISTORY = 31;
 
   logic [HISTORY-1:0] history_taken;
-  logic [7:0]         history_tone [HISTORY];
+  logic [HISTORY-1:0][7:0] history_tone;
   logic [HISTORY-1:0] match;
 
   // Compare with the last 31 slots that were not dropped

@@ -48,7 +48,7 @@ module sequencer #(
   logic [REPORT_STAGE:2] valid;
   logic [REPORT_STAGE:2] tag;
   logic [REPORT_STAGE:2] frame_start;
-  logic [7:0]            tone [2:REPORT_STAGE];
+  logic [REPORT_STAGE:2][7:0] tone;
 
   // Drop a repeated slot before any memory access
   assign first_live = slot_present & ~drop;

@@ -36,7 +36,7 @@ module result_drain (
   logic [2:0]  read_last;
   logic        arrive_valid;
   logic [32:0] arrive_entry;
-  logic [32:0] queue_entry [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][32:0] queue_entry;
   logic [2:0]  queue_head;
   logic [2:0]  queue_tail;
   logic [2:0]  queue_count;
