@@ -17,8 +17,8 @@ results = build/$(1)/results/ihp-sg13g2/$(1)/base
 # Environment that the flow's own scripts read outside the stock flow
 views = eval "$$(make --no-print-directory -s -f flow/$(1)/setup.mk -f flow/views.mk PROJECT_ROOT=$(PROJECT_ROOT) print-views)"
 
-.PHONY: all ci ci-place check-floorplan early clean tone_engine-abstract tone_engine-eco-final
-all: opah_trk-cts
+.PHONY: all ci ci-place check-floorplan early clean tone_engine-abstract
+all: handoff
 
 # Stages of each block
 define block_stages
@@ -67,7 +67,7 @@ PARTITION_VIEW = build/tone_engine/tone_engine_slow.lib
 # parasitics, by PARTITION_STAGE=cts.
 PARTITION_STAGE ?= final
 tone_engine-abstract:
-	test -e build/tone_engine/$(PARTITION_STAGE).odb || $(MAKE) --no-print-directory tone_engine-$(PARTITION_STAGE)
+	test -e build/tone_engine/$(PARTITION_STAGE).odb || $(MAKE) --no-print-directory tone_engine-$(if $(filter final,$(PARTITION_STAGE)),closed,$(PARTITION_STAGE))
 	$(MAKE) --no-print-directory $(PARTITION_VIEW)
 $(PARTITION_VIEW): build/tone_engine/$(PARTITION_STAGE).odb
 	eval "$$(make --no-print-directory -s -f flow/tone_engine/setup.mk -f flow/views.mk PROJECT_ROOT=$(PROJECT_ROOT) print-abstract)"; \
@@ -97,33 +97,43 @@ ci-place: tone_engine-place
 	done
 	scripts/check_floorplan.sh tone_engine build/tone_engine/placed.odb
 
-# Timing ECO round on each routed block, from sign-off's parasitics
+# Timing ECO round on each routed block, from sign-off's parasitics (ECO_SPEF_DIR, by default
+# those of the last whole run). eco-final finishes the ECO database as a flow variant of its own,
+# with the final report, the GDS and the hand-off names pointing at it. closed makes one round
+# from sign-off's parasitics of the routed database, unless the ECO database is already newer.
+eco_results = build/$(1)/results/ihp-sg13g2/$(1)/eco
 define block_eco
-.PHONY: $(1)-eco
+.PHONY: $(1)-eco $(1)-eco-final $(1)-closed
 $(1)-eco:
 	$$(call views,$(1)); eval "$$$$(make --no-print-directory -s -f flow/$(1)/setup.mk -f flow/views.mk PROJECT_ROOT=$(PROJECT_ROOT) print-eco)"; \
-	  ECO_ODB=build/$(1)/final.odb ECO_SPEF_DIR=build/signoff/$(1)/parasitics ECO_OUT=build/$(1)/eco.odb \
+	  ECO_ODB=build/$(1)/final.odb ECO_SPEF_DIR=$$(or $$(ECO_SPEF_DIR),build/signoff/$(1)/parasitics) ECO_OUT=build/$(1)/eco.odb \
 	  REPORTS_DIR=build/$(1) taskset -c $(CPUS) openroad -no_init -threads $(THREADS) -exit flow/$(1)/eco.tcl \
 	  -log build/$(1)/eco.log
+$(1)-eco-final: build/$(1)/eco.odb
+	mkdir -p $(call eco_results,$(1))
+	cp build/$(1)/eco.odb $(call eco_results,$(1))/6_1_fill.odb
+	cp $(call results,$(1))/5_route.sdc $(call eco_results,$(1))/5_route.sdc
+	cp $(call results,$(1))/5_route.sdc $(call eco_results,$(1))/6_1_fill.sdc
+	$$(call orfs,$(1),FLOW_VARIANT=eco do-6_report do-6_final.sdc do-gds)
+	ln -sf results/ihp-sg13g2/$(1)/eco/6_final.odb build/$(1)/final.odb
+	ln -sf results/ihp-sg13g2/$(1)/eco/6_final.gds build/$(1)/final.gds
+$(1)-closed: $(1)-final
+	if [ ! $(call eco_results,$(1))/6_final.odb -nt $(call results,$(1))/6_final.odb ]; then \
+	  signoff run signoff/$(1).toml --only parasitics --out build/eco/$(1) && \
+	  $$(MAKE) --no-print-directory $(1)-eco ECO_SPEF_DIR=build/eco/$(1)/parasitics && \
+	  $$(MAKE) --no-print-directory $(1)-eco-final; \
+	fi
+	ln -sf results/ihp-sg13g2/$(1)/eco/6_final.odb build/$(1)/final.odb
+	ln -sf results/ihp-sg13g2/$(1)/eco/6_final.gds build/$(1)/final.gds
 endef
 $(foreach block,$(BLOCKS),$(eval $(call block_eco,$(block))))
 
-# Finish the partition's ECO database as a flow variant of its own, with the final report,
-# the GDS and the hand-off names pointing at it
-ECO_RESULTS = build/tone_engine/results/ihp-sg13g2/tone_engine/eco
-tone_engine-eco-final: build/tone_engine/eco.odb
-	mkdir -p $(ECO_RESULTS)
-	cp build/tone_engine/eco.odb $(ECO_RESULTS)/6_1_fill.odb
-	cp $(call results,tone_engine)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(call results,tone_engine)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(call orfs,tone_engine,FLOW_VARIANT=eco do-6_report do-6_final.sdc do-gds)
-	ln -sf results/ihp-sg13g2/tone_engine/eco/6_final.odb build/tone_engine/final.odb
-	ln -sf results/ihp-sg13g2/tone_engine/eco/6_final.gds build/tone_engine/final.gds
+TOP_VIEW = build/opah_trk/opah_trk_slow.lib
 
 # Hand-off views of each finished block: layout, abstract, timing views one corner a session,
 # netlist, parasitics and constraints, each from the database that final.odb names
 .PHONY: handoff
-handoff: $(PARTITION_VIEW)
+handoff: opah_trk-closed $(TOP_VIEW)
 	for block in $(BLOCKS); do \
 	  test -e build/$$block/final.odb || { echo "handoff: build/$$block/final.odb missing"; exit 1; }; \
 	  results=$$(dirname $$(readlink -f build/$$block/final.odb)); \
@@ -133,8 +143,20 @@ handoff: $(PARTITION_VIEW)
 	    cp $$results/$$file $$out/$$block.$${file##*.}; \
 	  done; \
 	done
-	cp build/tone_engine/tone_engine.lef build/tone_engine/tone_engine_{slow,typ,fast}.lib build/handoff/tone_engine/
+	for block in $(BLOCKS); do \
+	  cp build/$$block/$$block.lef build/$$block/$${block}_{slow,typ,fast}.lib build/handoff/$$block/; \
+	done
 	ls -l build/handoff/*
+
+# Timing views of the finished top, one corner a session, for the chip that instantiates it
+$(TOP_VIEW): build/opah_trk/final.odb
+	eval "$$(make --no-print-directory -s -f flow/opah_trk/setup.mk -f flow/views.mk PROJECT_ROOT=$(PROJECT_ROOT) print-abstract)"; \
+	odb=$$(readlink -f $<); \
+	for corner in fast typ slow; do \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$$odb ABSTRACT_SPEF=$${odb%.odb}.spef ABSTRACT_DIR=build/opah_trk \
+	    taskset -c $(CPUS) openroad -no_init -threads $(THREADS) -exit flow/abstract.tcl \
+	    > build/opah_trk/abstract_$$corner.log 2>&1 || exit 1; \
+	done
 
 check-floorplan:
 	scripts/check_floorplan.sh tone_engine build/tone_engine/placed.odb
@@ -167,3 +189,17 @@ scan-shift:
 	scripts/scan_shift.sh $(SCAN_PARTITION) $(SCAN_TOP)
 
 checks: four-state bist-fault scan-shift
+
+# Flat timing of the top over four copies of the routed partition, each mode at the slow
+# and fast corners (inputs by TOP_NETLIST, TOP_SPEF, PARTITION_NETLIST, PARTITION_SPEF)
+.PHONY: flat-timing
+flat-timing:
+	FLAT_THREADS=$(THREADS) taskset -c $(CPUS) scripts/flat_timing.sh
+
+# Supply current density at 1.25 times the workload against 70% of the technology's DC limits,
+# with IR-drop and current-density maps, from each level's sign-off ir folder
+CURRENT_LEVELS ?= $(BLOCKS)
+
+.PHONY: current-density
+current-density:
+	status=0; for level in $(CURRENT_LEVELS); do python3 scripts/current_density.py $$level || status=1; done; exit $$status

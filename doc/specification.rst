@@ -848,3 +848,11 @@ BIST run, which leaves every memory word at zero. Its runs are chosen with ``+te
    * - ``absent_tone``
      - a tone without valid samples reports the absent marker and the frame still closes, and tones visited
        twice after a frame start, first without a sample, report the first visit
+
+RTL freeze
+----------
+
+The RTL under ``rtl/`` is frozen from commit 2fca6d5, the last change that the first full pass through layout
+and sign-off called for (register arrays packed so that every register keeps its name through synthesis). A
+later RTL change needs a reason from a sign-off or flow report, a review finding or a failing test, which its
+commit message names, and it restarts both levels from synthesis.

@@ -149,7 +149,7 @@ proc scan_flops {{clock ""}} {
 
 # Follow a clock net back through buffers and clock gates to its port
 proc clock_port {net} {
-  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -450,7 +450,46 @@ proc buffer_macro_outputs {limit} {
 # Repair timing on a routed database in one incremental round
 # Unchanged cells are locked around legalization, so only new and resized cells move, and
 # the wires of every net whose pins changed are rebuilt by the incremental router.
-proc repair_round {spef_dir} {
+# Buffer the macro inputs whose slew is over a share of the limit, one buffer a net in front
+# of the macro's pins
+proc buffer_macro_inputs {limit} {
+  set block [ord::get_db_block]
+  set_max_transition $limit [current_design]
+  with_output_to_variable report {
+    report_check_types -max_slew -violators
+  }
+  set_max_transition 10.0 [current_design]
+  set loads {}
+  foreach line [split $report "\n"] {
+    if {[llength $line] < 4 || ![string match *VIOLATED* $line]} continue
+    set name [lindex $line 0]
+    set inst [$block findInst [file dirname $name]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm [file tail $name]]
+    if {![$iterm isInputSignal]} continue
+    dict lappend loads [[$iterm getNet] getName] $name
+  }
+  set count 0
+  dict for {net pins} $loads {
+    set first [lindex $pins 0]
+    set inst [$block findInst [file dirname $first]]
+    set pin [[$inst findITerm [file tail $first]] getBBox]
+    set macro [$inst getBBox]
+    set x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set gap [expr {$::env(MACRO_PIN_KEEPOUT) + 2}]
+    if {[$pin yMin] > ([$macro yMin] + [$macro yMax]) / 2} {
+      set y [expr {[ord::dbu_to_microns [$pin yMax]] + $gap}]
+    } else {
+      set y [expr {[ord::dbu_to_microns [$pin yMin]] - $gap - 4}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pins] -location [list $x $y] \
+      -buffer_name eco_input_buffer_$count
+    incr count
+  }
+  puts "eco: buffered $count memory input nets with slew over $limit ns"
+}
+
+proc repair_round {spef_dir {design_margin ""}} {
   set block [ord::get_db_block]
   foreach corner {slow fast} {
     read_spef -corner $corner [lindex [glob $spef_dir/${corner}_*.spef] 0]
@@ -464,7 +503,12 @@ proc repair_round {spef_dir} {
   }
   # Keep the memories' outputs under 90% of their 64 fF limit
   buffer_macro_outputs 0.0576
-  repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  # Keep the memories' inputs under 90% of their 0.595 ns slew limit
+  buffer_macro_inputs 0.536
+  if {$design_margin ne ""} {
+    repair_design -cap_margin $design_margin -slew_margin $design_margin
+  }
+  repair_timing -setup -hold -setup_margin 0.05 -hold_margin $::env(HOLD_SLACK_MARGIN)
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]} continue
@@ -608,4 +652,268 @@ proc snap_pins_to_tracks {} {
     }
   }
   puts "pins moved onto tracks: $moved"
+}
+
+# Return the clock leaf buffers of the registers that a macro's read data reaches within
+# two gates, most frequent first
+proc read_data_leaves {inst} {
+  set counts {}
+  foreach iterm [$inst getITerms] {
+    if {![string match *_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set nets [list [$iterm getNet]]
+    for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} continue
+          set gate [$load getInst]
+          set clock [$gate findITerm CLK]
+          if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+            foreach driver [[$clock getNet] getITerms] {
+              if {[$driver isOutputSignal]} { dict incr counts [[$driver getInst] getName] }
+            }
+          } elseif {![[$gate getMaster] isBlock]} {
+            foreach output [$gate getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  set names {}
+  foreach {name count} [lsort -integer -decreasing -stride 2 -index 1 $counts] { lappend names $name }
+  return $names
+}
+
+# Connect held-back macro clock pins to the net that feeds the leaf buffer of the registers
+# capturing the macro's read data, or to a net further up where that one is full, so that the
+# macro is clocked one or more buffers ahead of them
+proc hang_on_register_tree {pins} {
+  set block [ord::get_db_block]
+  set done {}
+  foreach entry $pins {
+    lassign $entry inst pin
+    if {![dict exists $done [$inst getName]]} {
+      set leaves [read_data_leaves $inst]
+      if {![llength $leaves]} { error "no registers capture the read data of [$inst getName]" }
+      set leaf [$block findInst [lindex $leaves 0]]
+      set feed [[$leaf findITerm A] getNet]
+      set pin_count [llength [lsearch -all -exact -index 0 $pins $inst]]
+      # Go up the tree until the net has room for the pins within the fanout limit of 8
+      while {[llength [$feed getITerms]] - 1 + $pin_count > 8} {
+        set driver ""
+        foreach iterm [$feed getITerms] {
+          if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} { error "no room on the tree for [$inst getName]" }
+        set feed [[$driver findITerm A] getNet]
+      }
+      dict set done [$inst getName] $feed
+      puts "clock sinks: [$inst getName] from [$feed getName], ahead of [$leaf getName]"
+    }
+    [$inst findITerm $pin] connect [dict get $done [$inst getName]]
+  }
+}
+
+# Return the latest rising clock arrival at a pin over the loaded corners
+proc clock_arrival {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} { error "no pin $pin_name" }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq ""} { error "no clock arrival at $pin_name" }
+  return $arrival
+}
+
+# Return the mean clock arrival at the registers of one clock net's tree, leaving out
+# the registers behind the given leaf buffers
+proc mean_register_arrival {skip_leaves} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$inst findITerm Q] eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set driver ""
+    foreach iterm [[$clock getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+    }
+    if {![string match clkbuf_leaf_*_clk_regs $driver] || [lsearch -exact $skip_leaves $driver] >= 0} continue
+    set sum [expr {$sum + [clock_arrival [$inst getName]/CLK]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# Return the mean clock arrival at the registers that a list of leaf buffers drive
+proc leaf_register_arrival {leaves} {
+  set sum 0.0
+  set count 0
+  foreach leaf $leaves {
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] ne "CLK"} continue
+      set sum [expr {$sum + [clock_arrival [[$iterm getInst] getName]/CLK]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# Drive the leaf buffers of a strip west of the partition column from buffered ribs that run
+# west along the channels between the partitions, each fed from the tree east of the column
+# at the arrival that brings its registers to the mean of the others
+proc west_clock_ribs {strip_edge step} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_*_clk_regs [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    if {$x < $strip_edge} { lappend leaves $inst }
+  }
+  if {![llength $leaves]} { error "no leaf buffers west of [ord::dbu_to_microns $strip_edge] um" }
+
+  # Rib rows in the strip below the column and in the channels between partitions. The strip
+  # above the column is too narrow for rows beside the partition's keep-out.
+  set boxes [lsort -integer -index 1 [lmap inst [find_macros tone_engine] {
+    set box [$inst getBBox]
+    list [$box xMax] [$box yMin] [$box yMax]
+  }]]
+  set core [$block getCoreArea]
+  set east [expr {[lindex $boxes 0 0] + [ord::microns_to_dbu 15]}]
+  set rows [list [expr {([$core yMin] + [lindex $boxes 0 1]) / 2}]]
+  for {set k 1} {$k < [llength $boxes]} {incr k} {
+    lappend rows [expr {([lindex $boxes [expr {$k - 1}] 2] + [lindex $boxes $k 1]) / 2}]
+  }
+
+  # Assign each leaf to its nearest rib
+  set groups {}
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set best 0
+    for {set r 1} {$r < [llength $rows]} {incr r} {
+      if {abs($y - [lindex $rows $r]) < abs($y - [lindex $rows $best])} { set best $r }
+    }
+    dict lappend groups $best $leaf
+  }
+
+  # Build each rib from the east edge of the column to the strip
+  set ::clock_ribs {}
+  set old_nets {}
+  dict for {r members} $groups {
+    set y [lindex $rows $r]
+    set previous ""
+    set ribs {}
+    for {set x $east; set k 0} {$x > $strip_edge / 2} {set x [expr {$x - $step}]; incr k} {
+      set buffer [odb::dbInst_create $block $master clkbuf_rib_${r}_$k]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block clknet_rib_${r}_$k]
+      $net setSigType CLOCK
+      [$buffer findITerm X] connect $net
+      if {$previous ne ""} { [$buffer findITerm A] connect $previous }
+      lappend ribs $buffer
+      set previous $net
+    }
+    # Fork at the strip into a buffer for the leaves above the rib and one for those below
+    foreach side {above below} {
+      set half {}
+      foreach leaf $members {
+        lassign [$leaf getLocation] lx ly
+        if {($side eq "above") == ($ly >= $y)} { lappend half $leaf }
+      }
+      if {![llength $half]} continue
+      set total 0
+      foreach leaf $half { incr total [lindex [$leaf getLocation] 1] }
+      set fork [odb::dbInst_create $block $master clkbuf_rib_${r}_$side]
+      $fork setLocation [expr {$strip_edge / 4}] [expr {$total / [llength $half]}]
+      $fork setPlacementStatus PLACED
+      set net [odb::dbNet_create $block clknet_rib_${r}_$side]
+      $net setSigType CLOCK
+      [$fork findITerm A] connect $previous
+      [$fork findITerm X] connect $net
+      foreach leaf $half {
+        set input [$leaf findITerm A]
+        lappend old_nets [$input getNet]
+        $input disconnect
+        $input connect $net
+      }
+    }
+    dict set ::clock_ribs $r [list [lindex $ribs 0] $members]
+    puts "clock ribs: rib $r at [ord::dbu_to_microns $y] um, [llength $ribs] buffers, [llength $members] leaf buffers"
+  }
+
+  # Remove the tree buffers left without loads
+  foreach net [lsort -unique $old_nets] {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set driver [[lindex [$net getITerms] 0] getInst]
+      set next [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $next
+    }
+  }
+  detailed_placement
+  global_connect
+}
+
+# Feed each rib from the tree net east of the column whose arrival brings the rib's registers
+# nearest the mean arrival of the other registers, counting about 0.3 ns a millimetre of wire
+# to the rib's first buffer
+proc balance_clock_ribs {search {nearest 0}} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set skip {}
+  dict for {r entry} $::clock_ribs { lappend skip {*}[lmap leaf [lindex $entry 1] {$leaf getName}] }
+  set mean [expr {$nearest ? 0.0 : [mean_register_arrival $skip]}]
+  dict for {r entry} $::clock_ribs {
+    lassign $entry head members
+    set input [$head findITerm A]
+    set current [$input getNet]
+    if {$nearest} {
+      set rib_delay 0.0
+      set wanted 0.0
+    } else {
+      set rib_delay [expr {[leaf_register_arrival $members] - [clock_arrival [$head getName]/A]}]
+      set wanted [expr {$mean - $rib_delay}]
+    }
+    lassign [$head getLocation] hx hy
+    set best ""
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![string match clkbuf_* $name] && ![string match delaybuf_* $name] && ![string match wire* $name]} continue
+      if {[string match clkbuf_rib_* $name] || [string match clkbuf_leaf_* $name] || [string match clkbuf_sram_* $name]} continue
+      set output [$inst findITerm X]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+      if {[clock_port [$output getNet]] ne "clk"} continue
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $hx) + abs($y - $hy)}]
+      if {$distance > $search} continue
+      if {$nearest} {
+        set cost $distance
+      } else {
+        set wire [expr {0.0003 * [ord::dbu_to_microns $distance]}]
+        set cost [expr {abs([clock_arrival $name/X] + $wire - $wanted) + 0.0002 * [ord::dbu_to_microns $distance]}]
+      }
+      if {$best eq "" || $cost < $best_cost} { set best $inst; set best_cost $cost }
+    }
+    if {$best eq ""} { error "no tree buffer within [ord::dbu_to_microns $search] um of rib $r" }
+    if {$current ne "NULL"} { $input disconnect }
+    $input connect [[$best findITerm X] getNet]
+    puts [format "clock ribs: rib %d from %s at %.3f ns, wanted %.3f ns (mean %.3f, rib %.3f)" $r [$best getName] \
+      [clock_arrival [$best getName]/X] $wanted $mean $rib_delay]
+  }
+  estimate_parasitics -placement
+  dict for {r entry} $::clock_ribs {
+    puts [format "clock ribs: rib %d registers at %.3f ns against %.3f" $r [leaf_register_arrival [lindex $entry 1]] $mean]
+  }
+}
+
+# Return the instances of a hard block master
+proc find_macros {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} { lappend found $inst }
+  }
+  return $found
 }

@@ -131,6 +131,36 @@ included.
      - not run
      - not run
      - 59%
+   * - te-route-2
+     - tone_engine
+     - RTL of 2fca6d5, R = 14
+     - routed, GDS, one ECO round
+     - +0.17
+     - 0
+     - 0 violations
+     - 0
+     - 0
+     - 63%
+   * - top-cts-4
+     - opah_trk
+     - RTL of 2fca6d5, partition views of te-route-2's ECO database
+     - clock tree, repair
+     - +0.12
+     - not kept
+     - +0.06
+     - not run
+     - not run
+     - 59%
+   * - top-route-1
+     - opah_trk
+     - RTL of 2fca6d5, partition views of te-route-2's ECO database
+     - routed, GDS
+     - -0.37
+     - -0.88
+     - 74 violations
+     - 0
+     - 0
+     - 59%
 
 The flow scripts of the placement and clock-tree runs are the ones committed in c869af1, and those of
 te-route-1 the ones committed in ff8930c. The records below explain the runs

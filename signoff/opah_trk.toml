@@ -85,3 +85,18 @@ name = "apb_*"
 modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
+
+# Power at the testbench's peak window, fed at the chip's supply taps only
+# The taps are the TopMetal2 pins that flow/opah_trk/taps.tcl places, five a rail: three on the
+# west edge at the middles of u_engine0 to u_engine2 and two on the south edge of the east arm.
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+sources.VDD = [["TopMetal2", 10.0, 3267.56], ["TopMetal2", 10.0, 2307.56], ["TopMetal2", 10.0, 1427.56], ["TopMetal2", 2374.789, 10.0], ["TopMetal2", 2968.488, 10.0]]
+sources.VSS = [["TopMetal2", 10.0, 3227.56], ["TopMetal2", 10.0, 2347.56], ["TopMetal2", 10.0, 1387.56], ["TopMetal2", 2414.789, 10.0], ["TopMetal2", 3008.488, 10.0]]
+
+# The kit's extra rules take over an hour on this die, and a release over 10,000 cells leaves them
+# out as well. The partitions' own runs check them on the partition layout.
+[decks]
+extra_rules = false

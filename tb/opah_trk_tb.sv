@@ -111,6 +111,19 @@ module opah_trk_tb;
   bit reset_entered;
   int split_tones;
 
+  // Loop register write measured while samples flow
+  typedef struct {
+    longint slot;
+    int tone;
+    logic [CANDIDATES-1:0] new_mask;
+  } forked_slot_t;
+  int shift_lane;
+  longint shift_from;
+  longint shift_to;
+  engine_regs_t shift_regs;
+  forked_slot_t forked_slots[$];
+  realtime phase_origin;
+
   // Expected tone updates
   typedef struct {
     longint due;
@@ -283,6 +296,11 @@ module opah_trk_tb;
     bit first;
     bit from_orphan;
     int drift;
+    tone_state_t start_state;
+    visit_t forked;
+    int free_slot;
+    bit fork_regs;
+    logic [CANDIDATES-1:0] new_mask;
     logic [CANDIDATES-1:0] processed;
     expected_update_t entry;
     int h;
@@ -325,6 +343,14 @@ module opah_trk_tb;
       fork_unprocessed(g);
     end
 
+    // Take the written loop register once its window has passed
+    if (lane == shift_lane && cycle > shift_to) begin
+      regs[lane] = shift_regs;
+      shift_lane = -1;
+    end
+    fork_regs = lane == shift_lane && valid && cycle >= shift_from && cycle <= shift_to;
+    new_mask = '0;
+
     // Run every live candidate
     first = 1'b1;
     upd_valid = 1'b0;
@@ -333,6 +359,7 @@ module opah_trk_tb;
     reads = '0;
     for (int c = 0; c < CANDIDATES; c++) begin
       if (alive[g][c] && processed[c]) begin
+        start_state = model_state[g][c];
         v = run_visit(model_state[g][c], valid, sample_i, sample_q, regs[lane], op, rotations);
         if (first) begin
           before_state[g] = model_state[g][c];
@@ -358,8 +385,26 @@ module opah_trk_tb;
         words[c] = v.upd_word;
         reports[c] = v.report;
         reads[c] = v.rdata;
+
+        // Add a candidate that takes the loop register being written
+        if (fork_regs) begin
+          free_slot = -1;
+          for (int f = 0; f < CANDIDATES && free_slot < 0; f++) if (!alive[g][f]) free_slot = f;
+          if (free_slot < 0) begin
+            fail($sformatf("tone %0d has too many open candidates at a loop register write", g));
+          end else begin
+            forked = run_visit(start_state, valid, sample_i, sample_q, shift_regs, op, rotations);
+            model_state[g][free_slot] = forked.next;
+            alive[g][free_slot] = 1'b1;
+            words[free_slot] = forked.upd_word;
+            reports[free_slot] = forked.report;
+            reads[free_slot] = forked.rdata;
+            new_mask[free_slot] = 1'b1;
+          end
+        end
       end
     end
+    if (fork_regs) forked_slots.push_back('{slot: cycle, tone: g, new_mask: new_mask});
     if (op.active && from_orphan) orphan.rdata = reads;
     else if (op.active) pending.rdata = reads;
 
@@ -1346,6 +1391,121 @@ module opah_trk_tb;
     reg_expect(TOP_SLOT_ERRORS, 32'h0);
     check_partition_counters();
     wait_cycles(300);
+    check_register_timing();
+    test_mode_reset();
+  endtask
+
+  // Write KP and KI while samples flow, each access started at one clk and pclk phase.
+  // One rule gives the first slot that takes a loop register write, so KP and KI must agree
+  // on it. Two KP writes around each KI write show that the phase held.
+  task automatic check_register_timing();
+    int kp_offset[3];
+    int ki_offset[2];
+    int compared;
+    logic [15:0] kp;
+    logic [15:0] ki;
+    kp = regs[0].kp;
+    ki = regs[0].ki;
+    tone_absent[250] = 1'b0;
+    phase_origin = -1.0;
+    measure_register_write(0, REG_KP, kp ^ 16'h0155, kp_offset[0]);
+    measure_register_write(0, REG_KI, ki ^ 16'h0033, ki_offset[0]);
+    measure_register_write(0, REG_KP, kp, kp_offset[1]);
+    measure_register_write(0, REG_KI, ki, ki_offset[1]);
+    measure_register_write(0, REG_KP, kp ^ 16'h0155, kp_offset[2]);
+    $display("[cycle %0d] first slots taking a write, from the access start: KP %0d, KI %0d, KP %0d, KI %0d, KP %0d",
+             cycle, kp_offset[0], ki_offset[0], kp_offset[1], ki_offset[1], kp_offset[2]);
+    compared = 0;
+    for (int i = 0; i < 2; i++) begin
+      if (kp_offset[i] > -1000 && kp_offset[i] == kp_offset[i + 1]) begin
+        compared++;
+        if (ki_offset[i] != kp_offset[i]) begin
+          fail($sformatf("KI write applied from slot %0d after its access start, KP writes from %0d", ki_offset[i],
+                         kp_offset[i]));
+        end
+      end
+    end
+    if (compared == 0) fail("bench timing: no two KP writes applied from the same slot to compare a KI write with");
+  endtask
+
+  // Write KP or KI of one lane and find the first slot that takes the new value
+  task automatic measure_register_write(int lane, int index, logic [15:0] value, output int offset);
+    logic [31:0] rdata;
+    bit error;
+    longint start;
+    longint last_old;
+    longint first_new;
+    logic [CANDIDATES-1:0] live;
+    offset = -1000;
+    forked_slots.delete();
+    shift_regs = regs[lane];
+    if (index == REG_KP) shift_regs.kp = value;
+    else shift_regs.ki = value;
+    shift_from = cycle + 1;
+    shift_to = NEVER;
+    shift_lane = lane;
+
+    // Start late enough that slots in the pipeline are in the window, at the phase of the first access
+    wait_cycles(rotations + 8);
+    @(negedge pclk);
+    if (phase_origin < 0.0) phase_origin = $realtime;
+    while ($rtoi(($realtime - phase_origin) / 20.0 + 0.5) % 5 != 0) @(negedge pclk);
+    shift_to = cycle + 48;
+    start = cycle;
+    apb_skip_align = 1'b1;
+    apb_transfer(1'b1, apb_address(lane, REGION_REGS, index), 32'(value), rdata, error);
+    if (error) fail($sformatf("loop register %0d write answered PSLVERR", index));
+    if (apb_end_cycle > shift_to) fail("bench timing: loop register write outlasted its window");
+    while (cycle < shift_to + latency + 4) wait_cycles(1);
+
+    // Sort the window's slots by the value that their tone update showed
+    last_old = -1;
+    first_new = NEVER;
+    foreach (forked_slots[i]) begin
+      live = alive[forked_slots[i].tone];
+      if ((live & forked_slots[i].new_mask) == '0) begin
+        if (forked_slots[i].slot > last_old) last_old = forked_slots[i].slot;
+      end else if ((live & ~forked_slots[i].new_mask) == '0) begin
+        if (forked_slots[i].slot < first_new) first_new = forked_slots[i].slot;
+      end
+    end
+    if (first_new == NEVER || last_old < 0) begin
+      fail($sformatf("loop register %0d write: no slot of the window before or after the change", index));
+    end else if (last_old > first_new) begin
+      fail($sformatf("loop register %0d write: slot %0d took the old value after slot %0d took the new one", index,
+                     last_old, first_new));
+    end else if (last_old == first_new - 1) begin
+      offset = int'(first_new - start);
+    end
+
+    // The rule counts from cfg_req, which falls inside the access, and from the partition pins, a cycle later
+    if (first_new != NEVER && (first_new <= start - 6 - rotations || first_new >= apb_end_cycle - 6 - rotations)) begin
+      fail($sformatf("loop register %0d write applied from slot %0d, outside the access at %0d..%0d", index,
+                     first_new, start, apb_end_cycle));
+    end
+  endtask
+
+  // Reset the core in test_mode, where rst_n bypasses its synchronizer.
+  // mbist_done, set by the BIST at the start, must then fall at the first clk edge instead of the third.
+  task automatic test_mode_reset();
+    checking = 1'b0;
+    model_live = 1'b0;
+    if (!mbist_done) fail("mbist_done low before the test_mode reset");
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait_cycles(8);
+    rst_n = 1'b0;
+    wait_cycles(1);
+    if (mbist_done) fail("mbist_done still high one clk cycle after rst_n fell in test_mode");
+    wait_cycles(7);
+    test_mode = 1'b0;
+    wait_cycles(8);
+    rst_n = 1'b1;
+    wait_cycles(40);
+    $display("[cycle %0d] core reset in test_mode acted at the first clk edge", cycle);
+    if (mbist_done) fail("mbist_done high after the core reset");
+    reg_expect(TOP_MBIST_STATUS, 32'h0);
+    reg_expect(TOP_ID, ID_BASE | 32'(rotations));
   endtask
 
   task automatic test_host_absent();
@@ -1452,6 +1612,15 @@ module opah_trk_tb;
     wait_frames(1, 4000);
     wait_cycles(500);
 
+    // End three lanes on a loop register write, so the reset values are read back right after the reset
+    traffic_valid = 1'b0;
+    wait_cycles(QUIET + 2);
+    reg_write(apb_address(0, REGION_REGS, REG_DISS_SHIFT), 32'(regs[0].diss_shift));
+    reg_write(apb_address(1, REGION_REGS, REG_KI), 32'(regs[1].ki));
+    reg_write(apb_address(2, REGION_REGS, REG_KP), 32'(regs[2].kp));
+    wait_cycles(QUIET + 2);
+    traffic_valid = 1'b1;
+
     // Hold a host write in the core and assert rst_n under it
     lane = 3;
     wait_after_slot(lane, 77, 40);
@@ -1490,6 +1659,9 @@ module opah_trk_tb;
     if (apb_end_cycle - apb_start_cycle > 16) fail("access in the first pclk cycle after rst_n rose was not answered at once");
     while (cycle < reset_release_cycle + 8) wait_cycles(1);
     core_held = 1'b0;
+    reg_expect(apb_address(0, REGION_REGS, REG_DISS_SHIFT), 32'h4, 32'hF);
+    reg_expect(apb_address(1, REGION_REGS, REG_KI), 32'h0, 32'hFFFF);
+    reg_expect(apb_address(2, REGION_REGS, REG_KP), 32'h0, 32'hFFFF);
     reg_expect(apb_address(0, REGION_REGS, REG_KP), 32'(regs[0].kp), 32'hFFFF);
     reg_expect(apb_address(1, REGION_REGS, REG_CTRL), 32'h0, 32'h1);
     reg_expect(apb_address(1, REGION_REGS, REG_DISS_SHIFT), 32'h4, 32'hF);
@@ -1623,6 +1795,57 @@ module opah_trk_tb;
     reg_expect(apb_address(lane, REGION_REGS, REG_KP), 32'(regs[lane].kp), 32'hFFFF);
     wait_frames(2, 4000);
     check_frame_counters();
+    refuse_waiting_access();
+  endtask
+
+  // Leave an access waiting behind one that presetn cut off, then reset the core under both
+  task automatic refuse_waiting_access();
+    logic [31:0] rdata;
+    bit error;
+    int lane;
+    int tone;
+    longint reset_cycle;
+    checking = 1'b0;
+    model_live = 1'b0;
+    lane = 2;
+    tone = 40;
+    wait_after_slot(lane, tone, 60);
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = apb_address(lane, REGION_WORD, tone);
+    apb_pwdata = 32'h2424_0000;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    repeat (8) @(negedge pclk);
+    if (apb_pready) fail("tone word write completed long before its slot");
+    #3.1;
+    presetn = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    repeat (4) @(negedge pclk);
+    presetn = 1'b1;
+    apb_skip_align = 1'b1;
+    $display("[cycle %0d] presetn pulsed with a write held in the core, a read of ID now waits for it", cycle);
+    reset_cycle = NEVER;
+    fork
+      apb_transfer(1'b0, TOP_ID, '0, rdata, error);
+      begin
+        wait_cycles(30);
+        rst_n = 1'b0;
+        reset_cycle = cycle;
+        $display("[cycle %0d] rst_n asserted under the waiting read", cycle);
+      end
+    join
+    if (!error) fail("read waiting for an older access completed without PSLVERR across a core reset");
+    if (apb_end_cycle < reset_cycle) fail("read after presetn ended before the older access was finished");
+    if (apb_end_cycle > reset_cycle + 40) fail("waiting read did not end promptly when the core reset");
+    wait_cycles(16);
+    rst_n = 1'b1;
+    wait_cycles(40);
+    reg_expect(TOP_ID, ID_BASE | 32'(rotations));
+    reg_expect(apb_address(lane, REGION_REGS, REG_KP), 32'h0, 32'hFFFF);
   endtask
 
   task automatic test_drain_stall();
@@ -1710,6 +1933,47 @@ module opah_trk_tb;
     for (int k = 0; k < LANES; k++) tone_access(k, tone_ahead(k, 60), REGION_FIT_HIGH, 1'b0, '0, rdata);
     frames_enable(1024);
     wait_frames(1, 4000);
+    cut_bist();
+  endtask
+
+  // Cut a BIST off with a core reset inside its checkerboard background and read what it left.
+  // After the first element (512 writes) and before the solid background (5,120 operations), every
+  // partition word holds 0x5555_5555 or 0xAAAA_AAAA, and a core reset keeps per-tone memory.
+  task automatic cut_bist();
+    logic [31:0] rdata;
+    bit error;
+    int region;
+    int words;
+    checking = 1'b0;
+    model_live = 1'b0;
+    traffic_valid = 1'b0;
+    wait_cycles(64);
+    @(negedge clk);
+    mbist_en = 1'b1;
+    wait_cycles(2200);
+    rst_n = 1'b0;
+    mbist_en = 1'b0;
+    $display("[cycle %0d] BIST cut off by rst_n in its checkerboard background", cycle);
+    wait_cycles(16);
+    rst_n = 1'b1;
+    wait_cycles(40);
+    if (mbist_done || mbist_fail) fail("mbist_done or mbist_fail set after a core reset");
+    reg_expect(TOP_MBIST_STATUS, 32'h0);
+
+    // Read the words of lanes 0 and 2 with samples off, so that only the NCO phase moves
+    words = 0;
+    for (int k = 0; k < LANES; k += 2) begin
+      for (region = REGION_WORD; region <= REGION_FIT_HIGH; region++) begin
+        apb_transfer(1'b0, apb_address(k, region, tone_ahead(k, 60)), '0, rdata, error);
+        if (error) fail($sformatf("lane %0d region %0d read after the cut BIST answered PSLVERR", k, region));
+        else if (rdata != 32'h5555_5555 && rdata != 32'hAAAA_AAAA) begin
+          fail($sformatf("lane %0d region %0d reads 0x%08h after the cut BIST, not a checkerboard background",
+                         k, region, rdata));
+        end
+        words++;
+      end
+    end
+    $display("[cycle %0d] %0d words left by the cut BIST hold a checkerboard background", cycle, words);
   endtask
 
   task automatic test_absent_tone();
@@ -1845,6 +2109,10 @@ module opah_trk_tb;
     apb_skip_align = 1'b0;
     reset_entered = 1'b0;
     split_tones = 0;
+    shift_lane = -1;
+    shift_from = NEVER;
+    shift_to = NEVER;
+    phase_origin = -1.0;
     for (int k = 0; k < LANES; k++) begin
       detector[k] = new();
       next_tone[k] = (64 * k + 5) % TONES;

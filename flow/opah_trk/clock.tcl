@@ -1,9 +1,23 @@
 # Opah-TRK clock tree follow-up
 
+# Clock each frame buffer ahead of the registers that capture its read data
+source $::env(FLOW_DIR)/lib.tcl
+hang_on_register_tree $::frame_buffer_clock_pins
+
 # Read the constraints again, so that port budgets count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# Feed the ingress strip's leaf buffers along the channels between the partitions. The tree
+# builder fed them across the partitions from the east of the column, about 1 ns after the
+# other registers, which the port budgets and the hold repair of the sample inputs then paid for.
+set strip_edge [ord::microns_to_dbu [expr {$::env(WEST_STRIP) + 10}]]
+west_clock_ribs $strip_edge [ord::microns_to_dbu 250]
+set search [ord::microns_to_dbu 1200]
+balance_clock_ribs $search 1
+balance_clock_ribs $search
+balance_clock_ribs $search
 
 # Repair setup and hold against the propagated clock
 repair_timing_helper

@@ -9,9 +9,9 @@ PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 PARTITION = $(PROJECT_ROOT)/build/tone_engine/tone_engine
 MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist
 
-# Views, with the partition from its placed abstract
+# Views, with the partition from its own abstract, timing views and layout
 export ADDITIONAL_LEFS = $(SRAM)/lef/$(MACROS).lef $(PARTITION).lef
-export ADDITIONAL_GDS = $(SRAM)/gds/$(MACROS).gds
+export ADDITIONAL_GDS = $(SRAM)/gds/$(MACROS).gds $(PROJECT_ROOT)/build/tone_engine/final.gds
 export SLOW_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM)/lib/$(MACROS)_slow_1p08V_125C.lib $(PARTITION)_slow.lib
 export FAST_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM)/lib/$(MACROS)_fast_1p32V_m55C.lib $(PARTITION)_fast.lib
 export TYP_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM)/lib/$(MACROS)_typ_1p20V_25C.lib $(PARTITION)_typ.lib
@@ -76,14 +76,31 @@ export PLACE_DENSITY = 0.55
 export POST_RESIZE_TCL = $(FLOW_DIR)/supply_connect.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Nets across the die, such as the BIST broadcast and the drain's word index, came out up to 30%
+# over their capacitance and slew limits after extraction, with the partition-pin diodes on them
+export CAP_MARGIN = 30
+export SLEW_MARGIN = 40
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 150
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/opah_trk/clock_sinks.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/opah_trk/clock.tcl
 export HOLD_SLACK_MARGIN = 0.06
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
+# Diodes at the partitions' pins ahead of global routing, and antenna repair with margin after
+# it in place of the stock round without one
+export SKIP_ANTENNA_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/opah_trk/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/opah_trk/route.tcl
+
+# Fill, without the kit's decap cells, whose layout breaks M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Final report, keeping the notch's obstructions
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/opah_trk/final.tcl
