@@ -63,7 +63,9 @@ The two clocks are asynchronous. Each reset is synchronized into its own domain 
 synchronizer without asynchronous set or clear, so the internal reset asserts and releases on clock edges,
 and the clock must run while its reset is low. The partitions receive the synchronized core reset on their
 ``rst_n`` port and have no other clock or reset. In ``test_mode`` every reset synchronizer output and every
-clock gate is bypassed from its port, so that scan controls every flop.
+clock gate is bypassed from its port, so that scan controls every flop. With ``scan_en`` low the design
+still works in ``test_mode``, with resets that take effect at the port's next clock edge and clock gates
+held open.
 
 A core reset (``rst_n`` alone) does the following:
 
@@ -260,7 +262,9 @@ write is also passed to the visit as if it had been read. A tone word written by
 ``upd_word`` in the same slot, so the synthesizer and the NCO take it for the same interval. No sample is
 ever dropped for a host access, and an access whose tone has no slot within 512 cycles ends with an error and
 changes nothing. A write to a loop register (``CTRL``, ``KP``, ``KI``, ``DISS_SHIFT``) applies to whole
-visits, including visits already in the pipeline.
+visits, including visits already in the pipeline. All four take the same path through the APB bridge, so
+writes that start at the same phase of ``clk`` and ``pclk`` take effect from the same slot, counted at the
+partition's pins.
 
 Results
 ~~~~~~~
@@ -598,7 +602,8 @@ macro at zero.
      - Value
    * - Start
      - Only a rising edge of ``mbist_en`` starts a run, after a two-flop synchronizer. A run always completes.
-       If ``mbist_en`` is held high through a core reset, a run starts after the release.
+       If ``mbist_en`` is held high through a core reset, a run starts after the release. A core reset
+       stops a run and leaves every word as the run had written it.
    * - Duration
      - ``mbist_done`` rises 10,252 ``clk`` edges after ``mbist_en`` rises, at the same edge as the broadcast
        ``bist_en`` falls (10,240 operations)
