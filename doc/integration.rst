@@ -101,9 +101,10 @@ Test modes
 ----------
 
 For scan, set ``test_mode`` and ``scan_en`` to 1 and shift at 25 MHz. ``test_mode`` bypasses every reset
-synchronizer and clock gate. The block has five chains. Chains 0 to 3 each start with a segment of top
-``clk`` flops and then pass through chain k of ``u_engine0`` to ``u_engine3`` in that order. Chain 4 holds the
-``pclk`` flops. Each partition has four chains of nearly equal length (938 or 939 flops in the flow's R = 16 run, an estimate).
+synchronizer and clock gate. The block has five chains. Chains 0 to 3 each pass through chain k of
+``u_engine0`` to ``u_engine3`` in that order and end with a segment of top ``clk`` flops, so the partitions'
+scan inputs stay on the scan ports. Chain 4 holds the ``pclk`` flops. Each partition has four chains of
+nearly equal length (947 or 948 flops in the flow's R = 14 run).
 No chain mixes clocks.
 
 For memory test, hold ``test_mode`` and ``scan_en`` at 0 and raise ``mbist_en``. The BIST runs at speed on

@@ -134,7 +134,7 @@ Lane k of a lane-sliced port uses bits [16k+15:16k] of a 16-bit field, [8k+7:8k]
      - in, out
      - 5 each
      - ``clk`` or ``pclk``
-     - chains 0 to 3 run through a top ``clk`` segment and then ``u_engine0`` to ``u_engine3``, chain 4 holds
+     - chains 0 to 3 run through ``u_engine0`` to ``u_engine3`` and then a top ``clk`` segment, chain 4 holds
        the ``pclk`` flops
    * - ``mbist_en``
      - in

@@ -259,40 +259,40 @@ proc stitch_scan_chains {chains enable_port in_format out_format} {
   global_connect
 }
 
-# Return the hard block input that a net reaches, directly or through buffers
-proc block_pin_behind {net} {
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
+# Return the hard block output that drives a net, directly or through buffers
+proc block_pin_ahead {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver ""
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} { return $iterm }
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-        lappend nets [[$inst findITerm X] getNet]
-      }
+      if {[$iterm isOutputSignal]} { set driver $iterm }
     }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} { return $driver }
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return "" }
+    set net [[$inst findITerm A] getNet]
   }
   return ""
 }
 
-# Remove the buffers left driving nothing, back toward the source
-proc remove_unloaded_buffers {net} {
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set driver ""
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+# Remove the buffers on a net whose outputs drive nothing, and those behind them
+proc remove_dangling_buffers {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL"} {
+      remove_dangling_buffers $output
+      if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+      odb::dbNet_destroy $output
     }
-    if {$loads || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} return
-    set next [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $next
+    odb::dbInst_destroy $inst
   }
 }
 
-# Stitch the top's flops: host clock flops into the last chain, core flops into a segment
-# ahead of each chain that runs through the partitions
+# Stitch the top's flops: host clock flops into the last chain, and core flops into a segment
+# after each chain's run through the partitions. The partitions' scan inputs then stay on the
+# scan ports, as in the synthesized netlist.
 proc stitch_top_chains {partition_chains enable_port in_format out_format} {
   set block [ord::get_db_block]
   set enable [[$block findBTerm $enable_port] getNet]
@@ -308,17 +308,14 @@ proc stitch_top_chains {partition_chains enable_port in_format out_format} {
   set total [llength $core]
   for {set chain 0} {$chain < $partition_chains} {incr chain} {
     set band [snake [lrange $core [expr {$chain * $total / $partition_chains}] [expr {($chain + 1) * $total / $partition_chains - 1}]]]
-    set head [[$block findBTerm [format $in_format $chain]] getNet]
-    set entry [block_pin_behind $head]
-    if {$entry eq ""} { error "[format $in_format $chain] reaches no partition" }
-    set old [$entry getNet]
-    $entry disconnect
-    remove_unloaded_buffers $old
-    set tail [link_chain $band $head $enable]
-    set segment [odb::dbNet_create $block "scan_segment_$chain"]
-    $entry connect $segment
-    end_chain $tail $segment "scan_segment_buffer_$chain" [lindex $band end 0]
-    puts "scan chain $chain: [llength $band] core flops ahead of [[$entry getInst] getName]"
+    set port [format $out_format $chain]
+    set exit [block_pin_ahead [[$block findBTerm $port] getNet]]
+    if {$exit eq ""} { error "$port is driven by no partition" }
+    set port_net [free_port_net $port]
+    remove_dangling_buffers [$exit getNet]
+    set tail [link_chain $band [$exit getNet] $enable]
+    end_chain $tail $port_net "scan_out_buffer_$chain" [lindex $band end 0]
+    puts "scan chain $chain: [llength $band] core flops after [[$exit getInst] getName]"
   }
   global_connect
 }
@@ -916,4 +913,129 @@ proc find_macros {master} {
     if {[[$inst getMaster] getName] eq $master} { lappend found $inst }
   }
   return $found
+}
+
+# Return the mean clock arrival at the registers that a clock gate drives through its tree
+proc gated_register_arrival {gate} {
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  set sum 0.0
+  set count 0
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm Q] ne "NULL"} {
+        set sum [expr {$sum + [clock_arrival [$inst getName]/CLK]}]
+        incr count
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+# Feed each clock gate whose registers arrive more than a limit after the mean from an earlier
+# net of the chain ahead of it. The tree builder delays a gate's input to balance its branch,
+# and overshot by up to 0.6 ns on the BIST controller's gate.
+proc advance_clock_gates {limit} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set mean [mean_register_arrival {}]
+  foreach gate [$block getInsts] {
+    if {[$gate findITerm GCLK] eq "NULL"} continue
+    set arrival [gated_register_arrival $gate]
+    if {$arrival eq "" || $arrival - $mean < $limit} continue
+    set input [$gate findITerm CLK]
+    set excess [expr {$arrival - $mean}]
+    set start [clock_arrival [$gate getName]/CLK]
+    set best [$input getNet]
+    set net $best
+    for {set depth 0} {$depth < 30} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+      set net [[$driver findITerm A] getNet]
+      if {[llength [$net getITerms]] > 8} break
+      set gain [expr {$start - [clock_arrival [$driver getName]/A]}]
+      if {$gain > $excess} break
+      set best $net
+    }
+    if {$best eq [$input getNet]} continue
+    set old [$input getNet]
+    $input disconnect
+    $input connect $best
+    remove_dangling_buffers_from $old
+    puts [format "clock gates: [$gate getName] from [$best getName], registers %.3f ns after the mean" $excess]
+  }
+  estimate_parasitics -placement
+}
+
+# Remove a chain of buffers that a net left without loads heads
+proc remove_dangling_buffers_from {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} return
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# Give the registers that hang straight on a branch net of the tree a leaf buffer of their own
+# beside them, where the branch net spans enough to slow their clock edge
+proc buffer_branch_sinks {max_span} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+      if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm Q] ne "NULL"} { lappend sinks $iterm }
+    }
+    if {$driver eq "" || ![llength $sinks] || [string match clkbuf_leaf_* [$driver getName]]} continue
+    if {[llength $sinks] == [llength [$net getITerms]] - 1} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found ix iy
+      lappend xs $ix
+      lappend ys $iy
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span < $max_span} continue
+    set x 0
+    set y 0
+    foreach sink $sinks {
+      lassign [[$sink getInst] getLocation] sx sy
+      incr x $sx
+      incr y $sy
+    }
+    set buffer [odb::dbInst_create $block $master clkbuf_sinks_$count]
+    set branch [odb::dbNet_create $block clknet_sinks_$count]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $branch
+    }
+    $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    puts "clock sinks: [llength $sinks] registers on [$net getName] moved behind clkbuf_sinks_$count"
+    incr count
+  }
+  detailed_placement
+  global_connect
 }

@@ -38,9 +38,9 @@ sdc = ["constraints/opah_trk/mbist.sdc"]
 # Scan chains of the top's own flops, stitched by the flow through the partitions' chains
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_engine0/scan_in*"]
 stage = "layout"
-reason = "the flow swaps the top's flops for scan flops and stitches them ahead of the partitions' chains after synthesis"
+reason = "the flow swaps the top's flops for scan flops and stitches them ahead of the partitions' chains after synthesis, so the first partition's scan inputs are driven by the top's last scan flop of each chain"
 
 # Ports that the specification leaves open, and the functional ports in shift mode
 # Scan ports outside shift are budgeted like the chip-edge results, and the BIST status is a level
@@ -93,10 +93,52 @@ output_ns = [0.0, 8.0]
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-sources.VDD = [["TopMetal2", 10.0, 3267.56], ["TopMetal2", 10.0, 2307.56], ["TopMetal2", 10.0, 1427.56], ["TopMetal2", 2374.789, 10.0], ["TopMetal2", 2968.488, 10.0]]
-sources.VSS = [["TopMetal2", 10.0, 3227.56], ["TopMetal2", 10.0, 2347.56], ["TopMetal2", 10.0, 1387.56], ["TopMetal2", 2414.789, 10.0], ["TopMetal2", 3008.488, 10.0]]
+sources.VDD = [["TopMetal2", 10.0, 3267.56], ["TopMetal2", 10.0, 2307.56], ["TopMetal2", 10.0, 1427.56], ["TopMetal2", 2375.0, 10.0], ["TopMetal2", 2968.0, 10.0]]
+sources.VSS = [["TopMetal2", 10.0, 3227.56], ["TopMetal2", 10.0, 2347.56], ["TopMetal2", 10.0, 1387.56], ["TopMetal2", 2415.0, 10.0], ["TopMetal2", 3008.0, 10.0]]
 
 # The kit's extra rules take over an hour on this die, and a release over 10,000 cells leaves them
 # out as well. The partitions' own runs check them on the partition layout.
 [decks]
 extra_rules = false
+
+# Outputs and inputs that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["tone_index[8]", "tone_index[9]", "tone_index[18]", "tone_index[19]", "tone_index[28]", "tone_index[29]", "tone_index[38]", "tone_index[39]"]
+reason = "bits 10k+9:10k+8 of tone_index carry the constant lane number k"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are whole words, so the byte address is ignored; the slave takes an access from apb_psel in its setup phase and raises apb_pready from a register no earlier than the access phase, so apb_penable carries nothing it needs"
+
+
+# Clock and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge_core.acknowledge", "u_apb_bridge_core.busy", "u_apb_bridge_core.core_ready", "u_apb_bridge_slave.request"]
+reason = "levels of the four-phase handshake between pclk and clk, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_control.u_core_sync.first_stage"]
+reason = "the core reset is synchronized into clk by two plain flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset_control.u_apb_sync.first_stage"]
+reason = "the APB reset is synchronized into pclk by two plain flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge_core.response_error", "u_apb_bridge_core.response_rdata"]
+to = ["u_apb_bridge_slave.apb_pslverr", "u_apb_bridge_slave.apb_prdata"]
+reason = "the response is held in clk from the acknowledge until the request falls, and pclk takes it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge_slave.request_write", "u_apb_bridge_slave.request_wdata", "u_apb_bridge_slave.request_address"]
+to = ["u_apb_bridge_core.cfg_write", "u_apb_bridge_core.cfg_wdata", "u_apb_bridge_core.cfg_addr", "u_apb_bridge_core.lane"]
+reason = "the request is held in pclk from its launch until the acknowledge, and clk takes it only on the synchronized request"

@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 
 # Repair from sign-off's own parasitics, with slew and capacitance repair on the long nets
 # across the die, which the estimate before routing reads short
-repair_round $::env(ECO_SPEF_DIR) 10
+repair_round $::env(ECO_SPEF_DIR) 25
 report_worst_slack -max
 report_worst_slack -min
 write_db $::env(ECO_OUT)

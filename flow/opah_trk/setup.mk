@@ -26,6 +26,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/opah_trk/synth.tcl
 
 # Outline from the partition's size: a 40 um ingress strip west of the column (and 40 um below
 # and above it), four partitions 40 um apart, a 120 um strip, then the notch over 40% of the

@@ -10,7 +10,8 @@ foreach lane {0 1 2} {
   lappend west [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 set arm [expr {$::env(DIE_WIDTH) - $::env(NOTCH_X)}]
-set south [lmap fraction {0.3 0.75} {ord::microns_to_dbu [expr {$::env(NOTCH_X) + $fraction * $arm}]}]
+# Round them to whole microns, so that the tap shapes stay on the 5 nm drawing grid
+set south [lmap fraction {0.3 0.75} {ord::microns_to_dbu [expr {round($::env(NOTCH_X) + $fraction * $arm)}]}]
 set offset [ord::microns_to_dbu 40]
 add_supply_taps [$block findNet VDD] TopMetal2 $west $south
 add_supply_taps [$block findNet VSS] TopMetal2 $west [lmap x $south {expr {$x + $offset}}]

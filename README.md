@@ -10,64 +10,83 @@ registers and the memory BIST. The specification is [doc/specification.rst](doc/
 the ports and registers are in [doc/interface.rst](doc/interface.rst), and the chip team's notes are in
 [doc/integration.rst](doc/integration.rst).
 
-![opah_trk placed: four partitions in the west column, frame buffers in the east arm, notch at the northeast](runs/opah_trk_placed.png)
+![opah_trk routed: four partitions in the west column, frame buffers in the east arm, notch at the northeast](runs/opah_trk_routed.png)
 
-The picture is the top after placement (run top-place-3 in [runs/runs.rst](runs/runs.rst)).
+The picture is the top after routing and its ECO round (run top-route-1 in [runs/runs.rst](runs/runs.rst)).
 
 ## Targets and results
 
-The design is **not signed off**. Figures come from commit 8d395ba and the runs named beside them.
-Physical figures are from the flow's own reports, except those marked signoff-te-1 and signoff-te-2, the
-partition's whole `signoff` runs before and after its ECO rounds. The partition now stands open on two
-items, listed in `signoff/pending`: the rtl comparison, which cannot pair 271 registers that synthesis
-flattened from small arrays, and the record row. The top has had no whole run yet.
+The partition `tone_engine` is **signed off** (SIGNOFF PASS, run signoff-te-4); the top `opah_trk` is
+**not**. Figures come from the runs named beside them, made with the flow of commit ffea1af (partition)
+and of commit ffea1af with the ECO margin of 10% (top-route-1); the records in [runs/](runs/) say which
+database each run read. Physical figures are sign-off's unless marked as the flow's.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Throughput 4 samples a cycle | 4.0 | testbench `+test=workload`, `signoff --only bench` |
-| Retune latency at most 32 cycles | 26 cycles (R = 14) | testbench `+test=workload` |
-| Core clock 8.333 ns at slow 1.08 V 125 C with 5% OCV, partition | +0.177 ns setup in every mode with extracted parasitics | signoff-te-2 |
-| Core clock, top | placed WNS +0.39 ns; after clock tree -0.04 ns | top-place-3, top-cts-3 (flow reports) |
-| Hold at the fast corner | partition +0.064 ns; top +0.06 ns after its clock tree (flow report) | signoff-te-2, top-cts-3 |
-| Partition start utilization 54% | core sized at 54%, 1803 x 862 um | te-place-3 |
-| Channels between partitions at most 50 um | 41.65 um | top-place-2 |
-| Notched outline, 40% of width by 45% of height | die 3295.6 x 3722.7 um, notch from 0.6 W and 0.55 H | top-place-2 |
-| Five TopMetal2 taps a rail, west and south, none at the notch | placed, grid connected | top-place-2 |
-| Partition cells, estimate 17,000 | 33,229 at R = 14 | te-place-3 (synthesis) |
-| Top cells, estimate 11,000 | 5,724, partitions and macros included as cells | top-place-3 (synthesis) |
-| Static IR drop, partition share 0.64% at the workload | 0.051% over the block pins at 90.2 mW | signoff-te-2 |
-| Static IR drop at the top's real taps, 0.96% at the workload | not run | |
-| Current density under 70% of the DC limit | not run | |
-| DRC and LVS clean | partition: DRC 0 markers, LVS clean; top not run | signoff-te-2 |
-| Scan and BIST shown on the final netlist | partition routed netlist: BIST fault check and scan shift pass, four-state check fails on `scan_out` | project-checks-1 |
+| Throughput 4 samples a cycle | 4.0 | sign-off goals, `+test=workload` |
+| Retune latency at most 32 cycles | 26 cycles (R = 14) | sign-off goals, `+test=workload` |
+| Core clock 8.333 ns at slow 1.08 V 125 C with 5% OCV, partition | setup +0.016 ns in every mode | signoff-te-4 |
+| Core clock, top | setup +0.073 ns in every mode | signoff-top-1 |
+| Hold at every corner | partition +0.036 ns; top -0.004 ns (one endpoint) | signoff-te-4, signoff-top-1 |
+| Flat timing across the hierarchy | setup +0.070 ns, hold -0.199 ns (15 endpoints), before the top's ECO | top-route-1 |
+| Partition start utilization 54% | core sized at 54%, 1802 x 862 um | te-route-2 (`make check-floorplan`) |
+| Channels between partitions at most 50 um | 40.88 um | top-route-1 (`make check-floorplan`) |
+| Notched outline, 40% of width by 45% of height | die 3298.3 x 3725.8 um | top-route-1 (`make check-floorplan`) |
+| Five TopMetal2 taps a rail, west and south, none at the notch | 3 west and 2 south a rail | top-route-1 (`make check-floorplan`) |
+| Partition cells, estimate 17,000 | 33,112 at R = 14 | signoff-te-4 (synthesis) |
+| Top cells, estimate 11,000 | 5,485, partitions and macros counted as cells | signoff-top-1 (synthesis) |
+| Static IR drop, partition share 0.64% at the workload | passes, over the block pins at 90.1 mW | signoff-te-4 |
+| Static IR drop at the top's real taps, 0.96% at the workload | 1.61% (VDD), 1.63% (VSS) at 392 mW | signoff-top-1 |
+| Current density under 70% of the DC limit at 1.25 times the workload | partition 0.25 of it; top 1.44 times it on 121 Metal1 items beside a south tap | `make current-density` on signoff-te-4 and signoff-top-1 |
+| DRC and LVS clean | partition clean; top LVS clean, DRC 40 TopMetal2 shapes off grid at the south taps | signoff-te-4, signoff-top-1 |
+| Scan and BIST shown on the final netlists | four-state, BIST fault and scan shift checks pass | project-checks-2 |
+
+The current-density limits are the technology LEF's, which the kit rates at 105 C; the kit gives none at
+125 C, so the script holds every item to 70% of the 105 C figure (`scripts/current_density.py`).
 
 ## What is closed and what is open
 
-Closed: the specification, the bit-exact reference model and its phase error budget, the RTL at full
-size, the self-checking testbench (all 11 runs pass; coverage 99.45% of lines and 97.02% of branches;
-mutants caught 29 of 30 and 18 of 20 at the top, 28 of 30 and 16 of 20 at the partition), the
-constraints of the three modes at both levels with early sign-off passing, placement of both levels on
-their designed floorplans, the partition routed to GDS, and the project's own four-state, BIST fault
-and scan shift checks. Open: sign-off at both levels (the partition passes all but the rtl comparison and the record,
-listed in `signoff/pending`; the top has had no whole run), the top's last 0.04 ns after its clock tree and its routing, the hand-off views, the power-grid analysis at the real taps
-and current density, and the scan chain ends (the partition's chains end on data registers without
-reset, so the four-state check sees `scan_out` unknown on the routed netlist, and the top's pclk chain
-ends on a synchronizer's first stage). Mutants that no pin-level test can see are listed in
-[runs/mutants-1.rst](runs/mutants-1.rst).
-The run records in [runs/](runs/) say what each run decided.
+Closed: the specification, the bit-exact reference model and its phase error budget, the RTL at full size
+(frozen from commit 2fca6d5, see the specification's last section), the self-checking testbench (coverage
+at both levels above 99% of lines and 97% of branches, in CI; mutants caught 29 of 30 and 18 of 20 at the
+top, 30 of 30 and 17 of 20 at the partition), the constraints of the three modes at both levels, the
+partition signed off, the top routed to GDS with an ECO round, the hand-off views (`make handoff`), and
+the project's own checks: four-state, BIST fault, scan shift, flat timing and current density, each shown
+failing on a bad input (runs/project-checks-1.rst, the scripts' own records).
+
+Open, with the worst figures of signoff-top-1, and the rows of `signoff/pending`:
+
+- Top IR drop 1.61% and current density 1.44 times the limit beside the south taps. Each tap feeds one
+  10 um TopMetal2 strap; the grid and the taps must be redesigned and judged at the floorplan.
+- Top hold -0.004 ns on one sample input, three read registers over their capacitance limit, one antenna
+  ratio of 516 on a net that the ECO buffered, a port skew of 0.63 ns on the BIST controller's gated
+  branch and a clock slew of 276 ps on one register: flow fixes are in, the rebuild (top-route-2) was
+  not signed off in this pass.
+- equiv and rtl on the first partition's scan inputs and on the APB bridge's handshake flops, DRC off the
+  5 nm grid at the south taps, and the top's structure and crossings entries: fixed in the flow and the
+  configuration, to be shown by the next whole run.
+- The partition's strict antenna deck (the kit's deck with diodes counted only where they join the net
+  on the same metal) reads ratios up to 246 at its phase memory's inputs, above the 220 that may stand.
+- The model's top-level stall allowance (739 cycles) differs from the RTL's and the specification's 741,
+  and a run over 1,000 consecutive shortest frames has not been made on the RTL.
+- Mutants that no pin-level test can see are listed in [runs/mutants-1.rst](runs/mutants-1.rst) and
+  [runs/mutants-2.rst](runs/mutants-2.rst).
 
 ## Building and testing
 
 You need the installed `signoff` command (the project's sign-off), OpenROAD with its flow scripts
 (`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and
-Python 3.11 with pytest.
+Python 3.11 with pytest and matplotlib.
 
-- `make ci` is the test command: the model's tests, `signoff run --only lock,design,bench,mutants` at
-  both levels, the partition's flow through placement with its checks, early sign-off at both levels,
+- `make ci` is the test command: the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
+  at both levels (and `goals` at the top), the partition's flow through placement with its checks, early sign-off at both levels,
   and the floorplan check shown failing on a broken database. `.ci/run` installs what it needs and
   calls it.
-- `make` builds both levels through the top's clock tree into `build/`.
-- `make tone_engine-final` and `make opah_trk-final` continue to GDS.
+- `make` builds both levels to GDS, each with one ECO round from sign-off's parasitics
+  (`make BLOCK-closed`), and collects the hand-off views in `build/handoff/`.
+- `make tone_engine-final` and `make opah_trk-final` stop at the routed GDS before the ECO round.
+- `make checks`, `make flat-timing` and `make current-density` run the project's own checks on the
+  final databases; the last two need a whole sign-off run first.
 
 The flow drives OpenROAD-flow-scripts from `flow/BLOCK/setup.mk` with the project's own floorplan,
 pin, grid, scan and clock scripts. Constraints are in `constraints/BLOCK/MODE.sdc` and the sign-off
