@@ -230,6 +230,27 @@ proc link_chain {ordered head enable} {
   return $previous
 }
 
+# Give an input port that the design leaves unread a buffer beside the chain's first flop, and
+# return the buffer's output net
+proc buffer_port_input {name near} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [string map {[ _ ] {}} $name]_port]
+    $bterm connect $net
+  }
+  if {[llength [$net getITerms]]} { return $net }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] [string map {[ _ ] {}} $name]_buffer]
+  set output [odb::dbNet_create $block [string map {[ _ ] {}} $name]_chain]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  lassign [$near getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 # Drive a net from a chain's last output through a buffer beside the last flop
 proc end_chain {tail net name near} {
   set block [ord::get_db_block]
@@ -298,7 +319,7 @@ proc stitch_top_chains {partition_chains enable_port in_format out_format} {
   set enable [[$block findBTerm $enable_port] getNet]
 
   set host [snake [scan_flops pclk]]
-  set head [[$block findBTerm [format $in_format $partition_chains]] getNet]
+  set head [buffer_port_input [format $in_format $partition_chains] [lindex $host 0 0]]
   set tail [link_chain $host $head $enable]
   set port [format $out_format $partition_chains]
   end_chain $tail [free_port_net $port] "scan_out_buffer_$partition_chains" [lindex $host end 0]

@@ -7,8 +7,8 @@ cd "$(dirname "$0")/.."
 source scripts/sim_common.sh
 
 # Take the inputs and settings from the environment, with these defaults
-top_results=build/opah_trk/results/ihp-sg13g2/opah_trk/base
-partition_results=build/tone_engine/results/ihp-sg13g2/tone_engine/eco
+top_results=$(dirname "$(readlink -f build/opah_trk/final.odb)")
+partition_results=$(dirname "$(readlink -f build/tone_engine/final.odb)")
 TOP_NETLIST=${TOP_NETLIST:-$top_results/6_final.v}
 TOP_SPEF=${TOP_SPEF:-$top_results/6_final.spef}
 PARTITION_NETLIST=${PARTITION_NETLIST:-$partition_results/6_final.v}

@@ -38,9 +38,9 @@ sdc = ["constraints/opah_trk/mbist.sdc"]
 # Scan chains of the top's own flops, stitched by the flow through the partitions' chains
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_engine0/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps the top's flops for scan flops and stitches them ahead of the partitions' chains after synthesis, so the first partition's scan inputs are driven by the top's last scan flop of each chain"
+reason = "the flow swaps the top's flops for scan flops after synthesis and stitches them into segments after the partitions' chains"
 
 # Ports that the specification leaves open, and the functional ports in shift mode
 # Scan ports outside shift are budgeted like the chip-edge results, and the BIST status is a level

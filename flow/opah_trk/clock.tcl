@@ -22,7 +22,7 @@ balance_clock_ribs $search
 # Give registers left on long branch nets a leaf buffer of their own, and bring the clock
 # gates' branches back toward the mean
 buffer_branch_sinks [ord::microns_to_dbu 400]
-advance_clock_gates 0.3
+advance_clock_gates 0.15
 
 # Repair setup and hold against the propagated clock
 repair_timing_helper
