@@ -45,4 +45,5 @@ the port skew of ``mbist_done`` (0.663 ns against 0.5), and stood open on IR dro
 The flow was then changed to buffer the ``pclk`` chain's scan input and to advance clock gates whose
 branch is 0.15 ns late (commit 41f1871); these were not run in this pass. The ECO round of this database
 (``make opah_trk-closed``) buffered 441 block outputs loaded over 57.6 fF and 106 block input nets, added
-139 hold buffers and rerouted 706 nets.
+139 hold buffers, rerouted 706 nets with no violation left and placed its fill, and was still running its
+closing timing report after 60 minutes when this record was written; its database has had no sign-off run.
