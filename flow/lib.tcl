@@ -448,7 +448,7 @@ proc buffer_macro_outputs {limit} {
     if {[llength $line] < 4 || ![string match *VIOLATED* $line]} continue
     set name [lindex $line 0]
     set inst [$block findInst [file dirname $name]]
-    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    if {$inst eq "NULL" || ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
     set pin [[$inst findITerm [file tail $name]] getBBox]
     set macro [$inst getBBox]
     set x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
@@ -468,8 +468,8 @@ proc buffer_macro_outputs {limit} {
 # Repair timing on a routed database in one incremental round
 # Unchanged cells are locked around legalization, so only new and resized cells move, and
 # the wires of every net whose pins changed are rebuilt by the incremental router.
-# Buffer the macro inputs whose slew is over a share of the limit, one buffer a net in front
-# of the macro's pins
+# Buffer the memory inputs whose slew is over a share of the limit, one buffer a net in front
+# of the memory's pins. The partitions' pins are left to their own budgets.
 proc buffer_macro_inputs {limit} {
   set block [ord::get_db_block]
   set_max_transition $limit [current_design]
@@ -482,7 +482,7 @@ proc buffer_macro_inputs {limit} {
     if {[llength $line] < 4 || ![string match *VIOLATED* $line]} continue
     set name [lindex $line 0]
     set inst [$block findInst [file dirname $name]]
-    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    if {$inst eq "NULL" || ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
     set iterm [$inst findITerm [file tail $name]]
     if {![$iterm isInputSignal]} continue
     dict lappend loads [[$iterm getNet] getName] $name

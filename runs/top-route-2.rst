@@ -45,5 +45,8 @@ the port skew of ``mbist_done`` (0.663 ns against 0.5), and stood open on IR dro
 The flow was then changed to buffer the ``pclk`` chain's scan input and to advance clock gates whose
 branch is 0.15 ns late (commit 41f1871); these were not run in this pass. The ECO round of this database
 (``make opah_trk-closed``) buffered 441 block outputs loaded over 57.6 fF and 106 block input nets, added
-139 hold buffers, rerouted 706 nets with no violation left and placed its fill, and was still running its
-closing timing report after 60 minutes when this record was written; its database has had no sign-off run.
+139 hold buffers, and then spent over 60 minutes in the incremental global route of the 706 nets that
+these touched, in the maze router, where it was stopped. Most of those buffers sat at the partitions'
+outputs, which the memories' 57.6 fF rule had caught because it took every hard block; sign-off's
+electrical check had flagged no partition pin. Both buffering procedures now take only the kit's memories
+(RM_IHPSG13_*). The rebuilt top has had no ECO database and no sign-off run after an ECO round.

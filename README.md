@@ -65,7 +65,9 @@ Open, with the worst figures of the top's runs, and the rows of `signoff/pending
 - The rebuilt top's ECO round and its whole sign-off run: before the round, hold misses by 0.279 ns on 79
   endpoints, and the gate-level runs that these break fail; two loads of 311 and 305 fF; `scan_in[4]`
   meets its first flop without a buffer; `mbist_done` is clocked 0.663 ns after the port registers'
-  mean (0.5 allowed). The last two are fixed in the flow (commit 41f1871) and not yet run.
+  mean (0.5 allowed). The last two are fixed in the flow (commit 41f1871) and not yet run. The ECO round
+  on this database was stopped after over an hour in incremental global routing of 706 nets, most of them
+  at partition outputs that the memories' buffering rule caught; the rule now takes only the memories.
 - After its ECO round, top-route-1 held one antenna ratio of 516 on a partition output that the round
   had buffered (the rebuilt top passed antenna before its round).
 - A stricter copy of the kit's antenna deck, which counts a diode only where it joins the net on the same
