@@ -35,7 +35,7 @@ step phase_error python3 model/phase_error.py
 step four_state scripts/four_state.sh
 step bist_fault scripts/bist_fault.sh
 step signoff_tone_engine signoff run signoff/tone_engine.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_tone_engine
-step signoff_opah_trk signoff run signoff/opah_trk.toml --only lock,design,bench,coverage,mutants,goals --out build/ci/signoff_opah_trk
+step signoff_opah_trk signoff run signoff/opah_trk.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_opah_trk
 step place_tone_engine make ci-place
 step early_tone_engine signoff run signoff/tone_engine.toml --early build/tone_engine/placed.odb --out build/ci/early_tone_engine
 step synth_opah_trk make opah_trk-synth PARTITION_STAGE=cts

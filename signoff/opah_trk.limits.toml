@@ -70,3 +70,9 @@ min = 4.0
 [[goal]]
 figure = "bench_retune_latency_cycles"
 max = 32
+
+# Notched outline around the partition column and the arm, fixed at RTL freeze: bounding box
+# 12.29 mm2 (about 3298 x 3726 um, notch 40% of width by 45% of height)
+[[goal]]
+figure = "die_area_um2"
+max = 12300000

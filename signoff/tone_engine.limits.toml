@@ -27,3 +27,8 @@ uncertainty_ns = [0.05, 0.25]
 [[goal]]
 figure = "macro_area_um2"
 min = 381000
+
+# Outline at 54% start utilization, fixed at RTL freeze: die 1.603 mm2 (about 1818 x 882 um)
+[[goal]]
+figure = "die_area_um2"
+max = 1610000

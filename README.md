@@ -85,8 +85,10 @@ You need the installed `signoff` command (the project's sign-off), OpenROAD with
 Python 3.11 with pytest and matplotlib.
 
 - `make ci` is the test command: the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
-  at both levels (and `goals` at the top), the partition's flow through placement with its checks, early sign-off at both levels,
-  and the floorplan check shown failing on a broken database. `.ci/run` installs what it needs and
+  at both levels, the partition's flow through placement with its checks, early sign-off at both levels,
+  and the floorplan check shown failing on a broken database. `goals` is left to the whole sign-off
+  runs: its outline goal (`die_area_um2`) needs a built layout, so an `--only goals` run without one
+  fails. The bench still prints and checks its own FIGURE lines in CI. `.ci/run` installs what it needs and
   calls it.
 - `make` builds both levels to GDS, the partition with one ECO round and the top with two, each round
   from sign-off's parasitics of the database before it
