@@ -681,6 +681,10 @@ proc repair_round {spef_dir {design_margin ""}} {
     split_loaded_nets
   }
   repair_timing -setup -hold -setup_margin 0.05 -hold_margin $::env(HOLD_SLACK_MARGIN)
+  # Protect the gates that repair put on nets across a partition's edge, after the last buffer
+  if {[llength [find_macros tone_engine]]} {
+    protect_block_nets tone_engine sg13g2_antennanp $::env(PARTITION_KEEPOUT) 5.0
+  }
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]} continue
@@ -708,9 +712,15 @@ proc repair_round {spef_dir {design_margin ""}} {
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt
 
-  # Repair antennas on the rerouted nets
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  # Repair antennas with the 30% margin on every net, not only where the ratio is over the
+  # limit: the router counts a driver that only a higher metal joins, which a deck that credits
+  # a diode on its own metal alone does not, and such gates read up to 200 there
+  for {set round 0} {$round < 3} {incr round} {
+    set before [count_masters sg13g2_antennanp]
     repair_antennas -iterations 5 -ratio_margin 30
+    set added [expr {[count_masters sg13g2_antennanp] - $before}]
+    puts "eco: antenna round $round added $added diodes"
+    if {!$added && ![check_antennas]} break
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt
   }
 
@@ -1214,4 +1224,126 @@ proc buffer_branch_sinks {max_span} {
   }
   detailed_placement
   global_connect
+}
+
+# Return the next repair buffer of a chain: the only load of a repair buffer's output, where that
+# load is itself a repair buffer
+proc next_chain_buffer {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return "" }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} { lappend loads [$load getInst] }
+    }
+    if {[llength $loads] != 1} { return "" }
+    set load [lindex $loads 0]
+    if {[string match *rebuffer* [$load getName]]} { return $load }
+    return ""
+  }
+  return ""
+}
+
+# Remove every chain of min_length or more buffers that setup repair strung in a row, each one
+# driving only the next. Repair at global route, where estimated slack is far worse than at
+# extraction, leaves such chains on paths that it then fails to mend, and they cost the path
+# more than they gain.
+proc remove_buffer_chains {min_length} {
+  set block [ord::get_db_block]
+  set heads {}
+  set followed {}
+  foreach inst [$block getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} continue
+    set next [next_chain_buffer $inst]
+    if {$next ne ""} { dict set followed [$next getName] 1 }
+  }
+  set names {}
+  set chains 0
+  set lengths {}
+  foreach inst [$block getInsts] {
+    if {![string match *rebuffer* [$inst getName]] || [dict exists $followed [$inst getName]]} continue
+    set chain [list $inst]
+    while {[set next [next_chain_buffer [lindex $chain end]]] ne ""} { lappend chain $next }
+    if {[llength $chain] < $min_length} continue
+    incr chains
+    lappend lengths [llength $chain]
+    foreach member $chain { lappend names [$member getName] }
+  }
+  puts "buffer chains: $chains chains of $min_length or more repair buffers ([lsort -integer -decreasing $lengths]), [llength $names] buffers"
+  if {![llength $names]} { return 0 }
+  # remove_buffers with no instance strips every buffer, so look each one up first
+  set insts {}
+  foreach name $names {
+    set inst [sta::find_instance $name]
+    if {$inst eq "NULL" || $inst eq ""} { error "buffer chains: no timing instance for $name" }
+    lappend insts $inst
+  }
+  remove_buffers {*}$insts
+  return [llength $names]
+}
+
+# Count the diodes on a net within reach (dbu) of a point
+proc diodes_near {net x y reach diode_name} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne $diode_name} continue
+    lassign [iterm_centre $iterm] dx dy
+    if {abs($dx - $x) + abs($dy - $y) <= $reach} { incr count }
+  }
+  return $count
+}
+
+# Give a diode of its own to every gate that a hard block's output drives, and to every input of
+# the block, where none lies within reach. The block's abstract hides the metal inside it, so
+# the router's antenna check cannot see these ratios; buffers that repair inserts after
+# add_block_diodes (hold buffers in an ECO round) would otherwise stand unprotected.
+proc protect_block_nets {block_master diode_name keepout reach_um} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster $diode_name]
+  set gap [ord::microns_to_dbu [expr {$keepout + 1.0}]]
+  set reach [ord::microns_to_dbu $reach_um]
+  set added 0
+  set first 0
+  while {[$block findInst "partition_guard_diode_$first"] ne "NULL"} { incr first }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $block_master} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      if {[$iterm isInputSignal]} {
+        set location [beside_block_pin $iterm $diode $gap]
+        if {[diodes_near $net {*}[iterm_centre $iterm] [expr {$reach + $gap}] $diode_name] == 0} {
+          add_diode $diode $net $location "partition_guard_diode_[expr {$first + $added}]"
+          incr added
+        }
+        continue
+      }
+      if {![$iterm isOutputSignal]} continue
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        set master [$load_inst getMaster]
+        if {![$load isInputSignal] || [$master getName] in [list $block_master $diode_name]} continue
+        if {[diodes_near $net {*}[iterm_centre $load] [expr {$reach + $gap}] $diode_name]} continue
+        if {[$master isBlock]} {
+          set location [beside_block_pin $load $diode $gap]
+        } else {
+          set location [list [[$load_inst getBBox] xMax] [[$load_inst getBBox] yMin]]
+        }
+        add_diode $diode $net $location "partition_guard_diode_[expr {$first + $added}]"
+        incr added
+      }
+    }
+  }
+  puts "antenna diodes: $added more on nets across $block_master edges"
+  return $added
+}
+
+# Count the instances of a master
+proc count_masters {name} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $name} { incr count }
+  }
+  return $count
 }
