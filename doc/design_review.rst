@@ -67,9 +67,8 @@ R = 14.
      - medium
      - The drain starts 6 cycles after its buffer closes, 286 cycles after ``frame_start``, which leaves a
        cumulative stall allowance of 741 cycles.
-     - ``+test=drain_stall`` (measures the figure),
-       ``model/tests/test_top.py::test_stall_allowance_at_shortest_frame``. The model's top latencies give
-       739 cycles, so the model checks the rule and the bench the figure.
+     - ``+test=drain_stall`` and ``model/tests/test_top.py::test_stall_allowance_at_shortest_frame``, which
+       both find that 741 stall cycles keep every frame and 742 drop one.
    * - 8
      - ``mbist`` held only ``mbist_en``, the partition had no BIST mode input to hold, and ``bist_en``
        changed while functional enables were high.

@@ -1,5 +1,6 @@
 """Opah-TRK top model"""
 
+from collections import deque
 from dataclasses import dataclass, field
 
 from . import arith
@@ -9,6 +10,7 @@ LANES = 4
 FRAME_WORDS = LANES * TONES
 FRAME_LENGTH_MIN = 1024
 CLOSE_TIMEOUT = 320
+READS_IN_FLIGHT = 6
 ID_BASE = 0x4F54_0100
 
 TOP_REGION = 14
@@ -33,8 +35,10 @@ class TopTiming:
     ingress: int = 1
     merge: int = 1
     frame_start: int = 1
-    report_write: int = 2
-    drain_start: int = 2
+    report_register: int = 1
+    first_read: int = 2
+    read_latency: int = 4
+    credit_return: int = 2
 
 
 @dataclass
@@ -87,10 +91,12 @@ class OpahTrk:
         self.slot_errors = [0] * LANES
         self.last_tone = [None] * LANES
         self.frame_buffer = None
+        self.frame_start_cycle = None
         self.fill_order = []
         self.draining = None
-        self.drain_position = 0
-        self.drain_ready = 0
+        self.read_position = 0
+        self.reads = deque()
+        self.credit_returns = deque()
         self.pending = []
         self.host = [None] * LANES
 
@@ -165,7 +171,7 @@ class OpahTrk:
 
         # frame counter
         if self.frame_enable and self.frame_count == 0:
-            self._start_frame(t)
+            self.frame_start_cycle = t + timing.frame_start
             for engine in self.engines:
                 engine.frame_start(t + timing.frame_start)
         self.frame_count += 1
@@ -188,7 +194,6 @@ class OpahTrk:
         updates = []
         due = [(lane, event) for lane, event in self.pending if self._top_cycle(event) <= t]
         self.pending = [(lane, event) for lane, event in self.pending if self._top_cycle(event) > t]
-        self._close_on_timeout(t)
         for lane, event in sorted(due, key=lambda item: (item[1].cycle, item[0])):
             if event.kind == "update":
                 updates.append((lane, lane << 8 | event.tone, event.data))
@@ -201,6 +206,12 @@ class OpahTrk:
                     access.rdata = event.data
                     access.error = event.error
                     self.host[lane] = None
+        self._close_on_timeout(t)
+
+        # take a buffer at frame start
+        # The drain runs after this, so a buffer whose last read is issued in this cycle is still DRAINING.
+        if self.frame_start_cycle == t:
+            self._start_frame(t)
 
         result = self._drain(t, res_ready)
         self.cycle += 1
@@ -210,7 +221,7 @@ class OpahTrk:
         if event.kind == "update":
             return event.cycle + self.timing.merge
         if event.kind == "report":
-            return event.cycle + self.timing.report_write
+            return event.cycle + self.timing.report_register
         return event.cycle
 
     # frame buffers
@@ -247,28 +258,36 @@ class OpahTrk:
 
     # result drain
     def _drain(self, t, res_ready):
+        timing = self.timing
+        while self.credit_returns and self.credit_returns[0] <= t:
+            self.credit_returns.popleft()
+
+        # take the oldest full buffer after the last read of the one before
         if self.draining is None and self.fill_order:
-            self.draining = self.fill_order.pop(0)
-            self.draining.state = DRAINING
-            self.drain_position = 0
-            self.drain_ready = max(t, self.draining.full_cycle + self.timing.drain_start)
+            if t >= self.fill_order[0].full_cycle + timing.first_read:
+                self.draining = self.fill_order.pop(0)
+                self.draining.state = DRAINING
+                self.read_position = 0
 
+        # issue one read a cycle while fewer than six words are in flight
+        in_flight = len(self.reads) + len(self.credit_returns)
         buffer = self.draining
-        if buffer is None or t < self.drain_ready:
-            return {"valid": 0, "data": 0, "last": 0, "transfer": False}
-
-        data = buffer.words[self.drain_position]
-        last = int(self.drain_position == FRAME_WORDS - 1)
-        transfer = bool(res_ready)
-        if transfer:
-            self.drain_position += 1
+        if buffer is not None and in_flight < READS_IN_FLIGHT:
+            last = int(self.read_position == FRAME_WORDS - 1)
+            self.reads.append((t + timing.read_latency, buffer.words[self.read_position], last))
+            self.read_position += 1
             if last:
                 buffer.state = EMPTY
-                self.frames_sent = (self.frames_sent + 1) & 0xFFFF_FFFF
                 self.draining = None
-                if self.fill_order:
-                    self.draining = self.fill_order.pop(0)
-                    self.draining.state = DRAINING
-                    self.drain_position = 0
-                    self.drain_ready = max(t + 1, self.draining.full_cycle + self.timing.drain_start)
+
+        # offer the oldest word that has arrived
+        if not self.reads or self.reads[0][0] > t:
+            return {"valid": 0, "data": 0, "last": 0, "transfer": False}
+        _, data, last = self.reads[0]
+        transfer = bool(res_ready)
+        if transfer:
+            self.reads.popleft()
+            self.credit_returns.append(t + timing.credit_return)
+            if last:
+                self.frames_sent = (self.frames_sent + 1) & 0xFFFF_FFFF
         return {"valid": 1, "data": data, "last": last, "transfer": transfer}

@@ -1,17 +1,14 @@
 """Top model rules"""
 
 from opah_model import arith
-from opah_model.engine import ABSENT_MARKER, TONES, Timing
+from opah_model.engine import ABSENT_MARKER, TONES
 from opah_model.top import (FRAME_WORDS, REGISTER_CTRL, REGISTER_FRAME_LENGTH,
                             REGISTER_FRAMES_DROPPED, REGISTER_FRAMES_SENT, REGISTER_ID,
                             REGISTER_MBIST_STATUS, REGISTER_SLOT_ERRORS, OpahTrk)
 
 
 def stall_allowance(rotations=arith.ROTATIONS_DEFAULT, frame_length=1024):
-    timing = OpahTrk().timing
-    report = Timing(rotations).report
-    first_word = timing.frame_start + TONES - 1 + report + timing.report_write + timing.drain_start
-    return 2 * frame_length - first_word - FRAME_WORDS
+    return 2 * frame_length - 1293 - rotations
 
 
 def read(top, paddr):
@@ -49,30 +46,42 @@ def test_drain_order_and_no_idle_cycle():
     assert read(top, REGISTER_FRAMES_SENT) == 3
 
 
+def stalled_run(bursts, cycles):
+    top = OpahTrk()
+    enable_frames(top)
+    stalled = 0
+    for _ in range(cycles):
+        ready = not any(start <= top.cycle < start + length for start, length in bursts)
+        _, result = top.step([(False, 0, 0, top.cycle % TONES)] * 4, ready)
+        if result["valid"] and not result["transfer"]:
+            stalled += 1
+    dropped = read(top, REGISTER_FRAMES_DROPPED)
+    sent = read(top, REGISTER_FRAMES_SENT)
+    print(f"{stalled} stall cycles in {len(bursts)} bursts: {sent} frames sent, {dropped} dropped")
+    return stalled, dropped
+
+
 def test_stall_allowance_at_shortest_frame():
     allowance = stall_allowance()
     print(f"stall allowance {allowance} cycles")
-    for stall, dropped in ((allowance, 0), (allowance + 1, 1)):
-        top = OpahTrk()
-        enable_frames(top)
-        start = 400
-        run(top, 5 * 1024, ready=lambda cycle: not start <= cycle < start + stall)
-        assert read(top, REGISTER_FRAMES_DROPPED) == dropped
+    assert allowance == 741
+    for stall, expected in ((allowance, 0), (allowance + 1, 1)):
+        stalled, dropped = stalled_run([(400, stall)], 5 * 1024)
+        assert stalled == stall
+        assert dropped == expected
 
 
 def test_stall_allowance_is_cumulative():
     allowance = stall_allowance()
     bursts = [(400 + 1024 * k, allowance // 3) for k in range(3)]
-    top = OpahTrk()
-    enable_frames(top)
-    run(top, 6 * 1024, ready=lambda cycle: not any(s <= cycle < s + n for s, n in bursts))
-    assert read(top, REGISTER_FRAMES_DROPPED) == 0
+    stalled, dropped = stalled_run(bursts, 6 * 1024)
+    assert stalled == allowance
+    assert dropped == 0
 
     bursts.append((400 + 1024 * 3, allowance - 3 * (allowance // 3) + 1))
-    top = OpahTrk()
-    enable_frames(top)
-    run(top, 7 * 1024, ready=lambda cycle: not any(s <= cycle < s + n for s, n in bursts))
-    assert read(top, REGISTER_FRAMES_DROPPED) == 1
+    stalled, dropped = stalled_run(bursts, 7 * 1024)
+    assert stalled == allowance + 1
+    assert dropped == 1
 
 
 def test_registers_and_errors():
