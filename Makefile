@@ -6,7 +6,9 @@ SHELL := /bin/bash
 PROJECT_ROOT := $(CURDIR)
 BLOCKS := tone_engine opah_trk
 THREADS ?= 4
-CPUS ?= 11-14
+# Pin the tools to the last THREADS cores that make may run on, unless CPUS (a-b) names them.
+# THREADS stays fixed whatever the host, so that every run repeats exactly.
+CPUS ?= $(shell python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[-$(THREADS):])))')
 
 # Run a stage of the stock flow for one block, pinned to its own cores
 orfs = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

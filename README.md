@@ -100,6 +100,9 @@ Python 3.11 with pytest and matplotlib.
   hand-off views, the sign-off command at each level, then the project's own checks. It takes about
   three hours on four cores.
 
+Every tool runs on four threads on any host, so that runs repeat exactly, and is pinned to the last four
+cores that make may use unless you name them with `CPUS=a-b`.
+
 The flow drives OpenROAD-flow-scripts from `flow/BLOCK/setup.mk` with the project's own floorplan,
 pin, grid, scan and clock scripts. Constraints are in `constraints/BLOCK/MODE.sdc` and the sign-off
 configurations in `signoff/`.
