@@ -158,7 +158,8 @@ handoff: opah_trk-closed $(TOP_VIEW)
 	done
 	ls -l build/handoff/*
 
-# Timing views of the finished top, one corner a session, for the chip that instantiates it
+# Timing views of the finished top, one corner a session, for the chip that instantiates it,
+# and its abstract with the notch cut out of the one that write_abstract_lef obstructs whole
 $(TOP_VIEW): build/opah_trk/final.odb
 	eval "$$(make --no-print-directory -s -f flow/opah_trk/setup.mk -f flow/views.mk PROJECT_ROOT=$(PROJECT_ROOT) print-abstract)"; \
 	odb=$$(readlink -f $<); \
@@ -166,7 +167,10 @@ $(TOP_VIEW): build/opah_trk/final.odb
 	  ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$$odb ABSTRACT_SPEF=$${odb%.odb}.spef ABSTRACT_DIR=build/opah_trk \
 	    taskset -c $(CPUS) openroad -no_init -threads $(THREADS) -exit flow/abstract.tcl \
 	    > build/opah_trk/abstract_$$corner.log 2>&1 || exit 1; \
-	done
+	done; \
+	mv build/opah_trk/opah_trk.lef build/opah_trk/opah_trk_bloated.lef; \
+	NOTCH_ODB=$$odb NOTCH_ABSTRACT=build/opah_trk/opah_trk_bloated.lef NOTCH_LEF=build/opah_trk/opah_trk.lef \
+	  taskset -c $(CPUS) openroad -no_init -exit flow/notch_lef.tcl > build/opah_trk/notch_lef.log 2>&1
 
 # Release: both levels from a clean checkout to GDS with their ECO rounds and hand-off views,
 # the sign-off command at each level, then the project's own checks on the final databases.
