@@ -141,7 +141,8 @@ $(foreach block,$(BLOCKS),$(eval $(call block_eco,$(block))))
 TOP_VIEW = build/opah_trk/opah_trk_slow.lib
 
 # Hand-off views of each finished block: layout, abstract, timing views one corner a session,
-# netlist, parasitics and constraints, each from the database that final.odb names
+# netlist, parasitics and constraints, each from the database that final.odb names. The top's
+# abstract must keep the notch free.
 .PHONY: handoff
 handoff: opah_trk-closed $(TOP_VIEW)
 	for block in $(BLOCKS); do \
@@ -156,6 +157,7 @@ handoff: opah_trk-closed $(TOP_VIEW)
 	for block in $(BLOCKS); do \
 	  cp build/$$block/$$block.lef build/$$block/$${block}_{slow,typ,fast}.lib build/handoff/$$block/; \
 	done
+	python3 scripts/check_notch_lef.py build/handoff/opah_trk/opah_trk.lef $$(dirname $$(readlink -f build/opah_trk/final.odb))/6_final.def
 	ls -l build/handoff/*
 
 # Timing views of the finished top, one corner a session, for the chip that instantiates it,
