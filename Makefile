@@ -141,21 +141,22 @@ $(foreach block,$(BLOCKS),$(eval $(call block_eco,$(block))))
 TOP_VIEW = build/opah_trk/opah_trk_slow.lib
 
 # Hand-off views of each finished block: layout, abstract, timing views one corner a session,
-# netlist, parasitics and constraints, each from the database that final.odb names. The top's
-# abstract must keep the notch free.
+# netlist, parasitics, and the constraints of each sign-off mode, each from the database that
+# final.odb names. The top's abstract must keep the notch free.
 .PHONY: handoff
 handoff: opah_trk-closed $(TOP_VIEW)
 	for block in $(BLOCKS); do \
 	  test -e build/$$block/final.odb || { echo "handoff: build/$$block/final.odb missing"; exit 1; }; \
 	  results=$$(dirname $$(readlink -f build/$$block/final.odb)); \
 	  out=build/handoff/$$block; rm -rf $$out; mkdir -p $$out; \
-	  for file in 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
+	  for file in 6_final.gds 6_final.v 6_final.spef; do \
 	    test -s $$results/$$file || { echo "handoff: $$results/$$file missing"; exit 1; }; \
 	    cp $$results/$$file $$out/$$block.$${file##*.}; \
 	  done; \
 	done
 	for block in $(BLOCKS); do \
 	  cp build/$$block/$$block.lef build/$$block/$${block}_{slow,typ,fast}.lib build/handoff/$$block/; \
+	  MODE_SDC_THREADS=$(THREADS) taskset -c $(CPUS) scripts/mode_sdc.sh $$block build/$$block/final.odb build/handoff/$$block || exit 1; \
 	done
 	python3 scripts/check_notch_lef.py build/handoff/opah_trk/opah_trk.lef $$(dirname $$(readlink -f build/opah_trk/final.odb))/6_final.def
 	ls -l build/handoff/*

@@ -13,7 +13,11 @@ if {$::env(ABSTRACT_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# Read the constraints against the built tree
+# Read the flow's constraints against the built tree
+# They leave the test inputs free, so that the view holds the arcs of every mode. A Liberty view
+# has no modes, and the level above times its shift and BIST modes against the same view. The
+# functional constraints would drop the partition's setup and hold checks on the BIST bus,
+# scan_en and test_mode.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
