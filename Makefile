@@ -141,18 +141,21 @@ $(foreach block,$(BLOCKS),$(eval $(call block_eco,$(block))))
 TOP_VIEW = build/opah_trk/opah_trk_slow.lib
 
 # Hand-off views of each finished block: layout, abstract, timing views one corner a session,
-# netlist, parasitics, and the constraints of each sign-off mode, each from the database that
-# final.odb names. The top's abstract must keep the notch free.
+# netlist with the diode cells that its SPEF names, parasitics, and the constraints of each
+# sign-off mode, each from the database that final.odb names. The top's abstract must keep
+# the notch free.
 .PHONY: handoff
 handoff: opah_trk-closed $(TOP_VIEW)
 	for block in $(BLOCKS); do \
 	  test -e build/$$block/final.odb || { echo "handoff: build/$$block/final.odb missing"; exit 1; }; \
 	  results=$$(dirname $$(readlink -f build/$$block/final.odb)); \
 	  out=build/handoff/$$block; rm -rf $$out; mkdir -p $$out; \
-	  for file in 6_final.gds 6_final.v 6_final.spef; do \
+	  for file in 6_final.gds 6_final.spef; do \
 	    test -s $$results/$$file || { echo "handoff: $$results/$$file missing"; exit 1; }; \
 	    cp $$results/$$file $$out/$$block.$${file##*.}; \
 	  done; \
+	  NETLIST_ODB=$$results/6_final.odb NETLIST_OUT=$$out/$$block.v taskset -c $(CPUS) \
+	    openroad -no_init -exit flow/handoff_netlist.tcl > build/$$block/handoff_netlist.log 2>&1 || exit 1; \
 	done
 	for block in $(BLOCKS); do \
 	  cp build/$$block/$$block.lef build/$$block/$${block}_{slow,typ,fast}.lib build/handoff/$$block/; \
