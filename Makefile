@@ -144,7 +144,7 @@ TOP_VIEW = build/opah_trk/opah_trk_slow.lib
 # netlist with the diode cells that its SPEF names, parasitics, and the constraints of each
 # sign-off mode, each from the database that final.odb names. The top's abstract must keep
 # the notch free.
-.PHONY: handoff
+.PHONY: handoff handoff-readback
 handoff: opah_trk-closed $(TOP_VIEW)
 	for block in $(BLOCKS); do \
 	  test -e build/$$block/final.odb || { echo "handoff: build/$$block/final.odb missing"; exit 1; }; \
@@ -163,6 +163,11 @@ handoff: opah_trk-closed $(TOP_VIEW)
 	done
 	python3 scripts/check_notch_lef.py build/handoff/opah_trk/opah_trk.lef $$(dirname $$(readlink -f build/opah_trk/final.odb))/6_final.def
 	ls -l build/handoff/*
+
+# Read every hand-off view back in OpenROAD (HANDOFF_DIR, by default build/handoff)
+HANDOFF_DIR ?= build/handoff
+handoff-readback:
+	READBACK_THREADS=$(THREADS) taskset -c $(CPUS) scripts/handoff_readback.sh $(HANDOFF_DIR)
 
 # Timing views of the finished top, one corner a session, for the chip that instantiates it,
 # and its abstract with the notch cut out of the one that write_abstract_lef obstructs whole

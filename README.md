@@ -99,6 +99,7 @@ Python 3.11 with pytest and matplotlib.
 - `make signoff` is the release: both levels from a clean checkout to GDS with their ECO rounds and
   hand-off views, the sign-off command at each level, then the project's own checks. It takes about
   three hours on four cores.
+- `make handoff-readback` reads every hand-off view back in OpenROAD and lists what each session read.
 
 Every tool runs on four threads on any host, so that runs repeat exactly, and is pinned to the last four
 cores that make may use unless you name them with `CPUS=a-b`.
