@@ -123,6 +123,20 @@ block's static IR-drop limit of 2% per rail counts from these taps
 at 1.25 times peak power, so the drop in the core ring itself is yours. Treat TopMetal2 over the block as
 blocked for chip signals, because it carries the block's own grid.
 
+Views and modes
+---------------
+
+``make handoff`` writes the views of each level to ``build/handoff/BLOCK/``: GDS, LEF, Liberty at the slow,
+typical and fast corners, netlist, SPEF, and one SDC for each mode (``BLOCK_func.sdc``, ``BLOCK_shift.sdc`` and
+``BLOCK_mbist.sdc``). Each SDC holds the constraints that sign-off reads for its mode, resolved at the slow
+corner, with port delays counted from the clock pin of one register (``-reference_pin``), so read it with the
+netlist and SPEF. The Liberty views are written with ``test_mode``, ``scan_en`` and the BIST enable left free,
+so that one view holds the arcs of all three modes, and you set each mode's case analysis in your own
+constraints. The top's LEF gives the notched outline on the OVERLAP layer and keeps the notch free. Note that
+in the GDS every pin's metal reaches 0.3 um past the outline, into the notch too, and the boundary layer is
+the bounding rectangle. Keep the synthesizer's metal at least 0.3 um plus the layer's spacing from the notch's
+edges.
+
 Open items
 ----------
 
