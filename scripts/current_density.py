@@ -6,6 +6,7 @@
 
 import argparse
 import csv
+import math
 import os
 import subprocess
 import sys
@@ -15,6 +16,18 @@ from pathlib import Path
 
 SCALE = 1.25
 FRACTION = 0.70
+
+# Derating of the DC limits from 105 C to 125 C
+# The process specification rates its limits for 11 years at 105 C and gives no derating,
+# current exponent or activation energy. Black's equation at the same lifetime, with the
+# customary n = 2 and 0.9 eV for aluminium lines (the strict end of the usual range), gives
+# J(125 C) / J(105 C) = exp(-(Ea / (n k)) (1 / T105 - 1 / T125)) = 0.500.
+CURRENT_EXPONENT = 2.0
+ACTIVATION_EV = 0.9
+BOLTZMANN_EV = 8.617333e-5
+RATED_K = 273.15 + 105
+JUNCTION_K = 273.15 + 125
+DERATING = math.exp(-ACTIVATION_EV / (CURRENT_EXPONENT * BOLTZMANN_EV) * (1 / RATED_K - 1 / JUNCTION_K))
 BIN_UM = 4.0
 VIA_BIN_UM = 20.0
 SPAN_LIMIT_UM = 50.0
@@ -215,7 +228,7 @@ def judge_net(net, rows, wires, arrays, limits, pitches, cuts, problems):
             if width <= 0:
                 problems.append(f"{where}: no {layer0} shape of {net} under the segment")
                 continue
-            allowed = FRACTION * limits[layer0] * 1e-3 * width
+            allowed = FRACTION * DERATING * limits[layer0] * 1e-3 * width
             items.append({"layer": layer0, "x": (x0 + x1) / 2, "y": (y0 + y1) / 2, "segment": (x0, y0, x1, y1),
                           "current": current, "size": f"{width:.3f} um", "ratio": current / allowed})
             continue
@@ -263,7 +276,7 @@ def judge_net(net, rows, wires, arrays, limits, pitches, cuts, problems):
                 totals[index] += current
         for index, current in totals.items():
             count, box = candidates[index]
-            allowed = FRACTION * limits[cut] * 1e-3 * count
+            allowed = FRACTION * DERATING * limits[cut] * 1e-3 * count
             items.append({"layer": cut, "x": (box[0] + box[2]) / 2, "y": (box[1] + box[3]) / 2, "segment": None,
                           "current": current, "size": f"{count} cuts", "ratio": current / allowed})
     return items, ambiguous
@@ -301,7 +314,7 @@ def draw_current(path, title, items, sources):
     axes.set_xlabel("x (um)")
     axes.set_ylabel("y (um)")
     axes.set_title(title, fontsize=10)
-    figure.colorbar(lines, ax=axes, extend="max", label="current / (70% of DC limit)")
+    figure.colorbar(lines, ax=axes, extend="max", label="current / (70% of DC limit at 125 C)")
     figure.savefig(path, dpi=150, bbox_inches="tight")
     plt.close(figure)
 
@@ -356,12 +369,14 @@ def main():
 
     # Read the technology limits
     # The LEF values are the maximum current densities of the SG13G2 Process Specification
-    # (section 2.15), rated for 11 years at 105 C. The kit states none at 125 C, so they are used as
-    # they stand. Every width is held to the per-um value, which is stricter than the fixed current
-    # that section allows lines under 0.36 um (Metal1) and 0.3 um (Metal2 to Metal5).
+    # (section 2.15) at 105 C, derated to 125 C above. Every width is held to the per-um value,
+    # which is stricter than the fixed current that section allows lines under 0.36 um (Metal1)
+    # and 0.3 um (Metal2 to Metal5).
     limits, pitches, cuts = read_lef(args.lef)
-    print(f"current_density: {args.level}: DC limits from {args.lef}: "
+    print(f"current_density: {args.level}: DC limits at 105 C from {args.lef}: "
           + ", ".join(f"{layer} {value:g}" for layer, value in limits.items()))
+    print(f"current_density: {args.level}: derated to 125 C by {DERATING:.4f} (Black, n = {CURRENT_EXPONENT:g}, "
+          f"Ea = {ACTIVATION_EV:g} eV)")
 
     # Read the supply shapes
     shapes_path = out / "shapes.txt"
@@ -384,7 +399,7 @@ def main():
     # Judge every net
     supply = max(read_supply(ir / f"{net}.log") for net in args.nets)
     summary = [f"Current density of {args.level} at {SCALE} times the workload's currents, "
-               f"against {FRACTION:.0%} of the DC limits of {args.lef}",
+               f"against {FRACTION:.0%} of the DC limits of {args.lef} derated to 125 C by {DERATING:.4f}",
                f"Currents from {ir}, widths from {odb_path}", ""]
     table = [f"{'net':5} {'layer':10} {'items':>7} {'over':>5} {'worst':>8} {'current mA':>10} {'size':>10}  location (um)"]
     worst_overall = 0.0
@@ -403,6 +418,16 @@ def main():
         items, ambiguous = judge_net(net, rows, wires, arrays, limits, pitches, cuts, problems)
         if ambiguous:
             summary.append(f"{net}: {ambiguous} via rows lie within 1 um as near to a second array; both carry them")
+
+        # List the items that carry a tenth of their limit or more
+        with open(out / f"{net}_items.csv", "w", newline="") as listing:
+            writer = csv.writer(listing)
+            writer.writerow(["layer", "x_um", "y_um", "current_mA", "size", "ratio"])
+            for item in sorted(items, key=lambda item: -item["ratio"]):
+                if item["ratio"] < 0.1:
+                    break
+                writer.writerow([item["layer"], f"{item['x']:.2f}", f"{item['y']:.2f}",
+                                 f"{item['current'] * 1e3:.4f}", item["size"], f"{item['ratio']:.4f}"])
 
         # Tabulate by layer
         by_layer = defaultdict(list)
@@ -435,7 +460,7 @@ def main():
                   f"{args.level} {net}: static drop at {SCALE} x workload, worst {worst_drop:.3f} mV", points, feeds)
         worst_ratio = max((item["ratio"] for item in items), default=0.0)
         draw_current(out / f"{net}_current_density.png",
-                     f"{args.level} {net}: current at {SCALE} x workload over {FRACTION:.0%} of the DC limit, "
+                     f"{args.level} {net}: current at {SCALE} x workload over {FRACTION:.0%} of the DC limit at 125 C, "
                      f"worst {worst_ratio:.4f}", items, feeds)
 
     # Report

@@ -31,9 +31,14 @@ puts "grid: TopMetal2 pairs of $width um every $pitch um from $offset um"
 # Build the cell grid under the TopMetal2 straps, which carry power only
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.0 -offset 10.0
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.0 -offset 40.0
 add_pdn_stripe -grid core -layer TopMetal2 -width $width -spacing $spacing -pitch $pitch -offset $offset
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Run an 11 um TopMetal1 bus for each rail along the west strip, joining every TopMetal2 strap
+# at the west edge, where the taps feed it. The via stacks down to Metal1 stay ten cuts wide,
+# as under the 4 um straps, to keep the strip's tracks for the sample buses.
+add_pdn_stripe -grid core -layer TopMetal1 -width 11.0 -spacing 4.0 -pitch 3000.0 -offset 6.26 -starts_with GROUND
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 10
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Join each partition's TopMetal1 supply pins from TopMetal2

@@ -26,8 +26,16 @@ proc ports_matching {patterns} {
 }
 
 # Line ports up along an edge from a starting point, one pitch apart
-proc line_up {names layer x y step_x step_y} {
+# place_pin centres a pin on its location, so each one is moved inward by half its length
+# to keep its metal inside the outline. inward is 1 where the die lies toward larger
+# coordinates from the edge, and -1 where it lies toward smaller ones.
+proc line_up {names layer x y step_x step_y inward} {
   set size [expr {$step_x == 0 ? {0.6 0.3} : {0.3 0.6}}]
+  if {$step_x == 0} {
+    set x [expr {$x + 0.3 * $inward}]
+  } else {
+    set y [expr {$y + 0.3 * $inward}]
+  }
   foreach name $names {
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
     set x [expr {$x + $step_x}]
@@ -42,7 +50,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set box [[find_macro tone_engine *u_engine$lane] getBBox]
   set names [concat [lane_ports smp_valid 1 $lane] [lane_ports smp_i 16 $lane] [lane_ports smp_q 16 $lane] [lane_ports smp_tone 8 $lane]]
   set y [expr {([ord::dbu_to_microns [$box yMin]] + [ord::dbu_to_microns [$box yMax]]) / 2 - [llength $names] * $pitch_y / 2}]
-  line_up $names Metal3 0 $y 0 $pitch_y
+  line_up $names Metal3 0 $y 0 $pitch_y 1
 }
 
 # Place tone lanes 0 and 1 on the notch's west edge beside their partitions' update pins,
@@ -52,18 +60,18 @@ for {set lane 0} {$lane < 4} {incr lane} {
   if {$lane < 2} {
     set box [[find_macro tone_engine *u_engine$lane] getBBox]
     set y [expr {[ord::dbu_to_microns [$box yMax]] - 60}]
-    line_up $names Metal3 $::env(NOTCH_X) $y 0 -$pitch_y
+    line_up $names Metal3 $::env(NOTCH_X) $y 0 -$pitch_y -1
   } else {
     set x [expr {$::env(NOTCH_X) + 30 + ($lane - 2) * ([llength $names] * $pitch_x + 30)}]
-    line_up $names Metal2 $x $::env(NOTCH_Y) $pitch_x 0
+    line_up $names Metal2 $x $::env(NOTCH_Y) $pitch_x 0 -1
   }
 }
 
 # Put clocks, resets and test ports on the south edge next to the column, then the result
 # stream and APB under the arm
 set x [expr {$::env(NOTCH_X) - 150}]
-line_up [ports_matching {clk pclk rst_n presetn test_mode scan_* mbist_*}] Metal2 $x 0 $pitch_x 0
+line_up [ports_matching {clk pclk rst_n presetn test_mode scan_* mbist_*}] Metal2 $x 0 $pitch_x 0 1
 set x [expr {$::env(NOTCH_X) + 60}]
-line_up [ports_matching {res_*}] Metal2 $x 0 $pitch_x 0
+line_up [ports_matching {res_*}] Metal2 $x 0 $pitch_x 0 1
 set x [expr {$::env(NOTCH_X) + 260}]
-line_up [ports_matching {apb_*}] Metal2 $x 0 $pitch_x 0
+line_up [ports_matching {apb_*}] Metal2 $x 0 $pitch_x 0 1
