@@ -804,16 +804,34 @@ at the typical corner (run signoff-te-1), half as much again, and the top grid i
 figures.
 
 The partition grid uses Metal5 straps across the macros' Metal4 supply pins and TopMetal1 straps, and both
-rails are block pins on TopMetal1. The top grid is TopMetal2 (horizontal, power only) over TopMetal1 straps
-of 4 um every 50 um. The TopMetal2 straps are 24 um wide and come in VDD and VSS pairs 5 um apart, twelve
+rails are block pins on TopMetal1. The TopMetal1 straps are 4 um wide every 50 um, except the three of each
+rail nearest the west edge, which are 14 um wide because they take most of the partition's current from the
+top's tap strap. Every via stack from TopMetal1 down to Metal1 is ten cuts wide, as under a 4 um strap, so
+the wide straps block no more signal tracks. The top grid is TopMetal2 (horizontal, power only) over
+TopMetal1 straps of 4 um every 50 um, and an 11 um TopMetal1 bus for each rail runs the length of the west
+strip and joins every TopMetal2 strap of its rail next to the taps. The TopMetal2 straps are 24 um wide and come in VDD and VSS pairs 5 um apart, twelve
 pairs in each partition's row period (a pitch of 76.86 um), with one pair across each channel between
 partitions so that the channel's short TopMetal1 straps reach both rails. They cover 62% of the core, under
 the layer's 70% density limit, and no strap is wide enough to need slots. The partitions draw nine tenths
 of the power, and horizontal current over a partition can only flow in TopMetal2, so each partition has its
 own tap. Five taps a rail feed the grid on TopMetal2: four on the west edge at the middles of P0 to P3, and
 one on the south edge at the middle of the arm, none at the notch. The frame buffers' Metal4 supply pins are
-crossed by Metal5 straps. Every supply wire and via stays under 70% of the technology's DC current limit at
-125 C at 1.25 times peak power, which the project's own script checks on the sign-off current map.
+crossed by Metal5 straps.
+
+Every supply wire and via must stay under 70% of the technology's DC current limit at 125 C, at 1.25 times
+peak power. The SG13G2 Process Specification (section 2.15 and note A.v) rates its maximum current densities
+for 11 years at 105 C and gives no derating, current exponent or activation energy. The limit at 125 C is
+therefore derived from Black's equation at the same lifetime, with the current exponent n = 2 and an
+activation energy of 0.9 eV, the strict end of the range usually quoted for aluminium lines:
+
+.. code-block:: text
+
+   J(125 C) / J(105 C) = exp(-(Ea / (n k)) (1 / 378.15 K - 1 / 398.15 K)) = 0.500
+
+Each item is thus held to 35% of the 105 C figure. ``scripts/current_density.py`` applies this to the
+sign-off current map of each level. Note that the top's map draws each partition's current at the centres
+of its TopMetal1 pins, with the pins joined there, so the pins under a tap strap carry more current in that
+map than the partition's own grid would leave in them.
 
 Verification
 ------------

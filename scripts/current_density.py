@@ -282,6 +282,30 @@ def judge_net(net, rows, wires, arrays, limits, pitches, cuts, problems):
     return items, ambiguous
 
 
+def read_feeds(script_path):
+    """Return the feed boxes (layer, x0, y0, x1, y1 in dbu) that sign-off's ir script gives the solver"""
+    import re
+    for line in open(script_path):
+        if line.startswith("set ::so::sources "):
+            boxes = re.findall(r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]', line)
+            if not boxes:
+                raise ValueError(f"{script_path}: cannot read the feed boxes")
+            return [(layer, *map(int, box)) for layer, *box in boxes]
+    raise ValueError(f"{script_path}: no feed boxes")
+
+
+def feed_currents(rows, feeds, dbu):
+    """Return the current into the grid at each feed box: the sum over segments that leave it"""
+    totals = [0.0] * len(feeds)
+    for number, row in rows:
+        ends = [(row[0], float(row[1]) * dbu, float(row[2]) * dbu), (row[3], float(row[4]) * dbu, float(row[5]) * dbu)]
+        for index, (layer, x0, y0, x1, y1) in enumerate(feeds):
+            inside = [end[0] == layer and x0 <= end[1] <= x1 and y0 <= end[2] <= y1 for end in ends]
+            if inside[0] != inside[1]:
+                totals[index] += abs(float(row[6]))
+    return totals
+
+
 def read_supply(log_path):
     for line in open(log_path):
         if line.startswith("Supply voltage"):
@@ -456,6 +480,26 @@ def main():
         worst_drop = max((point[2] for point in points), default=0.0)
         summary.append(f"{net}: static drop at {SCALE} times the workload {worst_drop:.3f} mV "
                        f"({100 * worst_drop / 1e3 / supply:.3f}% of {supply:g} V), {len(points)} pins")
+
+        # Current into the grid at each feed
+        try:
+            feed_boxes = read_feeds(ir / f"{net}.tcl")
+        except (OSError, ValueError) as error:
+            problems.append(str(error))
+            feed_boxes = []
+        currents = feed_currents(rows, feed_boxes, 1000)
+        for (layer, x0, y0, x1, y1), current in zip(feed_boxes, currents):
+            if current == 0.0 and len(feed_boxes) <= 12:
+                problems.append(f"{net}: no segment leaves the feed at ({x0 / 1000:.2f}, {y0 / 1000:.2f}) um")
+            if len(feed_boxes) > 12:
+                continue
+            summary.append(f"{net}: feed on {layer} at ({x0 / 1000:.2f}, {y0 / 1000:.2f}) to ({x1 / 1000:.2f}, "
+                           f"{y1 / 1000:.2f}) um, {x1 / 1000 - x0 / 1000:.2f} x {y1 / 1000 - y0 / 1000:.2f} um: "
+                           f"{SCALE * current * 1e3:.2f} mA at {SCALE} times the workload")
+        if len(feed_boxes) > 12:
+            summary.append(f"{net}: fed over {len(feed_boxes)} block pin shapes, whose currents are not listed")
+        elif feed_boxes:
+            summary.append(f"{net}: all feeds {SCALE * sum(currents) * 1e3:.2f} mA at {SCALE} times the workload")
         draw_drop(out / f"{net}_ir_drop.png",
                   f"{args.level} {net}: static drop at {SCALE} x workload, worst {worst_drop:.3f} mV", points, feeds)
         worst_ratio = max((item["ratio"] for item in items), default=0.0)
