@@ -3,62 +3,308 @@ Opah-TRK integration notes
 
 Opah-TRK is a hard block that sits beside the probe-tone synthesizer, which fills the notch at its northeast
 corner. It takes the channelizer's four sample lanes on its west edge, sends tone updates to the synthesizer
-from the notch's inner edges, and streams results to the link framer on its south edge. This note tells you
-what the block needs from the chip around it. The ports, registers and cycle numbers are specified in the
-interface document, and the function in the specification.
+from the notch's inner edges, and streams results to the link framer on its south edge. The chip's core ring
+feeds it through supply taps on TopMetal2 on the west and south edges. This note tells you what the block
+needs from the chip around it. The ports, registers and cycle numbers are specified in the interface
+document, and the function in the specification.
 
-Ports and sides
----------------
+Every figure below names the run that made it. Layout figures come from the routed top of run top-route-5
+and its sign-off run signoff-top-5, and partition figures from signoff-te-5.
 
-.. list-table::
+Outline
+-------
+
+The block is a rectangle of 3298.32 x 3725.76 um with a notch of 1319.33 x 1676.59 um cut from its
+northeast corner, 40% of the width by 45% of the height (top-route-5). The notch's inner corner lies at
+(1978.99, 2049.17) um from the block's lower left corner, so the outline runs through these corners:
+
+.. code-block:: text
+
+   (0, 0)  (3298.32, 0)  (3298.32, 2049.17)  (1978.99, 2049.17)  (1978.99, 3725.76)  (0, 3725.76)
+
+The floorplan scripts derive the outline from the partition's die (1819.0 x 881.4 um). The four partitions
+stand in one column at the west side, ``u_engine0`` at the top, with 40 um channels between them and 40 um
+strips to the west, below and above. The notch's west edge lies 120 um east of the column and sets the
+width at 60% of it. The four frame buffers stand at the east side of the arm below the notch.
+
+Pins
+----
+
+Every signal pin is a rectangle 0.3 um wide and 0.6 um deep, on Metal3 on the vertical edges and on Metal2
+on the horizontal edges. The flow places each pin with its outer side on the edge, so every pin's metal lies
+inside the outline, on the notch's edges too. This placement was committed after top-route-5, and the next
+build carries it. It moves each pin inward by half its length and leaves its position along the edge as it
+was.
+
+.. list-table:: Pins (positions are pin centres along the edge, top-route-5)
    :header-rows: 1
 
    * - Group
-     - Ports
-     - Side
-     - Budget outside the block
-   * - Samples
-     - ``smp_valid[3:0]``, ``smp_i[63:0]``, ``smp_q[63:0]``, ``smp_tone[31:0]``
-     - west, lane k beside ``u_engine``\ k
-     - input delay 3.75 ns
-   * - Tone updates
-     - ``tone_valid[3:0]``, ``tone_index[39:0]``, ``tone_word[127:0]``
-     - lanes 0 and 1 on the notch's west edge, lanes 2 and 3 on its south edge
-     - output delay 3.3 ns
+     - Ports, in order along the edge
+     - Edge
+     - Layer
+     - Pitch (um)
+     - Position (um)
+   * - Samples, lane k
+     - ``smp_valid[k]``, ``smp_i[16k+15:16k]``, ``smp_q[16k+15:16k]``, ``smp_tone[8k+7:8k]``, from south to
+       north, centred on ``u_engine``\ k
+     - west
+     - Metal3
+     - 2.52
+     - lane 0: y 3197.46 to 3298.26, lane 1: y 2275.14 to 2375.94, lane 2: y 1352.82 to 1453.62, lane 3:
+       y 430.50 to 531.30
+   * - Tone updates, lanes 0 and 1
+     - ``tone_valid[k]``, ``tone_index[10k+9:10k]``, ``tone_word[32k+31:32k]``, from north to south
+     - notch west edge (x 1978.99)
+     - Metal3
+     - 2.52
+     - lane 0: y 3630.06 to 3524.22, lane 1: y 2707.74 to 2601.90
+   * - Tone updates, lanes 2 and 3
+     - as lanes 0 and 1, from west to east
+     - notch south edge (y 2049.17)
+     - Metal2
+     - 2.40
+     - lane 2: x 2008.80 to 2109.60, lane 3: x 2142.24 to 2243.04
+   * - Clocks, resets and test
+     - ``clk``, ``mbist_done``, ``mbist_en``, ``mbist_fail``, ``pclk``, ``presetn``, ``rst_n``, ``scan_en``,
+       ``scan_in[4:0]``, ``scan_out[4:0]``, ``test_mode``, from west to east
+     - south
+     - Metal2
+     - 2.40
+     - x 1828.80 to 1872.00
    * - Results
-     - ``res_valid``, ``res_data[31:0]``, ``res_last``, ``res_ready``
+     - ``res_data[31:0]``, ``res_last``, ``res_ready``, ``res_valid``, from west to east
      - south
-     - 4.2 ns each way
+     - Metal2
+     - 2.40
+     - x 2039.04 to 2120.64
    * - APB
-     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[15:0]``, ``apb_pwdata[31:0]``,
-       ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - ``apb_paddr[15:0]``, ``apb_penable``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_psel``,
+       ``apb_pslverr``, ``apb_pwdata[31:0]``, ``apb_pwrite``, from west to east
      - south
-     - 8 ns each way on ``pclk``
-   * - Clocks and resets
-     - ``clk``, ``rst_n``, ``pclk``, ``presetn``
-     - south
-     - resets asynchronous
-   * - Test
-     - ``test_mode``, ``scan_en``, ``scan_in[4:0]``, ``scan_out[4:0]``, ``mbist_en``, ``mbist_done``,
-       ``mbist_fail``
-     - south
-     - scan ports 10 ns in ``shift``
+     - Metal2
+     - 2.40
+     - x 2239.20 to 2440.80
 
+Bus bits follow in ascending order within each port. There are no pins on the north and east edges.
 Signals inside the block use Metal1 to TopMetal1, and TopMetal2 carries power only.
 
-Clocks and resets
------------------
+Every budget counts from the block's mean register clock (see Clocks). Minimum delays are 0 ns.
 
-``clk`` runs at 120 MHz and ``pclk`` at 50 MHz, asynchronous to each other. In scan shift both run at
-25 MHz. Both resets are asynchronous, active low and independent, and each is synchronized inside the block,
-so you can assert and release them in any order. Follow these rules:
+.. list-table:: Port budgets outside the block
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Clock
+     - Budget
+   * - Samples
+     - in
+     - ``clk``
+     - 3.75 ns
+   * - Tone updates
+     - out
+     - ``clk``
+     - 3.3 ns
+   * - ``res_valid``, ``res_data``, ``res_last``
+     - out
+     - ``clk``
+     - 4.2 ns
+   * - ``res_ready``
+     - in
+     - ``clk``
+     - 4.2 ns
+   * - APB
+     - in and out
+     - ``pclk``
+     - 8 ns each way
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - ``clk``
+     - 4.2 ns
+   * - ``test_mode``, ``scan_en``, ``mbist_en``
+     - in
+     - ``clk``
+     - 4.2 ns
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``clk``, and ``pclk`` for chain 4
+     - 10 ns in mode ``shift``, 4.2 ns in the other modes
+   * - ``rst_n``, ``presetn``
+     - in
+     - ``clk``, ``pclk``
+     - 1.0 ns, asynchronous into their synchronizers
+
+Supply taps
+-----------
+
+The block is fed from the chip's core ring through five taps a rail, all on TopMetal2. Four are on the west
+edge at the middles of the partitions, which draw nine tenths of the power, and one is on the south edge at
+the middle of the arm. There are none at the notch. Each tap is a pin 20 um deep from the edge on the end of
+a TopMetal2 supply strap. A west tap is as wide as its strap (24 um) and a south tap is 10 um wide. Connect
+your ring to every tap on TopMetal2.
+
+.. list-table:: Supply taps (centres, top-route-5)
+   :header-rows: 1
+
+   * - Tap
+     - Place
+     - ``VDD``
+     - ``VSS``
+     - Layer
+     - Width x depth (um)
+   * - W0
+     - west edge, middle of ``u_engine0``
+     - y 3263.76
+     - y 3234.76
+     - TopMetal2
+     - 24 x 20
+   * - W1
+     - west edge, middle of ``u_engine1``
+     - y 2341.44
+     - y 2312.44
+     - TopMetal2
+     - 24 x 20
+   * - W2
+     - west edge, middle of ``u_engine2``
+     - y 1419.12
+     - y 1390.12
+     - TopMetal2
+     - 24 x 20
+   * - W3
+     - west edge, middle of ``u_engine3``
+     - y 496.80
+     - y 467.80
+     - TopMetal2
+     - 24 x 20
+   * - S
+     - south edge, middle of the arm
+     - x 2639.00
+     - x 2679.00
+     - TopMetal2
+     - 10 x 20
+
+Peak power is drawn with all 1,024 tones tracking full-scale uncorrelated input while 1,024-cycle frames
+drain at full rate. Sign-off measured 391.6 mW on that workload at the typical corner (signoff-top-5). The
+table gives the current of each rail at 1.25 times that power and the share that each tap carries, as
+``scripts/current_density.py`` reads them from the current map of signoff-top-5.
+
+.. list-table:: Tap currents at 1.25 x peak (signoff-top-5)
+   :header-rows: 1
+
+   * - Rail
+     - Current at 1.25 x peak (mA)
+     - W0 (mA)
+     - W1 (mA)
+     - W2 (mA)
+     - W3 (mA)
+     - S (mA)
+   * - ``VDD``
+     - 408.0
+     - 96.4
+     - 97.8
+     - 97.7
+     - 89.2
+     - 26.9
+   * - ``VSS``
+     - 408.0
+     - 96.4
+     - 98.0
+     - 99.2
+     - 92.3
+     - 22.1
+
+Static IR drop is limited to 2% of the 1.2 V supply per rail at 1.25 times peak power, and the drops in
+your ring, the top's grid and a partition's grid add. At that power the top's grid drops 0.71% (``VDD``) and
+0.65% (``VSS``) from the taps (signoff-top-5) and a partition's own grid 0.052% and 0.058% (signoff-te-5),
+so 1.24% of ``VDD`` (14.9 mV) and 1.29% of ``VSS`` (15.5 mV) are left to your ring and its connection to the
+taps.
+
+Treat TopMetal2 over the whole block as blocked for chip signals, because it carries the block's own grid.
+
+Clocks
+------
+
+``clk`` runs at 120 MHz (8.333 ns) and ``pclk`` at 50 MHz (20 ns), asynchronous to each other. In scan shift
+both run at 25 MHz (40 ns). Every crossing between the two clocks goes through a synchronizer inside the
+block, so your trees need not relate them.
+
+The top's timing views carry the clock tree paths of both clock pins. The views are those written from
+signoff-top-5's database (top-route-5), and the register clocks are sign-off's in that run, with 5% OCV.
+The register clocks are the same in all three modes.
+
+.. list-table:: Clock insertion delay (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - ``min_clock_tree_path``, rise and fall (views)
+     - ``max_clock_tree_path``, rise and fall (views)
+     - Register clocks (signoff-top-5)
+     - Mean register clock (signoff-top-5)
+   * - ``clk``
+     - slow
+     - 1.607, 1.575
+     - 4.232, 4.354
+     - 3.701 to 4.367
+     - 4.002
+   * - ``clk``
+     - typical
+     - 2.308, 1.080
+     - 2.790, 2.889
+     - 2.371 to 2.790
+     - 2.543
+   * - ``clk``
+     - fast
+     - 1.631, 0.804
+     - 2.014, 2.061
+     - 1.636 to 1.951
+     - 1.746
+   * - ``pclk``
+     - slow
+     - 0.883, 0.873
+     - 0.942, 0.918
+     - 0.898 to 0.957
+     - 0.935
+   * - ``pclk``
+     - typical
+     - 0.567, 0.560
+     - 0.613, 0.604
+     - 0.567 to 0.613
+     - 0.598
+   * - ``pclk``
+     - fast
+     - 0.389, 0.379
+     - 0.419, 0.421
+     - 0.382 to 0.412
+     - 0.403
+
+Each partition's own tree takes 1.91 to 2.11 ns of ``clk`` at the slow corner (1.24 to 1.37 ns typical,
+0.85 to 0.95 ns fast, in the partition's views of signoff-te-5). The top's tree reaches the partitions'
+clock pins earlier and delays the top's own 1,441 ``clk`` registers to match them, so the registers of both
+levels see the clock together. The port budgets count from the mean register clock, through the register
+nearest it, which ``-reference_pin`` names in each mode's SDC file. Balance your tree so that the registers
+that exchange data with the block see ``clk`` at the block's mean register clock, 4.00 ns after the ``clk``
+pin at the slow corner, and ``pclk`` likewise at 0.94 ns. Any difference comes out of the budgets or adds to
+them. The top keeps every port register within 0.30 ns of the mean on ``clk`` and within 0.04 ns on ``pclk`` at the
+slow corner (signoff-top-5), where sign-off allows 0.5 ns and 0.6 ns.
+
+Resets
+------
+
+Both resets are active low and independent, and each is synchronized inside the block by a two-flop
+synchronizer, so you can assert and release them at any time and in any order. Follow these rules:
 
 * Keep ``clk`` running while ``rst_n`` is low, and ``pclk`` while ``presetn`` is low, because both resets
-  act through synchronizers.
+  act through their synchronizers.
 * Hold ``rst_n`` low for at least 4 ``clk`` cycles and at least 100 ns (5 ``pclk`` cycles), so that the APB
   side sees every core reset before it ends.
 * Hold ``presetn`` low for at least 4 ``pclk`` cycles.
-* ``mbist_en`` is asynchronous. Hold it high until ``mbist_done`` rises.
+
+A core reset (``rst_n`` alone) stops tracking and the result stream, and every APB access ends with
+``apb_pslverr`` until the APB side sees the core out of reset. The per-tone memories keep their contents.
+An APB reset (``presetn`` alone) returns only the APB slave to idle, and tracking and results go on. In
+``test_mode`` both synchronizers are bypassed and each reset acts at its clock's next edge.
 
 After a core reset the NCO phases of the tones whose slots fell in the reset are one interval behind the
 synthesizer. Reload the phases, or restart the synthesizer, before you enable the loop again.
@@ -66,24 +312,58 @@ synthesizer. Reload the phases, or restart the synthesizer, before you enable th
 Obligations of the neighbours
 -----------------------------
 
-The synthesizer must take a tone update in the cycle it is offered and apply the tone word from the start of
-the tone's next sample interval, as seen at the channelizer's output. The block's NCOs assume this timing, so
-a synthesizer that applies words at another point makes the demodulated phase drift after every retune.
+The synthesizer must take every tone update in the cycle it is offered, up to one a lane in every cycle,
+since the updates have no handshake. It must apply the tone word from the start of the tone's next sample
+interval, as seen at the channelizer's output. The block's NCOs assume this timing, so a synthesizer that
+applies words at another point makes the demodulated phase drift after every retune. ``tone_index`` of lane
+k is {k, tone}, and ``tone_word`` is in turns per sample interval x 2^32. A slot presented at the sample pins
+in cycle c gives its tone update on the ``tone_*`` pins in cycle c + 12 + R, 26 cycles at R = 14 (bench run
+of signoff-top-5). The retune bound of 32 cycles runs from the sample pins to the synthesizer's port, so at
+most 6 register stages may stand between the ``tone_*`` pins and that port.
 
 The channelizer must present each lane's tones 0 to 255 in ascending cyclic order, one tone every cycle,
 whether or not the cycle carries a valid sample. A broken order counts in ``SLOT_ERRORS``. It can drop slots,
 leave older values in a frame's results and put tones behind in phase.
 
 The link framer takes results with a valid/ready handshake. It may hold ``res_ready`` low for the cumulative
-stall allowance of the specification without loss. Beyond it the block drops whole frames and counts them in
-``FRAMES_DROPPED``, so the stream never stops the tracking.
+stall allowance of the specification (741 cycles at 1,024-cycle frames) without loss. Beyond it the block
+drops whole frames and counts them in ``FRAMES_DROPPED``, so the stream never stops the tracking.
 
 Start-up
 --------
 
-#. Start both clocks, assert ``rst_n`` and ``presetn``, and release them.
-#. Read ``ID`` (0x3800) until it answers without ``apb_pslverr``, which it does once the bridge sees the core
-   out of reset.
+.. list-table:: Registers used at start-up (lane k = 0 to 3, tone t = 0 to 255)
+   :header-rows: 1
+
+   * - Register
+     - Address
+     - Use
+   * - ``ID``
+     - 0x3800
+     - 0x4F54_010E at R = 14, read without ``apb_pslverr`` once the core is out of reset
+   * - ``CTRL``
+     - 0x3804
+     - bit 0 ``FRAME_ENABLE``
+   * - ``FRAME_LENGTH``
+     - 0x3808
+     - frame period, 1,024 to 65,535 ``clk`` cycles
+   * - ``MBIST_STATUS``
+     - 0x3818
+     - bit 31 done, bit 30 fail, one bit for each macro
+   * - Partition ``CTRL``
+     - 0x3C00 + 0x4000 k
+     - bit 0 ``LOOP_ENABLE``
+   * - ``KP``, ``KI``, ``DISS_SHIFT``
+     - 0x3C04, 0x3C08, 0x3C0C, each + 0x4000 k
+     - loop gains and dissipation filter shift
+   * - Per-tone word of region r
+     - 0x4000 k + 0x400 r + 4 t
+     - r = 0 NCO phase, 1 tone word, 3 and 4 the low and high halves of the circle fit
+
+#. Start both clocks and the channelizer's slot order with ``smp_valid`` low. Assert ``rst_n`` and
+   ``presetn``, and release them.
+#. Read ``ID`` until it answers without ``apb_pslverr``, which it does once the bridge sees the core out of
+   reset.
 #. Keep ``smp_valid`` low, raise ``mbist_en``, and wait for ``mbist_done``. With ``mbist_fail`` low every
    word of every memory is zero.
 #. Program ``KP``, ``KI`` and ``DISS_SHIFT`` of each partition.
@@ -95,52 +375,143 @@ Start-up
    frame starts within one frame length.
 
 A per-tone write waits for the tone's slot, so each takes up to 256 ``clk`` cycles plus the bridge's wait
-states, and loading all 1,024 tones takes a few milliseconds.
+states, and loading all 1,024 tones takes a few milliseconds. Without the slot order a per-tone access
+times out after 512 cycles with ``apb_pslverr``.
 
-Test modes
-----------
+Scan
+----
 
-For scan, set ``test_mode`` and ``scan_en`` to 1 and shift at 25 MHz. ``test_mode`` bypasses every reset
-synchronizer and clock gate. The block has five chains. Chains 0 to 3 each pass through chain k of
-``u_engine0`` to ``u_engine3`` in that order and end with a segment of top ``clk`` flops, so the partitions'
-scan inputs stay on the scan ports. Chain 4 holds the ``pclk`` flops. Each partition has four chains of
-nearly equal length (947 or 948 flops in the flow's R = 14 run).
-No chain mixes clocks. Every chain ends on a flop that reset clears, so ``scan_out`` is known from the
-end of a reset in functional mode too.
+For scan shift, set ``test_mode`` and ``scan_en`` to 1 and run both clocks at 25 MHz. ``test_mode``
+bypasses every reset synchronizer and clock gate. The block has five chains, and no chain mixes clocks.
 
-For memory test, hold ``test_mode`` and ``scan_en`` at 0 and raise ``mbist_en``. The BIST runs at speed on
-``clk`` over all 20 macros and reports on ``mbist_done``, ``mbist_fail`` and ``MBIST_STATUS``, which names the
-failing macro. Its duration and rules are in the specification.
+Chain k of 0 to 3 enters at ``scan_in[k]`` on the south edge and runs through chain k of each partition
+down the column, from ``u_engine0`` to ``u_engine3``. ``u_engine3``'s ``scan_out[k]`` then feeds a segment
+of the top's ``clk`` flops, whose last flop drives ``scan_out[k]``. The partitions' scan pins sit on their
+east edges in the lowest 180 um, and each partition chain covers one horizontal band of its partition.
+Chain 4 holds the top's ``pclk`` flops. Every chain and segment ends on a flop that reset clears, so
+``scan_out`` is known from the end of a reset in functional mode too.
 
-Power grid
-----------
+.. list-table:: Scan chains (signoff-te-5's partitions in top-route-5, from ``make checks``)
+   :header-rows: 1
 
-The block is fed from the chip's core ring through taps on TopMetal2, five per rail. Four are on the west
-edge, at the middles of the partitions P0 to P3, and one is on the south edge at the middle of the arm.
-There are none at the notch. Each tap is 20 um deep from the edge and as wide as its strap (24 um on the
-west edge, 10 um on the south edge). The
-block's static IR-drop limit of 2% per rail counts from these taps
-at 1.25 times peak power, so the drop in the core ring itself is yours. Treat TopMetal2 over the block as
-blocked for chip signals, because it carries the block's own grid.
+   * - Chain
+     - Clock
+     - Flops in each partition
+     - Top segment
+     - Length
+   * - 0
+     - ``clk``
+     - 947
+     - 360
+     - 4,148
+   * - 1
+     - ``clk``
+     - 947
+     - 360
+     - 4,148
+   * - 2
+     - ``clk``
+     - 947
+     - 360
+     - 4,148
+   * - 3
+     - ``clk``
+     - 948
+     - 361
+     - 4,153
+   * - 4
+     - ``pclk``
+     - none
+     - 92
+     - 92
+
+One load of the longest chain takes 4,153 shift cycles, 166 us at 25 MHz. The scan shift check
+(``scripts/scan_shift.sh``) shifted 256 bits through every chain of top-route-5's final database, over
+signoff-te-5's, with none wrong or unknown. A capture cycle (``test_mode`` high, ``scan_en`` low) is
+not a timing mode of its own, and only shift is signed off.
+
+Memory BIST
+-----------
+
+For memory test, hold ``test_mode`` and ``scan_en`` at 0, keep ``FRAME_ENABLE`` clear, the result stream
+idle and ``smp_valid`` low, and raise ``mbist_en``. ``mbist_en`` is asynchronous. A rising edge starts a run
+after a two-flop synchronizer, and a run always completes. Hold ``mbist_en`` high until ``mbist_done``
+rises, because the ``mbist`` mode is signed off with it high.
+
+The controller tests all 20 macros at once, at speed on ``clk``, with March C- (up w0, up r0 w1, up r1 w0,
+down r0 w1, down r1 w0, up r0). That is 10 operations an address, one a cycle, over the 512 addresses of
+the frame buffers (the partitions' 256-word macros skip the upper half) for each of two backgrounds, or
+10,240 operations. With the start synchronizer and the guard cycles around the broadcast, ``mbist_done``
+rises 10,252 ``clk`` edges after ``mbist_en`` rises, 85.4 us at 120 MHz. The bench's ``+test=bist`` run of
+signoff-top-5 measured 10,252 cycles for each of its two BIST runs.
+
+``mbist_done``, ``mbist_fail`` and ``MBIST_STATUS`` hold until the next rising edge of ``mbist_en`` or a core
+reset. ``mbist_fail`` high means that at least one macro failed, and ``MBIST_STATUS`` names each failing
+macro by its bit (bits 3:0 the frame buffer banks, bits 4k+7:4k+4 partition k's NCO phase, tone word, loop
+state and circle fit macros). A passing run leaves every word of every macro at zero. A core reset stops a
+run and leaves every word as the run had written it.
 
 Views and modes
 ---------------
 
 ``make handoff`` writes the views of each level to ``build/handoff/BLOCK/``: GDS, LEF, Liberty at the slow,
-typical and fast corners, netlist, SPEF, and one SDC for each mode (``BLOCK_func.sdc``, ``BLOCK_shift.sdc`` and
-``BLOCK_mbist.sdc``). Each SDC holds the constraints that sign-off reads for its mode, resolved at the slow
-corner, with port delays counted from the clock pin of one register (``-reference_pin``), so read it with the
-netlist and SPEF. The Liberty views are written with ``test_mode``, ``scan_en`` and the BIST enable left free,
-so that one view holds the arcs of all three modes, and you set each mode's case analysis in your own
-constraints. The top's LEF gives the notched outline on the OVERLAP layer and keeps the notch free. Note that
-in the GDS every pin's metal reaches 0.3 um past the outline, into the notch too, and the boundary layer is
-the bounding rectangle. Keep the synthesizer's metal at least 0.3 um plus the layer's spacing from the notch's
-edges.
+typical and fast corners, netlist, SPEF, and one SDC for each mode (``BLOCK_func.sdc``, ``BLOCK_shift.sdc``
+and ``BLOCK_mbist.sdc``).
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_en``
+     - ``clk``
+     - ``pclk``
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - 8.333 ns
+     - 20 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - 40 ns
+     - 40 ns
+   * - ``mbist``
+     - 0
+     - 0
+     - 1
+     - 8.333 ns
+     - 20 ns
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Sign-off times setup
+and hold in every mode at all three with 5% OCV and the extracted parasitics, and the SPEF is the nominal
+extraction. Each SDC holds the constraints that sign-off reads for its mode, resolved at the slow corner,
+with port delays counted from the clock pin of one register (``-reference_pin``), so read it with the
+netlist and SPEF. The Liberty views are written with ``test_mode``, ``scan_en`` and the BIST enable left
+free, so that one view holds the arcs of all three modes, and you set each mode's case analysis in your own
+constraints.
+
+The top's LEF gives the notched outline on the OVERLAP layer, with obstructions over the L-shaped area only,
+so the notch is free. In the GDS the boundary layer (prBoundary, 189/4) holds the same notched outline
+(top-route-5). Every pin's metal lies inside the outline, with its outer side on the edge, so keep the
+synthesizer's metal at least the layer's minimum spacing from the notch's edges.
 
 Open items
 ----------
 
-The outline is fixed at RTL freeze from the partition's synthesis at ``ROTATIONS`` = 14, and the figures in
-the specification are estimates until then. Timing views (Liberty and abstracts), LEF, GDS, the netlist and
-SPEF, and the IR-drop and current-density maps come as the physical design reaches each stage. The block is
-not signed off.
+* Both levels passed sign-off on the databases named here (signoff-te-5, signoff-top-5). The next build
+  carries two changes made since: the pins inside the outline, and a wider grid beside the west taps (14 um
+  TopMetal1 straps at the partition's west edge and an 11 um TopMetal1 bus for each rail along the top's
+  west strip). The grid change holds supply current density to the 125 C limit, which signoff-top-5's
+  current map missed (1.16 times the allowed 70% of that limit, on a partition's TopMetal1 strap under a west
+  tap). The taps' places do not change, but the tap currents, the IR drops and the clock figures above will
+  be replaced from that build's sign-off runs.
+* The release run from a clean checkout has not been made on the current flow.
+* A stricter copy of the kit's antenna deck, which counts a diode only where it joins the net on the same
+  metal, read 385.5 at the input of one hold buffer in the top's GDS (``u_tone_merge/hold6579``,
+  top-route-5), over the 220 that may stand. Sign-off's own antenna check passes at both levels.
+* The stall allowance is measured by the testbench on single frames, and a run over 1,000 consecutive
+  shortest frames has not been made on the RTL.
