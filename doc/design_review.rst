@@ -137,5 +137,6 @@ R = 14.
        as cumulative.
      - ``+test=drain_stall`` (repeated stalls),
        ``model/tests/test_top.py::test_stall_allowance_is_cumulative`` (three stalls adding up to the
-       allowance lose nothing, one cycle more drops one frame). A run over 1,000 consecutive frames does not
-       fit the bench's time budget, and no such RTL run has been made.
+       allowance lose nothing, one cycle more drops one frame), and ``make long-drain`` (``+test=long_drain``
+       on the RTL, outside sign-off's bench check), in which 1,000 shortest frames with 741 stall cycles
+       spread over the first 500 lose no frame (run long-drain-1).

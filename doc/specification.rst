@@ -868,6 +868,10 @@ BIST run, which leaves every memory word at zero. Its runs are chosen with ``+te
      - ``presetn`` alone with an access held across it, an access in the first cycle after it
    * - ``drain_stall``
      - repeated ``res_ready`` bursts adding up to the allowance and to one cycle more at the shortest frame
+   * - ``long_drain``
+     - 1,000 consecutive shortest frames with a stall of one or two cycles in each of the first 500, adding
+       up to the allowance, and no frame dropped. It is too long for sign-off's bench check and runs with
+       ``make long-drain``.
    * - ``frame_overflow``
      - a whole frame dropped and counted, the stream intact afterwards
    * - ``bist``

@@ -55,6 +55,7 @@ module opah_trk_tb;
   // Run control
   real period_ns;
   string test_name;
+  int watchdog_cycles;
   longint cycle;
   int rotations;
   int latency;
@@ -1885,6 +1886,75 @@ module opah_trk_tb;
     check_frame_counters();
   endtask
 
+  // Drain consecutive shortest frames with stalls that add up to the allowance and are never made up.
+  // Every frame must be sent, including the second half of the run, which has no slack left.
+  task automatic test_long_drain();
+    int frames;
+    int allowance;
+    int stalls;
+    int stall_frames;
+    int burst;
+    int position;
+    int target;
+    int expected_frames;
+    int applied;
+    logic [31:0] dropped;
+    logic [31:0] sent;
+    if (!$value$plusargs("frames=%d", frames)) frames = 1000;
+    program_loops(1'b1, 16'h0550, 16'h0203, 4'd4);
+    traffic_valid = 1'b1;
+    frames_enable(1024);
+    wait_frames(1, 4000);
+    allowance = 2 * frame_length - 1293 - rotations;
+    if (!$value$plusargs("stalls=%d", stalls)) stalls = allowance;
+    stall_frames = (frames > 3) ? frames / 2 : 1;
+    $display("[cycle %0d] long_drain: %0d frames, %0d stall cycles (allowance %0d) spread over %0d frames", cycle,
+             frames, stalls, allowance, stall_frames);
+
+    // Stall once a frame, each time at a different word
+    applied = 0;
+    for (int k = 1; k <= stall_frames; k++) begin
+      burst = stalls * k / stall_frames - stalls * (k - 1) / stall_frames;
+      position = (389 * k + 17) % FRAME_WORDS;
+      while (!(res_valid && word_count == position)) wait_cycles(1);
+      stall_left = burst;
+      applied += burst;
+      target = frames_checked + 1;
+      while (frames_checked < target && !finished) wait_cycles(1);
+      if (k % 100 == 0) begin
+        $display("[cycle %0d] long_drain: %0d frames drained, %0d stall cycles, %0d dropped so far", cycle,
+                 frames_checked, stall_count, frames_dropped_model(cycle));
+      end
+    end
+    if (stall_count != stalls) fail($sformatf("stalls add up to %0d, not %0d", stall_count, stalls));
+
+    // Run the rest of the frames with no slack
+    while (frames_checked < frames && !finished) begin
+      target = frames_checked + 100;
+      if (target > frames) target = frames;
+      wait_frames(target - frames_checked, (target - frames_checked + 2) * frame_length + 2000);
+      $display("[cycle %0d] long_drain: %0d frames drained, %0d stall cycles, %0d dropped so far", cycle,
+               frames_checked, stall_count, frames_dropped_model(cycle));
+    end
+    if (stall_count != stalls) fail("the stream went idle while stalls were outstanding");
+
+    // Stop frames in mid-frame and drain what is left
+    while (((cycle - frame_origin) % frame_length) != 500) wait_cycles(1);
+    frames_disable();
+    wait_cycles(3 * frame_length);
+    expected_frames = int'((disable_start - frame_origin + frame_length - 1) / frame_length);
+    reg_read(TOP_FRAMES_DROPPED, dropped);
+    reg_read(TOP_FRAMES_SENT, sent);
+    $display("[cycle %0d] long_drain: %0d frames started, %0d sent, %0d dropped, %0d stall cycles", cycle,
+             expected_frames, sent, dropped[15:0], applied);
+    if (dropped[15:0] != 0 || frames_dropped_model(cycle) != 0) begin
+      fail($sformatf("%0d frames dropped after %0d stall cycles, allowance %0d", dropped[15:0], applied, allowance));
+    end
+    if (int'(sent) != frames_checked || frames_checked != expected_frames) begin
+      fail($sformatf("%0d frames started, %0d checked, FRAMES_SENT %0d", expected_frames, frames_checked, sent));
+    end
+  endtask
+
   task automatic test_frame_overflow();
     longint estimate;
     program_loops(1'b1, 16'h0AA0, 16'h020A, 4'd4);
@@ -2137,11 +2207,16 @@ module opah_trk_tb;
     model_clear_memories();
     model_reset_registers();
 
-    // Watchdog
+    // Watchdog, longer for the long drain
+    watchdog_cycles = 120000;
+    if (test_name == "long_drain") begin
+      if (!$value$plusargs("frames=%d", watchdog_cycles)) watchdog_cycles = 1000;
+      watchdog_cycles = 120000 + 1100 * watchdog_cycles;
+    end
     fork
       begin
-        #(period_ns * 120000.0);
-        fail("watchdog: run did not finish in 120000 cycles");
+        #(period_ns * real'(watchdog_cycles));
+        fail($sformatf("watchdog: run did not finish in %0d cycles", watchdog_cycles));
         finish_run();
       end
     join_none
@@ -2182,6 +2257,7 @@ module opah_trk_tb;
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "drain_stall": test_drain_stall();
+      "long_drain": test_long_drain();
       "frame_overflow": test_frame_overflow();
       "bist": test_bist();
       "absent_tone": test_absent_tone();
