@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 source scripts/sim_common.sh
 require iverilog vvp stdbuf python3 tests/bist_fault_tb.sv $cell_models $(macro_models)
 
-work=build/checks/bist_fault
+work=${BIST_FAULT_WORK:-build/checks/bist_fault}
 mkdir -p $work
 
 # Pick the RTL or the two netlists
@@ -78,10 +78,11 @@ compile $work/$name.compile.log -g2012 -DFUNCTIONAL -s bist_fault_tb -o $work/$n
 # Partition k's bits are 4k+4 (NCO phase) to 4k+7 (circle fit), bank k's bit is k.
 cases="good:00000:
 engine1_word:00200:+stuck_scope=u_engine1 +stuck_memory=u_word_memory +stuck_address=77 +stuck_bit=13
+engine2_word:02000:+stuck_scope=u_engine2 +stuck_memory=u_word_memory +stuck_address=3 +stuck_bit=1
 engine2_fit:08000:+stuck_scope=u_engine2 +stuck_memory=u_fit_memory +stuck_address=200 +stuck_bit=50
 bank3:00008:+stuck_scope=u_frame_buffers +stuck_memory=g_bank[3] +stuck_address=301 +stuck_bit=6"
 
-# Run the four cases at once, one thread each
+# Run the cases at once, one thread each
 echo "$check: running $(echo "$cases" | wc -l) cases"
 while IFS=: read -r case expect stuck; do
   stdbuf -oL vvp -n $work/$name.vvp +expect=$expect $stuck > $work/$name.$case.log 2>&1 &
@@ -106,7 +107,7 @@ failed=0
 while IFS=: read -r case expect stuck; do
   log=$work/$name.$case.log
   placed=$(grep -c "stuck at one in" $log)
-  grep "^bist_fault: \(word\|mbist_done\|MBIST_STATUS\)\|^BIST_FAULT" $log | sed "s/^bist_fault: //; s/^/$check: $case: /"
+  grep "^bist_fault: \(word\|partition\|mbist_done\|MBIST_STATUS\)\|^BIST_FAULT" $log | sed "s/^bist_fault: //; s/^/$check: $case: /"
   if [ -n "$stuck" ] && [ "$placed" -ne 1 ]; then
     echo "$check: $case: FAIL: the stuck cell was placed in $placed macros, not one"
     failed=1

@@ -39,6 +39,12 @@ module bist_fault_tb;
 
   int cycle;
   int failures;
+  logic [31:0] expected;
+  bit watching;
+  int watch_start;
+  logic [15:0] engine_fail;
+  logic [15:0] seen_fail;
+  logic [15:0] reported_fail;
 
   initial begin
     clk = 1'b0;
@@ -57,6 +63,31 @@ module bist_fault_tb;
     failures++;
     $display("BIST_FAULT FAIL: %s", message);
   endtask
+
+  // Check the partitions' fail bits in every cycle. A bit without a fault must stay low and a bit that has
+  // risen must stay high until the next run, so a bit that changes by itself shows at once.
+  assign engine_fail = {dut.u_engine3.bist_fail, dut.u_engine2.bist_fail, dut.u_engine1.bist_fail,
+                        dut.u_engine0.bist_fail};
+
+  always @(posedge clk) begin
+    if (watching) begin
+      for (int index = 0; index < 16; index++) begin
+        if (!reported_fail[index] && !expected[4 + index] && engine_fail[index] !== 1'b0) begin
+          fail($sformatf("partition %0d fail bit %0d is %b in cycle %0d without a fault", index / 4, index % 4,
+                         engine_fail[index], cycle));
+          reported_fail[index] = 1'b1;
+        end else if (!reported_fail[index] && seen_fail[index] && engine_fail[index] !== 1'b1) begin
+          fail($sformatf("partition %0d fail bit %0d fell to %b in cycle %0d after it was set", index / 4,
+                         index % 4, engine_fail[index], cycle));
+          reported_fail[index] = 1'b1;
+        end
+        if (engine_fail[index] === 1'b1 && !seen_fail[index]) begin
+          $display("bist_fault: partition %0d fail bit %0d set in cycle %0d", index / 4, index % 4, cycle);
+          seen_fail[index] = 1'b1;
+        end
+      end
+    end
+  end
 
   // Run one APB read
   task automatic apb_read(logic [15:0] address, output logic [31:0] rdata, output logic error);
@@ -85,7 +116,6 @@ module bist_fault_tb;
   endtask
 
   initial begin
-    logic [31:0] expected;
     logic [31:0] status;
     logic error;
     int started;
@@ -114,11 +144,16 @@ module bist_fault_tb;
     smp_i = '0;
     smp_q = '0;
     smp_tone = '0;
+    watching = 1'b0;
+    seen_fail = '0;
+    reported_fail = '0;
     repeat (20) @(posedge clk);
     #1;
     rst_n = 1'b1;
     presetn = 1'b1;
     repeat (20) @(posedge clk);
+    watching = 1'b1;
+    watch_start = cycle;
 
     // Start the BIST and wait for its end
     #1;
@@ -133,6 +168,7 @@ module bist_fault_tb;
     if (mbist_done !== 1'b1) fail("mbist_done did not rise within 12,000 cycles");
     $display("bist_fault: mbist_done after %0d cycles, mbist_fail %b", cycle - started, mbist_fail);
     if (mbist_fail !== (expected[19:0] != 0)) fail($sformatf("mbist_fail is %b", mbist_fail));
+    if (engine_fail !== expected[19:4]) fail($sformatf("partition fail bits 0x%04h at mbist_done", engine_fail));
 
     // Read the status, after the core answers
     repeat (10) @(posedge clk);
@@ -147,6 +183,9 @@ module bist_fault_tb;
       fail($sformatf("MBIST_STATUS 0x%08h, expected 0x%08h", status, {1'b1, expected[19:0] != 0, 10'd0, expected[19:0]}));
     end
 
+    if (seen_fail != expected[19:4]) fail($sformatf("partition fail bits seen set 0x%04h", seen_fail));
+    $display("bist_fault: partition fail bits watched from cycle %0d to %0d, set 0x%04h", watch_start, cycle,
+             seen_fail);
     if (failures == 0) $display("BIST_FAULT PASS");
     $finish;
   end
