@@ -196,7 +196,7 @@ signoff: handoff
 	$(MAKE) --no-print-directory checks CHECK_TOP_NETLIST=$(call final_netlist,opah_trk) \
 	  CHECK_PARTITION_NETLIST=$(call final_netlist,tone_engine) \
 	  SCAN_PARTITION=build/tone_engine/final.odb SCAN_TOP=build/opah_trk/final.odb || status=1; \
-	for check in flat-timing current-density macro-clocks; do \
+	for check in flat-timing current-density macro-clocks strict-antenna; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -244,10 +244,24 @@ flat-timing:
 macro-clocks:
 	MACRO_CLOCKS_THREADS=$(THREADS) taskset -c $(CPUS) scripts/macro_clocks.sh
 
-# Supply current density at 1.25 times the workload against 70% of the technology's DC limits,
+# Supply current density at 1.25 times the workload against 70% of the technology's DC limits at 125 C,
 # with IR-drop and current-density maps, from each level's sign-off ir folder
 CURRENT_LEVELS ?= $(BLOCKS)
 
 .PHONY: current-density
 current-density:
 	status=0; for level in $(CURRENT_LEVELS); do python3 scripts/current_density.py $$level || status=1; done; exit $$status
+
+# Antenna ratios of each level's final GDS on a stricter copy of the kit's deck, which credits a
+# diode only on its own metal; a gate over 220 fails, and gates from 200 to 220 are listed
+.PHONY: strict-antenna
+strict-antenna:
+	status=0; for level in $(BLOCKS); do taskset -c $(CPUS) scripts/strict_antenna.sh $$level || status=1; done; exit $$status
+
+# Drain of 1,000 consecutive shortest frames on the RTL with stalls that add up to the stall
+# allowance, outside CI (LONG_DRAIN_FRAMES frames, in build/checks/long_drain)
+LONG_DRAIN_FRAMES ?= 1000
+
+.PHONY: long-drain
+long-drain:
+	LONG_DRAIN_JOBS=$(THREADS) taskset -c $(CPUS) scripts/long_drain.sh $(LONG_DRAIN_FRAMES)
