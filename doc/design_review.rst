@@ -65,7 +65,7 @@ R = 14.
      - At the shortest frame a drain that starts at the next ``frame_start`` has no slack, so one stall cycle
        drops a frame.
      - medium
-     - The drain starts 6 cycles after its buffer closes, 286 cycles after ``frame_start``, which leaves a
+     - The drain starts 6 cycles after its buffer closes, 287 cycles after ``frame_start``, which leaves a
        cumulative stall allowance of 741 cycles.
      - ``+test=drain_stall`` and ``model/tests/test_top.py::test_stall_allowance_at_shortest_frame``, which
        both find that 741 stall cycles keep every frame and 742 drop one.

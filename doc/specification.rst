@@ -553,8 +553,8 @@ DRAINING. In the rules below s is the cycle in which ``frame_start`` is high.
      - EMPTY from the next cycle
 
 Reports carry no frame number, so the top assigns each one to the frame in progress when it arrives. With the
-slot order intact the buffer closes on its 1,024th report well inside the 320-cycle limit, T_close = 266 + R
-cycles after s (280 at R = 14). A report missing at close can only come from a broken slot order,
+slot order intact the buffer closes on its 1,024th report well inside the 320-cycle limit, T_close = 267 + R
+cycles after s (281 at R = 14). A report missing at close can only come from a broken slot order,
 and its word then holds an older frame's value. The same fault can bring a late report of one frame into the
 next frame's buffer, where it counts toward that frame's 1,024. ``SLOT_ERRORS`` shows the cause in both
 cases.
