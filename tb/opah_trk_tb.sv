@@ -2136,8 +2136,8 @@ module opah_trk_tb;
     apb_start_cycle = 0;
     apb_end_cycle = 0;
     first_error = "";
-    rst_n = 1'b0;
-    presetn = 1'b0;
+    rst_n = 1'b1;
+    presetn = 1'b1;
     smp_valid = '0;
     smp_i = '0;
     smp_q = '0;
@@ -2221,8 +2221,17 @@ module opah_trk_tb;
       end
     join_none
 
-    // Resets, then BIST for a known memory state
+    // Power up with both resets high, then assert them
+    // The cell models apply an asynchronous reset on its falling edge. Each partition's
+    // reset register has no reset of its own, so it must hold a 1 before rst_n falls, or a
+    // register behind a stopped clock gate keeps its power-up value in simulation.
     wait (clk == 1'b1);
+    repeat (4) @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge pclk);
+    presetn = 1'b0;
+
+    // Resets, then BIST for a known memory state
     started = 1'b1;
     repeat (16) @(negedge clk);
     rst_n = 1'b1;
