@@ -247,10 +247,13 @@ macro-clocks:
 # Supply current density at 1.25 times the workload against 70% of the technology's DC limits at 125 C,
 # with IR-drop and current-density maps, from each level's sign-off ir folder
 CURRENT_LEVELS ?= $(BLOCKS)
+CURRENT_RUN ?=
 
 .PHONY: current-density
 current-density:
-	status=0; for level in $(CURRENT_LEVELS); do python3 scripts/current_density.py $$level || status=1; done; exit $$status
+	status=0; for level in $(CURRENT_LEVELS); do \
+	  python3 scripts/current_density.py $$level --run "$(CURRENT_RUN)" || status=1; \
+	done; exit $$status
 
 # Antenna ratios of each level's final GDS on a stricter copy of the kit's deck, which credits a
 # diode only on its own metal; a gate over 220 fails, and gates from 200 to 220 are listed

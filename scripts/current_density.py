@@ -339,7 +339,7 @@ def draw_current(path, title, items, sources):
     axes.set_ylabel("y (um)")
     axes.set_title(title, fontsize=10)
     figure.colorbar(lines, ax=axes, extend="max", label="current / (70% of DC limit at 125 C)")
-    figure.savefig(path, dpi=150, bbox_inches="tight")
+    figure.savefig(path, dpi=80, bbox_inches="tight")
     plt.close(figure)
 
 
@@ -357,7 +357,7 @@ def draw_drop(path, title, points, sources):
     axes.set_ylabel("y (um)")
     axes.set_title(title, fontsize=10)
     figure.colorbar(image, ax=axes, label="static drop (mV)")
-    figure.savefig(path, dpi=150, bbox_inches="tight")
+    figure.savefig(path, dpi=80, bbox_inches="tight")
     plt.close(figure)
 
 
@@ -370,6 +370,7 @@ def main():
     parser.add_argument("--config", help="sign-off configuration for the feed points (default signoff/LEVEL.toml)")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--out", help="output folder (default build/current/LEVEL)")
+    parser.add_argument("--run", default="", help="run name for the maps' titles")
     parser.add_argument("--dump", nargs=2, metavar=("ODB", "SHAPES"), help=argparse.SUPPRESS)
     args = parser.parse_args()
     if args.dump:
@@ -501,11 +502,12 @@ def main():
         elif feed_boxes:
             summary.append(f"{net}: all feeds {SCALE * sum(currents) * 1e3:.2f} mA at {SCALE} times the workload")
         draw_drop(out / f"{net}_ir_drop.png",
-                  f"{args.level} {net}: static drop at {SCALE} x workload, worst {worst_drop:.3f} mV", points, feeds)
+                  f"{args.level} {net}: static drop at {SCALE} x workload, worst {worst_drop:.3f} mV"
+                  f"{', run ' + args.run if args.run else ''}", points, feeds)
         worst_ratio = max((item["ratio"] for item in items), default=0.0)
         draw_current(out / f"{net}_current_density.png",
                      f"{args.level} {net}: current at {SCALE} x workload over {FRACTION:.0%} of the DC limit at 125 C, "
-                     f"worst {worst_ratio:.4f}", items, feeds)
+                     f"worst {worst_ratio:.4f}{', run ' + args.run if args.run else ''}", items, feeds)
 
     # Report
     summary += [""] + table + [""]
