@@ -8,35 +8,37 @@ feeds it through supply taps on TopMetal2 on the west and south edges. This note
 needs from the chip around it. The ports, registers and cycle numbers are specified in the interface
 document, and the function in the specification.
 
-Every figure below names the run that made it. Layout figures come from the routed top of run top-route-5
-and its sign-off run signoff-top-5, and partition figures from signoff-te-5.
+Every figure below names the run that made it. Layout figures come from the routed top of run top-route-6
+and its sign-off run signoff-top-8, and partition figures from the routed partition of run te-route-3 and its
+sign-off run signoff-te-7.
 
 Outline
 -------
 
 The block is a rectangle of 3298.32 x 3725.76 um with a notch of 1319.33 x 1676.59 um cut from its
-northeast corner, 40% of the width by 45% of the height (top-route-5). The notch's inner corner lies at
+northeast corner, 40% of the width by 45% of the height (top-route-6). The notch's inner corner lies at
 (1978.99, 2049.17) um from the block's lower left corner, so the outline runs through these corners:
 
 .. code-block:: text
 
    (0, 0)  (3298.32, 0)  (3298.32, 2049.17)  (1978.99, 2049.17)  (1978.99, 3725.76)  (0, 3725.76)
 
-The floorplan scripts derive the outline from the partition's die (1819.0 x 881.4 um). The four partitions
-stand in one column at the west side, ``u_engine0`` at the top, with 40 um channels between them and 40 um
-strips to the west, below and above. The notch's west edge lies 120 um east of the column and sets the
-width at 60% of it. The four frame buffers stand at the east side of the arm below the notch.
+The floorplan scripts derive the outline from the partition's die (1819.0 x 881.4 um, te-route-3). The four
+partitions stand in one column at the west side, ``u_engine0`` at the top, with 40 um channels between them
+and 40 um strips to the west, below and above. Placed on the site grid, the channels come out at 40.88 um
+(top-route-6). The notch's west edge lies 120 um east of the column and sets the width at 60% of it. The
+four frame buffers stand at the east side of the arm below the notch.
 
 Pins
 ----
 
 Every signal pin is a rectangle 0.3 um wide and 0.6 um deep, on Metal3 on the vertical edges and on Metal2
 on the horizontal edges. The flow places each pin with its outer side on the edge, so every pin's metal lies
-inside the outline, on the notch's edges too. This placement was committed after top-route-5, and the next
-build carries it. It moves each pin inward by half its length and leaves its position along the edge as it
-was.
+inside the outline, on the notch's edges too. In top-route-6, for example, ``smp_valid[0]`` is the Metal3
+box from x 0 to 0.6 um and y 3197.31 to 3197.61 um, so its outer side lies on the west die edge (x 0), and
+``tone_valid[0]`` spans x 1978.39 to 1978.99 um, ending on the notch's west edge (x 1978.99).
 
-.. list-table:: Pins (positions are pin centres along the edge, top-route-5)
+.. list-table:: Pins (positions are pin centres along the edge, top-route-6)
    :header-rows: 1
 
    * - Group
@@ -142,9 +144,9 @@ The block is fed from the chip's core ring through five taps a rail, all on TopM
 edge at the middles of the partitions, which draw nine tenths of the power, and one is on the south edge at
 the middle of the arm. There are none at the notch. Each tap is a pin 20 um deep from the edge on the end of
 a TopMetal2 supply strap. A west tap is as wide as its strap (24 um) and a south tap is 10 um wide. Connect
-your ring to every tap on TopMetal2.
+your ring to every tap on TopMetal2. The taps stand where they stood in top-route-5.
 
-.. list-table:: Supply taps (centres, top-route-5)
+.. list-table:: Supply taps (centres, top-route-6)
    :header-rows: 1
 
    * - Tap
@@ -185,11 +187,11 @@ your ring to every tap on TopMetal2.
      - 10 x 20
 
 Peak power is drawn with all 1,024 tones tracking full-scale uncorrelated input while 1,024-cycle frames
-drain at full rate. Sign-off measured 391.6 mW on that workload at the typical corner (signoff-top-5). The
+drain at full rate. Sign-off measured 391.6 mW on that workload at the typical corner (signoff-top-8). The
 table gives the current of each rail at 1.25 times that power and the share that each tap carries, as
-``scripts/current_density.py`` reads them from the current map of signoff-top-5.
+``scripts/current_density.py`` reads them from the current map of signoff-top-8.
 
-.. list-table:: Tap currents at 1.25 x peak (signoff-top-5)
+.. list-table:: Tap currents at 1.25 x peak (signoff-top-8)
    :header-rows: 1
 
    * - Rail
@@ -201,24 +203,26 @@ table gives the current of each rail at 1.25 times that power and the share that
      - S (mA)
    * - ``VDD``
      - 408.0
-     - 96.4
-     - 97.8
-     - 97.7
-     - 89.2
-     - 26.9
+     - 96.5
+     - 98.8
+     - 101.3
+     - 95.1
+     - 16.3
    * - ``VSS``
      - 408.0
-     - 96.4
-     - 98.0
-     - 99.2
-     - 92.3
-     - 22.1
+     - 96.6
+     - 98.8
+     - 102.2
+     - 97.5
+     - 12.8
 
 Static IR drop is limited to 2% of the 1.2 V supply per rail at 1.25 times peak power, and the drops in
-your ring, the top's grid and a partition's grid add. At that power the top's grid drops 0.71% (``VDD``) and
-0.65% (``VSS``) from the taps (signoff-top-5) and a partition's own grid 0.052% and 0.058% (signoff-te-5),
-so 1.24% of ``VDD`` (14.9 mV) and 1.29% of ``VSS`` (15.5 mV) are left to your ring and its connection to the
-taps.
+your ring, the top's grid and a partition's grid add. At that power the top's grid drops 0.46% (``VDD``) and
+0.40% (``VSS``) from the taps (signoff-top-8) and a partition's own grid 0.052% and 0.059% (signoff-te-7),
+so 1.48% of ``VDD`` (17.8 mV) and 1.54% of ``VSS`` (18.4 mV) are left to your ring and its connection to the
+taps. At the same power every supply wire and via carries under 70% of its DC limit at 125 C, the worst at
+0.64 of that figure in the top and 0.51 in a partition (``scripts/current_density.py`` on the maps of
+signoff-top-8 and signoff-te-7).
 
 Treat TopMetal2 over the whole block as blocked for chip signals, because it carries the block's own grid.
 
@@ -230,8 +234,8 @@ both run at 25 MHz (40 ns). Every crossing between the two clocks goes through a
 block, so your trees need not relate them.
 
 The top's timing views carry the clock tree paths of both clock pins. The views are those written from
-signoff-top-5's database (top-route-5), and the register clocks are sign-off's in that run, with 5% OCV.
-The register clocks are the same in all three modes.
+top-route-6's database, and the register clocks are sign-off's on the same database (signoff-top-8), with
+5% OCV. The register clocks are the same in all three modes.
 
 .. list-table:: Clock insertion delay (ns)
    :header-rows: 1
@@ -240,54 +244,54 @@ The register clocks are the same in all three modes.
      - Corner
      - ``min_clock_tree_path``, rise and fall (views)
      - ``max_clock_tree_path``, rise and fall (views)
-     - Register clocks (signoff-top-5)
-     - Mean register clock (signoff-top-5)
+     - Register clocks (signoff-top-8)
+     - Mean register clock (signoff-top-8)
    * - ``clk``
      - slow
-     - 1.607, 1.575
-     - 4.232, 4.354
-     - 3.701 to 4.367
-     - 4.002
+     - 1.671, 1.641
+     - 4.235, 4.351
+     - 3.774 to 4.371
+     - 4.047
    * - ``clk``
      - typical
-     - 2.308, 1.080
-     - 2.790, 2.889
-     - 2.371 to 2.790
-     - 2.543
+     - 2.371, 1.149
+     - 2.822, 2.917
+     - 2.428 to 2.821
+     - 2.585
    * - ``clk``
      - fast
-     - 1.631, 0.804
-     - 2.014, 2.061
-     - 1.636 to 1.951
-     - 1.746
+     - 1.695, 0.874
+     - 2.038, 2.086
+     - 1.677 to 1.970
+     - 1.786
    * - ``pclk``
      - slow
-     - 0.883, 0.873
-     - 0.942, 0.918
-     - 0.898 to 0.957
-     - 0.935
+     - 0.949, 0.942
+     - 1.025, 0.965
+     - 0.974 to 1.050
+     - 1.013
    * - ``pclk``
      - typical
-     - 0.567, 0.560
-     - 0.613, 0.604
-     - 0.567 to 0.613
-     - 0.598
+     - 0.611, 0.600
+     - 0.666, 0.620
+     - 0.611 to 0.666
+     - 0.637
    * - ``pclk``
      - fast
-     - 0.389, 0.379
-     - 0.419, 0.421
-     - 0.382 to 0.412
-     - 0.403
+     - 0.417, 0.407
+     - 0.451, 0.424
+     - 0.407 to 0.441
+     - 0.422
 
-Each partition's own tree takes 1.91 to 2.11 ns of ``clk`` at the slow corner (1.24 to 1.37 ns typical,
-0.85 to 0.95 ns fast, in the partition's views of signoff-te-5). The top's tree reaches the partitions'
-clock pins earlier and delays the top's own 1,441 ``clk`` registers to match them, so the registers of both
-levels see the clock together. The port budgets count from the mean register clock, through the register
-nearest it, which ``-reference_pin`` names in each mode's SDC file. Balance your tree so that the registers
-that exchange data with the block see ``clk`` at the block's mean register clock, 4.00 ns after the ``clk``
-pin at the slow corner, and ``pclk`` likewise at 0.94 ns. Any difference comes out of the budgets or adds to
-them. The top keeps every port register within 0.30 ns of the mean on ``clk`` and within 0.04 ns on ``pclk`` at the
-slow corner (signoff-top-5), where sign-off allows 0.5 ns and 0.6 ns.
+Each partition's own tree takes 1.91 to 2.10 ns of ``clk`` at the slow corner (1.23 to 1.37 ns typical,
+0.85 to 0.95 ns fast, in the partition's views written from te-route-3). The top's tree reaches the
+partitions' clock pins earlier and delays the top's own 1,441 ``clk`` registers to match them, so the
+registers of both levels see the clock together. The port budgets count from the mean register clock,
+through the register nearest it, which ``-reference_pin`` names in each mode's SDC file. Balance your tree
+so that the registers that exchange data with the block see ``clk`` at the block's mean register clock,
+4.05 ns after the ``clk`` pin at the slow corner, and ``pclk`` likewise at 1.01 ns. Any difference comes out
+of the budgets or adds to them. The top keeps every port register within 0.27 ns of the mean on ``clk`` and
+within 0.04 ns on ``pclk`` at the slow corner (signoff-top-8), where sign-off allows 0.5 ns and 0.6 ns.
 
 Resets
 ------
@@ -318,7 +322,7 @@ interval, as seen at the channelizer's output. The block's NCOs assume this timi
 applies words at another point makes the demodulated phase drift after every retune. ``tone_index`` of lane
 k is {k, tone}, and ``tone_word`` is in turns per sample interval x 2^32. A slot presented at the sample pins
 in cycle c gives its tone update on the ``tone_*`` pins in cycle c + 12 + R, 26 cycles at R = 14 (bench run
-of signoff-top-5). The retune bound of 32 cycles runs from the sample pins to the synthesizer's port, so at
+of signoff-top-8). The retune bound of 32 cycles runs from the sample pins to the synthesizer's port, so at
 most 6 register stages may stand between the ``tone_*`` pins and that port.
 
 The channelizer must present each lane's tones 0 to 255 in ascending cyclic order, one tone every cycle,
@@ -327,7 +331,9 @@ leave older values in a frame's results and put tones behind in phase.
 
 The link framer takes results with a valid/ready handshake. It may hold ``res_ready`` low for the cumulative
 stall allowance of the specification (741 cycles at 1,024-cycle frames) without loss. Beyond it the block
-drops whole frames and counts them in ``FRAMES_DROPPED``, so the stream never stops the tracking.
+drops whole frames and counts them in ``FRAMES_DROPPED``, so the stream never stops the tracking. A
+testbench run over 1,000 consecutive shortest frames, with stalls that add up to the 741 cycles, dropped
+none (long-drain-1, on the RTL).
 
 Start-up
 --------
@@ -391,7 +397,7 @@ east edges in the lowest 180 um, and each partition chain covers one horizontal 
 Chain 4 holds the top's ``pclk`` flops. Every chain and segment ends on a flop that reset clears, so
 ``scan_out`` is known from the end of a reset in functional mode too.
 
-.. list-table:: Scan chains (signoff-te-5's partitions in top-route-5, from ``make checks``)
+.. list-table:: Scan chains (te-route-3's partitions in top-route-6, from ``make check-floorplan``)
    :header-rows: 1
 
    * - Chain
@@ -426,9 +432,9 @@ Chain 4 holds the top's ``pclk`` flops. Every chain and segment ends on a flop t
      - 92
 
 One load of the longest chain takes 4,153 shift cycles, 166 us at 25 MHz. The scan shift check
-(``scripts/scan_shift.sh``) shifted 256 bits through every chain of top-route-5's final database, over
-signoff-te-5's, with none wrong or unknown. A capture cycle (``test_mode`` high, ``scan_en`` low) is
-not a timing mode of its own, and only shift is signed off.
+(``scripts/scan_shift.sh``, run by ``make checks``) shifted 256 bits through every chain of top-route-6's
+final database, over te-route-3's, with none wrong or unknown. A capture cycle (``test_mode`` high,
+``scan_en`` low) is not a timing mode of its own, and only shift is signed off.
 
 Memory BIST
 -----------
@@ -443,7 +449,7 @@ down r0 w1, down r1 w0, up r0). That is 10 operations an address, one a cycle, o
 the frame buffers (the partitions' 256-word macros skip the upper half) for each of two backgrounds, or
 10,240 operations. With the start synchronizer and the guard cycles around the broadcast, ``mbist_done``
 rises 10,252 ``clk`` edges after ``mbist_en`` rises, 85.4 us at 120 MHz. The bench's ``+test=bist`` run of
-signoff-top-5 measured 10,252 cycles for each of its two BIST runs.
+signoff-top-8 measured 10,252 cycles for each of its two BIST runs.
 
 ``mbist_done``, ``mbist_fail`` and ``MBIST_STATUS`` hold until the next rising edge of ``mbist_en`` or a core
 reset. ``mbist_fail`` high means that at least one macro failed, and ``MBIST_STATUS`` names each failing
@@ -496,22 +502,17 @@ constraints.
 
 The top's LEF gives the notched outline on the OVERLAP layer, with obstructions over the L-shaped area only,
 so the notch is free. In the GDS the boundary layer (prBoundary, 189/4) holds the same notched outline
-(top-route-5). Every pin's metal lies inside the outline, with its outer side on the edge, so keep the
+(top-route-6). Every pin's metal lies inside the outline, with its outer side on the edge, so keep the
 synthesizer's metal at least the layer's minimum spacing from the notch's edges.
 
 Open items
 ----------
 
-* Both levels passed sign-off on the databases named here (signoff-te-5, signoff-top-5). The next build
-  carries two changes made since: the pins inside the outline, and a wider grid beside the west taps (14 um
-  TopMetal1 straps at the partition's west edge and an 11 um TopMetal1 bus for each rail along the top's
-  west strip). The grid change holds supply current density to the 125 C limit, which signoff-top-5's
-  current map missed (1.16 times the allowed 70% of that limit, on a partition's TopMetal1 strap under a west
-  tap). The taps' places do not change, but the tap currents, the IR drops and the clock figures above will
-  be replaced from that build's sign-off runs.
-* The release run from a clean checkout has not been made on the current flow.
-* A stricter copy of the kit's antenna deck, which counts a diode only where it joins the net on the same
-  metal, read 385.5 at the input of one hold buffer in the top's GDS (``u_tone_merge/hold6579``,
-  top-route-5), over the 220 that may stand. Sign-off's own antenna check passes at both levels.
-* The stall allowance is measured by the testbench on single frames, and a run over 1,000 consecutive
-  shortest frames has not been made on the RTL.
+* Both levels passed sign-off on the databases named here, te-route-3 (signoff-te-7) and top-route-6
+  (signoff-top-8). No release run has been made of this flow: ``make signoff`` from a clean checkout and
+  the sign-off command's release run at both levels are still to be made, and release 1.0 is not tagged.
+* A stricter copy of the kit's antenna deck, which counts a diode only where it joins the net on the gate's
+  own metal, reads three gates in the top's GDS over the 220 that may stand: 327.8, 305.7 and 260.6 at APB
+  read-data gates of ``u_apb_bridge_core`` on ``cfg_rdata`` nets from ``u_engine2``, whose diodes were
+  legalized 13 to 19 um away (top-route-6). Three more gates read 200.2 to 201.3, two in the top and one
+  port buffer in the partition (te-route-3). Sign-off's own antenna check passes at both levels.
