@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases through
 it. Every fault that was shown with a failing case is listed below with its fix and the test or run that
-covers it. A second review of the fixed plan added cases R1 to R6. Bench runs are selected with
-``+test=NAME`` on the top-level testbench, and model tests are in ``model/tests``. Cycle figures are at
-R = 14.
+covers it. A second review of the fixed plan added cases R1 to R6, and cases C1 and C2 came from the
+closure of the physical design. Bench runs are selected with ``+test=NAME`` on the top-level testbench,
+and model tests are in ``model/tests``. Every bench run passes on the RTL and the final netlists in the
+sign-off runs signoff-te-7 and signoff-top-8, and every model test in CI. Cycle figures are at R = 14.
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +45,8 @@ R = 14.
      - The strip is 120 um wide. Partition pins toward the top logic sit in the lowest 180 um of the east
        edge, so only P0's connections use the strip, and configuration, BIST, frame and test inputs are
        broadcast.
-     - Top global route without overflow (not run yet), ``make check-floorplan`` (pin sides and strip width),
-       which passes on the placed top (run top-place-2).
+     - Top global route without overflow (top-route-6: 0 overflow, Metal2 at 15.8%), ``make check-floorplan``
+       (pin sides and strip width), which passes on the placed top (top-route-6).
    * - 5
      - The PI stage needs the old tone word and the phase stage needs the reference angle and scale, but
        the memory ports are busy with other tones then.
@@ -76,16 +77,15 @@ R = 14.
      - The mode table holds every test input at both levels. ``bist_en`` is registered in each partition,
        functional enables are held low while it or its registered copy is high, BIST clock pins are tied to
        the clock pins, and the controller idles on each side of a change.
-     - Sign-off timing in ``func``, ``shift`` and ``mbist`` at both levels (the partition passes in run
-       signoff-te-1, the top is not run yet), ``+test=bist`` in the partition's gate simulation (passes in
-       signoff-te-1).
+     - Sign-off timing in ``func``, ``shift`` and ``mbist`` at both levels (signoff-te-7 and signoff-top-8),
+       ``+test=bist`` in the gate simulation of both levels (signoff-te-7 and signoff-top-8).
    * - 9
      - Four 512x32 macros rotated to face west need 2.74 mm in an arm 1.87 mm tall.
      - medium
      - Two face-to-face pairs (R0 over MX) around 80 um register channels form one 1,039 um column at the
        east side of the arm, channel mouths west.
-     - ``make check-floorplan`` (macro orientation and pin-edge facing), which passes on the placed top (run
-       top-place-2), and the top's global route without overflow (not run yet).
+     - ``make check-floorplan`` (macro orientation and pin-edge facing), which passes on the placed top
+       (top-route-6), and the top's global route without overflow (top-route-6).
    * - 10
      - A host tone word replaces the write-back, but ``upd_word`` still carries the loop's word.
      - low
@@ -140,3 +140,24 @@ R = 14.
        allowance lose nothing, one cycle more drops one frame), and ``make long-drain`` (``+test=long_drain``
        on the RTL, outside sign-off's bench check), in which 1,000 shortest frames with 741 stall cycles
        spread over the first 500 lose no frame (run long-drain-1).
+   * - C1
+     - Held to the process specification's 105 C ratings, the supply grid passed the current-density limit.
+       Derated to 125 C (a factor of 0.500 by Black's equation), the partition's TopMetal1 pin under each
+       west tap strap read 1.16 of the budget in the top's current map (signoff-top-5).
+     - high
+     - The three TopMetal1 straps of each rail nearest the partition's west edge are 14 um wide, the top
+       has an 11 um TopMetal1 bus for each rail along the west strip, and every via stack down to Metal1
+       stays ten cuts wide.
+     - ``make current-density`` at the 125 C limit on signoff-te-7 (0.51) and signoff-top-8 (0.64),
+       trials in grid-trial-2
+   * - C2
+     - Hold buffers that the ECO rounds put on nets from a partition's outputs had no diode of their own,
+       and the partition's abstract hides the metal inside it. A stricter copy of the kit's antenna deck
+       read 385.5 at one such buffer's input (``u_tone_merge/hold6579``, top-route-5).
+     - high
+     - After the last repair of every ECO round, each gate that a partition output drives and each partition
+       input gets a diode within 5 um where it has none, and the round's antenna repair runs with its 30%
+       margin on every net.
+     - ``make strict-antenna`` on te-route-3 (200.2) and top-route-6 (327.8). Three gates of
+       ``u_apb_bridge_core`` on ``cfg_rdata`` nets from ``u_engine2`` stay over 220, because their diodes
+       were legalized 13 to 19 um away. This row is open.

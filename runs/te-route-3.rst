@@ -3,7 +3,7 @@ te-route-3: the partition rebuilt by make with wide tap straps and without repai
 
 The partition was built again by ``make tone_engine-closed`` in a new build folder, from synthesis through
 its one ECO round, on four threads pinned to cores 11 to 14 (flow of 4648985, RTL of 2fca6d5). Two flow
-changes went into it, and sign-off ran on the result (signoff-te-6).
+changes went into it, and sign-off ran on the result (signoff-te-6, then signoff-te-7).
 
 Causes and fixes
 ----------------
@@ -67,15 +67,19 @@ Sign-off
 --------
 
 ``signoff run signoff/tone_engine.toml --record -j 8`` (signoff-te-6, about 40 minutes on cores 0 to 8)
-passed every check. The excerpt is in ``runs/tone_engine/signoff_te6.txt`` and the five worst paths of
-every mode and corner in ``runs/tone_engine/worst_paths_te6.txt``.
+passed every check. The top's gate simulation then showed that the testbench relied on a power-up value
+(see :doc:`top-route-6`), and the bench was changed to assert the resets after power-up. The whole run
+was made again on the same database with the new bench (signoff-te-7, ``--record -j 6``): it passed every
+check with the same timing, 89.98 mW and 18,775 bench cycles against 18,771. Its excerpt is in
+``runs/tone_engine/signoff_te7.txt`` and the five worst paths of every mode and corner in
+``runs/tone_engine/worst_paths_te7.txt``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - signoff-te-5
-     - signoff-te-6
+     - signoff-te-7
    * - Setup slack, slow corner, every mode
      - +0.016 ns
      - +0.034 ns
@@ -118,5 +122,5 @@ round's (now run with its 30% margin on every net) sees a fault. It is under the
 is listed here and in the README.
 
 Other checks on this database: ``scripts/check_floorplan.sh tone_engine`` passes (four chains of 947 or
-948 flops), and ``scripts/current_density.py tone_engine`` passes at 0.507 of the 125 C budget (Metal1
-followpins, 0.046 mA in a 0.26 um pin).
+948 flops), and ``scripts/current_density.py tone_engine`` passes at 0.506 of the 125 C budget on
+signoff-te-7's map (Metal1 followpins, 0.046 mA in a 0.26 um pin).
