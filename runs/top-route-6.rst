@@ -177,7 +177,12 @@ read-data gates in ``u_apb_bridge_core`` beside the east edge of ``u_engine2``:
    201.0  Ant.b_Metal2  (1884.34, 3523.55)  u_tone_merge/tone_word[16] D, net upd_word[16] from u_engine0
    200.2  Ant.b_Metal4  (1799.1, 65.0)      inside the partitions, port buffer output4181 (see te-route-3)
 
-Each of the three nets carries diodes, but the nearest lies 13.5 to 19 um from the gate: the guard
+The two gates at 201 are register inputs at the end of a Metal2 run of about 200 times their gate area:
+``tone_word[30]`` behind the hold buffer ``hold6770``, whose diffusion the router credits although it
+joins the net only above Metal2, and ``tone_word[16]`` on a partition output net whose nearest diode is
+15.2 um away. The partition's 200.2 is explained in :doc:`te-route-3`.
+
+Each of the three nets over 220 carries diodes, but the nearest lies 13.5 to 19 um from the gate: the guard
 diode is placed at the gate's corner and legalized in the dense read-data logic, and the stricter deck
 credits it only where it joins the net on the gate's own metal. ``protect_block_nets`` measures its 5 um
 reach from the gate's pin, so it added a second diode in the second round at the same place (503 of
