@@ -116,9 +116,9 @@ Antennas
 
 ``scripts/strict_antenna.sh tone_engine`` (10 minutes) reads one gate over 200 on the stricter deck,
 at 200.2: the input of the port buffer ``output4181`` at (1799.1, 65.0) um, on Metal4, on the net from
-``u_result_stage/rpt_valid`` to the ``rpt_valid`` port buffer. The router's own check credits the
-driving register's diffusion, which joins the net only above Metal4, so neither its repair nor the ECO
-round's (now run with its 30% margin on every net) sees a fault. It is under the 220 that may stand, and
+``u_result_stage/rpt_valid`` to the ``rpt_valid`` port buffer, which has no diode. The router's own
+check credits the driving register's diffusion, which the stricter deck does not, so neither its repair
+nor the ECO round's (now run with its 30% margin on every net) sees a fault. It is under the 220 that may stand, and
 is listed here and in the README.
 
 Other checks on this database: ``scripts/check_floorplan.sh tone_engine`` passes (four chains of 947 or

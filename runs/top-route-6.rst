@@ -178,9 +178,9 @@ read-data gates in ``u_apb_bridge_core`` beside the east edge of ``u_engine2``:
    200.2  Ant.b_Metal4  (1799.1, 65.0)      inside the partitions, port buffer output4181 (see te-route-3)
 
 The two gates at 201 are register inputs at the end of a Metal2 run of about 200 times their gate area:
-``tone_word[30]`` behind the hold buffer ``hold6770``, whose diffusion the router credits although it
-joins the net only above Metal2, and ``tone_word[16]`` on a partition output net whose nearest diode is
-15.2 um away. The partition's 200.2 is explained in :doc:`te-route-3`.
+``tone_word[30]`` behind the hold buffer ``hold6770``, on a net with no diode, and ``tone_word[16]`` on a
+partition output net whose nearest diode is 15.2 um away. The router's check, which credits the driving
+cell's diffusion, passes both, so no repair was made; the stricter deck gives no such credit. The partition's 200.2 is explained in :doc:`te-route-3`.
 
 Each of the three nets over 220 carries diodes, but the nearest lies 13.5 to 19 um from the gate: the guard
 diode is placed at the gate's corner and legalized in the dense read-data logic, and the stricter deck
