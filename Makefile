@@ -185,21 +185,39 @@ $(TOP_VIEW): build/opah_trk/final.odb
 
 # Release: both levels from a clean checkout to GDS with their ECO rounds and hand-off views,
 # the sign-off command at each level, then the project's own checks on the final databases.
-# Every step runs, and the target fails if any of them failed.
+# Every step runs, and the target fails if any of them failed. The checks that read only the
+# built files run beside the sign-off runs, each chain on one thread or THREADS, with its output
+# in build/logs/signoff-CHAIN.log; current density reads sign-off's ir folders and runs last.
+# SIGNOFF_ARGS passes options to the sign-off command (--release for a release run).
 SIGNOFF_ARGS ?=
 final_netlist = $$(dirname $$(readlink -f build/$(1)/final.odb))/6_final.v
-.PHONY: signoff
+.PHONY: signoff signoff-checks signoff-layout-checks
 signoff: handoff
+	mkdir -p build/logs; rm -f build/logs/signoff-*.log
 	status=0; \
+	$(MAKE) --no-print-directory signoff-checks > build/logs/signoff-checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory signoff-layout-checks > build/logs/signoff-layout.log 2>&1 & layout=$$!; \
 	for level in $(BLOCKS); do signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || status=1; done; \
+	$(MAKE) --no-print-directory current-density || status=1; \
+	wait $$checks || { echo "signoff: project checks failed, see build/logs/signoff-checks.log"; status=1; }; \
+	wait $$layout || { echo "signoff: layout checks failed, see build/logs/signoff-layout.log"; status=1; }; \
+	grep -h -E "^(make.*Error|.*: (PASS|FAIL|pass|fail))" build/logs/signoff-checks.log build/logs/signoff-layout.log | tail -40; \
+	exit $$status
+
+# The project's checks on the final netlists and databases, each run even if one before failed
+signoff-checks:
+	status=0; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_TOP_NETLIST=$(call final_netlist,opah_trk) \
 	  CHECK_PARTITION_NETLIST=$(call final_netlist,tone_engine) \
 	  SCAN_PARTITION=build/tone_engine/final.odb SCAN_TOP=build/opah_trk/final.odb || status=1; \
-	for check in flat-timing current-density macro-clocks strict-antenna; do \
+	echo "signoff-checks: exit $$status"; exit $$status
+signoff-layout-checks:
+	status=0; \
+	for check in strict-antenna macro-clocks flat-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	exit $$status
+	echo "signoff-layout-checks: exit $$status"; exit $$status
 
 check-floorplan:
 	scripts/check_floorplan.sh tone_engine build/tone_engine/placed.odb

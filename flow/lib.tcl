@@ -766,14 +766,19 @@ proc add_diode {master net location name} {
   return $diode
 }
 
-# Place a diode beside each input of every instance of a hard block, and beside each gate input
-# that the block's outputs drive. The block's abstract carries no antenna values, so the router
-# cannot see these nets' ratios.
+# Place a diode beside each input and each output of every instance of a hard block, and beside
+# each gate input that the block's outputs drive. The block's abstract carries no antenna values,
+# so the router cannot see these nets' ratios. An output's own diode stands for the block's wire
+# from its driver to the pin (up to 1 mm of Metal4 and Metal5 in the partition): a diode beside a
+# gate in dense logic is legalized away from it and may join the net only on a metal above the
+# gate's own, where the stricter deck does not credit it (top-route-6, cfg_rdata[92]: three
+# diodes 19 to 31 um from the gate, each joined on Metal5, and 327.8 on Metal4).
 proc add_block_diodes {block_master diode_name keepout} {
   set block [ord::get_db_block]
   set diode [[ord::get_db] findMaster $diode_name]
   set gap [ord::microns_to_dbu [expr {$keepout + 1.0}]]
   set inputs 0
+  set outputs 0
   set loads 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $block_master} continue
@@ -786,9 +791,11 @@ proc add_block_diodes {block_master diode_name keepout} {
         continue
       }
       if {![$iterm isOutputSignal]} continue
+      add_diode $diode $net [beside_block_pin $iterm $diode $gap] "partition_output_diode_$outputs"
+      incr outputs
       foreach load [$net getITerms] {
         set load_inst [$load getInst]
-        if {![$load isInputSignal] || [[$load_inst getMaster] getName] eq $block_master} continue
+        if {![$load isInputSignal] || [[$load_inst getMaster] getName] in [list $block_master $diode_name]} continue
         if {[[$load_inst getMaster] isBlock]} {
           set location [beside_block_pin $load $diode $gap]
         } else {
@@ -799,7 +806,7 @@ proc add_block_diodes {block_master diode_name keepout} {
       }
     }
   }
-  puts "antenna diodes: $inputs at $block_master inputs, $loads at gates that it drives"
+  puts "antenna diodes: $inputs at $block_master inputs, $outputs at its outputs, $loads at gates that it drives"
 }
 
 # Move each port's pin shapes along the edge onto the nearest routing track of its layer
@@ -1294,15 +1301,19 @@ proc diodes_near {net x y reach diode_name} {
   return $count
 }
 
-# Give a diode of its own to every gate that a hard block's output drives, and to every input of
-# the block, where none lies within reach. The block's abstract hides the metal inside it, so
-# the router's antenna check cannot see these ratios; buffers that repair inserts after
-# add_block_diodes (hold buffers in an ECO round) would otherwise stand unprotected.
-proc protect_block_nets {block_master diode_name keepout reach_um} {
+# Give a diode of its own to every input and output of a hard block, and to every gate that a
+# block's output drives, where none lies within reach. The block's abstract hides the metal
+# inside it, so the router's antenna check cannot see these ratios; buffers that repair inserts
+# after add_block_diodes (hold buffers in an ECO round) would otherwise stand unprotected.
+# A gate counts as guarded where a diode on its net lies within settle_um: one placed at the gate
+# is legalized up to about 40 um away in dense logic (top-route-6), and a second one placed
+# there lands no nearer (503 redundant diodes in top-route-6's second round).
+proc protect_block_nets {block_master diode_name keepout reach_um {settle_um 40.0}} {
   set block [ord::get_db_block]
   set diode [[ord::get_db] findMaster $diode_name]
   set gap [ord::microns_to_dbu [expr {$keepout + 1.0}]]
   set reach [ord::microns_to_dbu $reach_um]
+  set settle [ord::microns_to_dbu $settle_um]
   set added 0
   set first 0
   while {[$block findInst "partition_guard_diode_$first"] ne "NULL"} { incr first }
@@ -1311,20 +1322,17 @@ proc protect_block_nets {block_master diode_name keepout reach_um} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-      if {[$iterm isInputSignal]} {
-        set location [beside_block_pin $iterm $diode $gap]
-        if {[diodes_near $net {*}[iterm_centre $iterm] [expr {$reach + $gap}] $diode_name] == 0} {
-          add_diode $diode $net $location "partition_guard_diode_[expr {$first + $added}]"
-          incr added
-        }
-        continue
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+      if {[diodes_near $net {*}[iterm_centre $iterm] [expr {$reach + $gap}] $diode_name] == 0} {
+        add_diode $diode $net [beside_block_pin $iterm $diode $gap] "partition_guard_diode_[expr {$first + $added}]"
+        incr added
       }
-      if {![$iterm isOutputSignal]} continue
+      if {[$iterm isInputSignal]} continue
       foreach load [$net getITerms] {
         set load_inst [$load getInst]
         set master [$load_inst getMaster]
         if {![$load isInputSignal] || [$master getName] in [list $block_master $diode_name]} continue
-        if {[diodes_near $net {*}[iterm_centre $load] [expr {$reach + $gap}] $diode_name]} continue
+        if {[diodes_near $net {*}[iterm_centre $load] $settle $diode_name]} continue
         if {[$master isBlock]} {
           set location [beside_block_pin $load $diode $gap]
         } else {
