@@ -185,23 +185,30 @@ $(TOP_VIEW): build/opah_trk/final.odb
 
 # Release: both levels from a clean checkout to GDS with their ECO rounds and hand-off views,
 # the sign-off command at each level, then the project's own checks on the final databases.
-# Every step runs, and the target fails if any of them failed. The checks that read only the
-# built files run beside the sign-off runs, each chain on one thread or THREADS, with its output
-# in build/logs/signoff-CHAIN.log; current density reads sign-off's ir folders and runs last.
-# SIGNOFF_ARGS passes options to the sign-off command (--release for a release run).
+# Every step runs, and the target fails if any of them failed. The partition's sign-off runs
+# beside the top's build, and must end before the top's starts, whose levels check reads it.
+# The checks that read only the built files run beside the top's sign-off, each chain on one
+# thread or THREADS; current density reads sign-off's ir folders and runs last. Each background
+# step writes build/logs/signoff-STEP.log. SIGNOFF_ARGS passes options to the sign-off command
+# (--release for a release run, -j N for its jobs).
 SIGNOFF_ARGS ?=
 final_netlist = $$(dirname $$(readlink -f build/$(1)/final.odb))/6_final.v
 .PHONY: signoff signoff-checks signoff-layout-checks
-signoff: handoff
+signoff:
 	mkdir -p build/logs; rm -f build/logs/signoff-*.log
+	$(MAKE) --no-print-directory tone_engine-abstract PARTITION_STAGE=final
 	status=0; \
+	signoff run signoff/tone_engine.toml $(SIGNOFF_ARGS) > build/logs/signoff-tone_engine.log 2>&1 & partition=$$!; \
+	$(MAKE) --no-print-directory handoff || { wait $$partition; tail -3 build/logs/signoff-tone_engine.log; exit 1; }; \
+	wait $$partition || status=1; \
+	tail -3 build/logs/signoff-tone_engine.log; \
 	$(MAKE) --no-print-directory signoff-checks > build/logs/signoff-checks.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory signoff-layout-checks > build/logs/signoff-layout.log 2>&1 & layout=$$!; \
-	for level in $(BLOCKS); do signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || status=1; done; \
+	signoff run signoff/opah_trk.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory current-density || status=1; \
 	wait $$checks || { echo "signoff: project checks failed, see build/logs/signoff-checks.log"; status=1; }; \
 	wait $$layout || { echo "signoff: layout checks failed, see build/logs/signoff-layout.log"; status=1; }; \
-	grep -h -E "^(make.*Error|.*: (PASS|FAIL|pass|fail))" build/logs/signoff-checks.log build/logs/signoff-layout.log | tail -40; \
+	tail -n 4 build/logs/signoff-checks.log build/logs/signoff-layout.log; \
 	exit $$status
 
 # The project's checks on the final netlists and databases, each run even if one before failed

@@ -683,7 +683,7 @@ proc repair_round {spef_dir {design_margin ""}} {
   repair_timing -setup -hold -setup_margin 0.05 -hold_margin $::env(HOLD_SLACK_MARGIN)
   # Protect the gates that repair put on nets across a partition's edge, after the last buffer
   if {[llength [find_macros tone_engine]]} {
-    protect_block_nets tone_engine sg13g2_antennanp $::env(PARTITION_KEEPOUT) 5.0
+    protect_block_nets tone_engine sg13g2_antennanp $::env(PARTITION_KEEPOUT) 20.0
   }
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -766,6 +766,129 @@ proc add_diode {master net location name} {
   return $diode
 }
 
+# Put a diode beside every signal pin of every instance of a hard block, on the free site nearest
+# its place beside the pin (in the pin's row or up to three rows either side, away from the block),
+# and fix it there. Only the blocks, fixed cells, hard blockages and the diodes already put count as
+# taken: standard cells in the way are left for detailed placement to move aside. A diode added
+# where the logic has left space lands far from the pin in dense logic, where the router may join
+# it on a metal above the gate's own (top-route-6: 13 to 31 um; a trial build that added the pin
+# diodes so: a median 15 um, up to 40 um). Fixing them before global placement instead moved the
+# placement itself and broke a memory output's capacitance and a clock pin's slew (top-route-7).
+# clock_pins lists the pins to leave out, since the tree builder stops on a diode in a clock net.
+proc place_block_pin_diodes {block_master diode_name keepout {clock_pins {}}} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster $diode_name]
+  set width [$diode getWidth]
+  set gap [ord::microns_to_dbu [expr {$keepout + 1.0}]]
+  set window [ord::microns_to_dbu 30]
+  # Rows and what already stands in them
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$row getSite] getWidth] [$row getOrient]]
+  }
+  set rows [lsort -integer -index 1 $rows]
+  set taken [dict create]
+  set obstacles {}
+  foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    if {$status in {NONE UNPLACED}} continue
+    if {![[$inst getMaster] isBlock] && $status ni {FIRM COVER}} continue
+    set box [$inst getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set index 0
+  foreach row $rows {
+    lassign $row rx0 ry0 rx1 ry1
+    set spans {}
+    foreach obstacle $obstacles {
+      lassign $obstacle ox0 oy0 ox1 oy1
+      if {$oy1 <= $ry0 || $oy0 >= $ry1} continue
+      lappend spans [list $ox0 $ox1]
+    }
+    dict set taken $index $spans
+    incr index
+  }
+  set placed 0
+  set counts [dict create input 0 output 0]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $block_master} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      if {[[$iterm getMTerm] getName] in $clock_pins} continue
+      if {[$iterm isInputSignal]} {
+        set kind input
+      } elseif {[$iterm isOutputSignal]} {
+        set kind output
+      } else continue
+      lassign [beside_block_pin $iterm $diode $gap] tx ty
+      # The side that the place faces, to search away from the block
+      set box [$inst getBBox]
+      if {$tx >= [$box xMax]} {
+        set direction 1
+      } elseif {$tx + $width <= [$box xMin]} {
+        set direction -1
+      } else {
+        set direction 0
+      }
+      set best {}
+      set index 0
+      foreach row $rows {
+        lassign $row rx0 ry0 rx1 ry1 step orient
+        set dy [expr {abs($ry0 - $ty)}]
+        if {$dy > 3 * ($ry1 - $ry0) + ($ry1 - $ry0) / 2} { incr index; continue }
+        # Site-aligned start beside the pin
+        set x [expr {$rx0 + (($tx - $rx0) / $step) * $step}]
+        if {$direction > 0 && $x < $tx} { incr x $step }
+        set offsets {0}
+        for {set k 1} {$k * $step <= $window} {incr k} {
+          if {$direction >= 0} { lappend offsets [expr {$k * $step}] }
+          if {$direction <= 0} { lappend offsets [expr {-$k * $step}] }
+        }
+        set spans [dict get $taken $index]
+        foreach offset $offsets {
+          set cx [expr {$x + $offset}]
+          if {$cx < $rx0 || $cx + $width > $rx1} continue
+          set cost [expr {abs($cx - $tx) + $dy}]
+          if {$best ne {} && $cost >= [lindex $best 0]} continue
+          set free 1
+          foreach span $spans {
+            if {[lindex $span 0] < $cx + $width && [lindex $span 1] > $cx} { set free 0; break }
+          }
+          if {$free} { set best [list $cost $index $cx $ry0 $orient] }
+        }
+        incr index
+      }
+      if {$best eq {}} {
+        puts "antenna diodes: no free site beside [$inst getName]/[[$iterm getMTerm] getName]"
+        continue
+      }
+      lassign $best cost index cx cy orient
+      set name "partition_${kind}_diode_[dict get $counts $kind]"
+      dict incr counts $kind
+      set new [odb::dbInst_create $block $diode $name]
+      [$new findITerm A] connect $net
+      $new setOrient $orient
+      $new setLocation $cx $cy
+      $new setPlacementStatus FIRM
+      dict lappend taken $index [list $cx [expr {$cx + $width}]]
+      incr placed
+      lappend distances [ord::dbu_to_microns $cost]
+    }
+  }
+  set distances [lsort -real $distances]
+  puts [format "antenna diodes: %d at %s inputs and %d at its outputs, fixed beside the pins, %.2f um from their places at the median and %.2f at most" \
+    [dict get $counts input] $block_master [dict get $counts output] \
+    [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances end]]
+  return $placed
+}
+
 # Place a diode beside each input and each output of every instance of a hard block, and beside
 # each gate input that the block's outputs drive. The block's abstract carries no antenna values,
 # so the router cannot see these nets' ratios. An output's own diode stands for the block's wire
@@ -773,10 +896,11 @@ proc add_diode {master net location name} {
 # gate in dense logic is legalized away from it and may join the net only on a metal above the
 # gate's own, where the stricter deck does not credit it (top-route-6, cfg_rdata[92]: three
 # diodes 19 to 31 um from the gate, each joined on Metal5, and 327.8 on Metal4).
-proc add_block_diodes {block_master diode_name keepout} {
+proc add_block_diodes {block_master diode_name keepout {reach_um 20.0}} {
   set block [ord::get_db_block]
   set diode [[ord::get_db] findMaster $diode_name]
   set gap [ord::microns_to_dbu [expr {$keepout + 1.0}]]
+  set reach [ord::microns_to_dbu $reach_um]
   set inputs 0
   set outputs 0
   set loads 0
@@ -785,14 +909,18 @@ proc add_block_diodes {block_master diode_name keepout} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-      if {[$iterm isInputSignal]} {
-        add_diode $diode $net [beside_block_pin $iterm $diode $gap] "partition_input_diode_$inputs"
-        incr inputs
-        continue
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+      # A pin whose diode was fixed beside it before placement needs none more
+      if {[diodes_near $net {*}[iterm_centre $iterm] [expr {$reach + $gap}] $diode_name] == 0} {
+        if {[$iterm isInputSignal]} {
+          add_diode $diode $net [beside_block_pin $iterm $diode $gap] "partition_input_diode_late_$inputs"
+          incr inputs
+        } else {
+          add_diode $diode $net [beside_block_pin $iterm $diode $gap] "partition_output_diode_late_$outputs"
+          incr outputs
+        }
       }
-      if {![$iterm isOutputSignal]} continue
-      add_diode $diode $net [beside_block_pin $iterm $diode $gap] "partition_output_diode_$outputs"
-      incr outputs
+      if {[$iterm isInputSignal]} continue
       foreach load [$net getITerms] {
         set load_inst [$load getInst]
         if {![$load isInputSignal] || [[$load_inst getMaster] getName] in [list $block_master $diode_name]} continue
@@ -806,7 +934,7 @@ proc add_block_diodes {block_master diode_name keepout} {
       }
     }
   }
-  puts "antenna diodes: $inputs at $block_master inputs, $outputs at its outputs, $loads at gates that it drives"
+  puts "antenna diodes: $inputs more at $block_master inputs and $outputs at its outputs, $loads at gates that it drives"
 }
 
 # Move each port's pin shapes along the edge onto the nearest routing track of its layer

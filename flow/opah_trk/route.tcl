@@ -9,7 +9,10 @@ if {![grt::have_routes]} {
   snap_pins_to_tracks
 
   # Put diodes on the nets across the partitions' edges, whose gates and drivers the
-  # partition abstract hides from the router's antenna check
+  # partition abstract hides from the router's antenna check: one fixed beside each pin, with
+  # the cells in its way moved aside by the legalization below, and one beside each gate that
+  # a partition drives
+  place_block_pin_diodes tone_engine sg13g2_antennanp $::env(PARTITION_KEEPOUT)
   add_block_diodes tone_engine sg13g2_antennanp $::env(PARTITION_KEEPOUT)
 
   # Connect the diodes' supplies and legalize them
