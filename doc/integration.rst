@@ -12,6 +12,13 @@ Every figure below names the run that made it. Layout figures come from the rout
 and its sign-off run signoff-top-8, and partition figures from the routed partition of run te-route-3 and its
 sign-off run signoff-te-7.
 
+The flow of release 1.0 differs from top-route-6's in the top's antenna diodes alone: at global route it
+fixes one diode beside each partition pin and lets the legalization move the cells in its way (579 cells,
+6.6 um on average, when tried on top-route-6's clock-tree database). Outline, pins, supply taps, grid,
+placement and clock tree are built as before, but the routing and ECO rounds that follow differ, so
+figures that depend on them (tap currents, clock arrivals, slacks) move a little. The release run's own
+figures, at both levels, are in ``runs/release-2.rst``.
+
 Outline
 -------
 
@@ -509,10 +516,13 @@ Open items
 ----------
 
 * Both levels passed sign-off on the databases named here, te-route-3 (signoff-te-7) and top-route-6
-  (signoff-top-8). No release run has been made of this flow: ``make signoff`` from a clean checkout and
-  the sign-off command's release run at both levels are still to be made, and release 1.0 is not tagged.
+  (signoff-top-8). The release run of release 1.0 (``make signoff`` from a clean checkout, with the sign-off
+  command's release bars at both levels) is recorded in ``runs/release-2.rst``, with whatever it left open.
 * A stricter copy of the kit's antenna deck, which counts a diode only where it joins the net on the gate's
-  own metal, reads three gates in the top's GDS over the 220 that may stand: 327.8, 305.7 and 260.6 at APB
-  read-data gates of ``u_apb_bridge_core`` on ``cfg_rdata`` nets from ``u_engine2``, whose diodes were
-  legalized 13 to 19 um away (top-route-6). Three more gates read 200.2 to 201.3, two in the top and one
-  port buffer in the partition (te-route-3). Sign-off's own antenna check passes at both levels.
+  own metal, read three gates in top-route-6's GDS over the 220 that may stand: 327.8, 305.7 and 260.6 at
+  APB read-data gates of ``u_apb_bridge_core`` on ``cfg_rdata`` nets from ``u_engine2``. Their diodes had
+  been legalized 13 to 19 um away at the nearest and joined the gate's side only on Metal5, while up to 391
+  um of the partition's own Metal4 hangs on each net between its driver and its pin. The release's flow
+  fixes a diode beside every partition pin for this reason; the deck's reading of the released top is in
+  ``runs/release-2.rst``. Gates from 200 to 220 may stand where listed: the partition reads 200.2 at its
+  port buffer ``output4181`` (te-route-3). Sign-off's own antenna check passes at both levels.

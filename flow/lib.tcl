@@ -771,9 +771,10 @@ proc add_diode {master net location name} {
 # and fix it there. Only the blocks, fixed cells, hard blockages and the diodes already put count as
 # taken: standard cells in the way are left for detailed placement to move aside. A diode added
 # where the logic has left space lands far from the pin in dense logic, where the router may join
-# it on a metal above the gate's own (top-route-6: 13 to 31 um; a trial build that added the pin
-# diodes so: a median 15 um, up to 40 um). Fixing them before global placement instead moved the
-# placement itself and broke a memory output's capacitance and a clock pin's slew (top-route-7).
+# it on a metal above the gate's own (top-route-6: the nearest 13 to 19 um from the gate; a trial
+# that added the pin diodes so landed them a median 15 um and up to 40 um from the pin). Fixing
+# them before global placement instead moved the placement itself and broke a memory output's
+# capacitance and a clock pin's slew at sign-off (top-route-7).
 # clock_pins lists the pins to leave out, since the tree builder stops on a diode in a clock net.
 proc place_block_pin_diodes {block_master diode_name keepout {clock_pins {}}} {
   set block [ord::get_db_block]
