@@ -4,19 +4,19 @@ opah_trk,bench_retune_latency_cycles,26
 opah_trk,bench_samples_per_cycle,4
 opah_trk,bench_workload_end_ns,153804
 opah_trk,bench_workload_start_ns,119668
-opah_trk,cell_area_um2,227337
+opah_trk,cell_area_um2,222638
 opah_trk,core_area_um2,1.21978e+07
 opah_trk,die_area_um2,1.22887e+07
 opah_trk,excepted_endpoints,516
 opah_trk,exceptions,15
-opah_trk,hold_slack_ns,0.064011
+opah_trk,hold_slack_ns,0.045285
 opah_trk,max_delays_ns,8
 opah_trk,period_ns,8.333
-opah_trk,power_mw,391.644
-opah_trk,setup_slack_ns,0.317667
+opah_trk,power_mw,391.546
+opah_trk,setup_slack_ns,0.198186
 opah_trk,synth_cells,5472
 opah_trk,timed_endpoints,12513
-opah_trk,wire_length_um,1.67917e+06
+opah_trk,wire_length_um,1.64513e+06
 tone_engine,bench_cycles,18771
 tone_engine,bench_retune_latency_cycles,26
 tone_engine,bench_samples_per_cycle,4
