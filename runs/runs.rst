@@ -221,13 +221,35 @@ included.
      - 0
      - 0
      - 59%
+   * - top-route-7 (trial 2)
+     - opah_trk
+     - RTL of 2fca6d5, partition views of te-route-3's ECO database
+     - routed, GDS, two ECO rounds
+     - +0.44
+     - 0
+     - 0 violations
+     - 0
+     - 0
+     - 59%
+   * - top-route-8
+     - opah_trk
+     - RTL of 2fca6d5, partition views of te-route-3's ECO database
+     - routed, GDS, two ECO rounds
+     - +0.47
+     - 0
+     - 0 violations
+     - 0
+     - 0
+     - 59%
 
 The flow scripts of the placement and clock-tree runs up to top-cts-3 are the ones committed in c869af1,
 those of te-route-1 the ones committed in ff8930c, those of te-route-2 and top-cts-4 the ones of ffea1af,
 those of top-route-1 the ones of ffea1af with the top's ECO margin at 10%, those of top-route-2 the
 ones of 3bb22c9, those of top-route-3 the ones of 6053b10 with the ECO round of 0dafd28, those of
 top-route-4 the ones of 10be975, those of top-route-5 the ones of 4d0c6c1, and those of te-route-3 and
-top-route-6 the ones of 4648985 (the ECO round of cf659a4), both built by ``make`` in new build folders. The figures of top-route-3 and later are the flow's after the last ECO
+top-route-6 the ones of 4648985 (the ECO round of cf659a4), both built by ``make`` in new build folders,
+those of top-route-7 the ones of cce1eda (trial 1) and a working copy of it (trial 2), and those of
+top-route-8 the ones of 65cf196, from top-route-6's clock-tree database. The figures of top-route-3 and later are the flow's after the last ECO
 round. The records below explain the runs
 that decided something: :doc:`te-place-1`, :doc:`te-place-2`, :doc:`te-place-3`, :doc:`te-route-1`,
 :doc:`signoff-te-1`, :doc:`signoff-te-2`, :doc:`te-route-2`, :doc:`signoff-te-4`, :doc:`top-place-1`,
@@ -236,7 +258,8 @@ that decided something: :doc:`te-place-1`, :doc:`te-place-2`, :doc:`te-place-3`,
 :doc:`top-route-3`, which also holds signoff-top-3, :doc:`top-route-4`, which also holds
 signoff-top-4, :doc:`top-route-5`, which also holds signoff-top-5, :doc:`grid-trial-2`, :doc:`te-route-3`, which
 also holds signoff-te-6 and signoff-te-7, and :doc:`top-route-6`, which also holds signoff-top-6 and
-signoff-top-7. The release run from a clean checkout is :doc:`release-1`. The
+signoff-top-7, :doc:`top-route-7`, which also holds signoff-top-9, and :doc:`top-route-8`, which also holds
+signoff-top-10 and signoff-top-11. The release run from a clean checkout is :doc:`release-1`. The
 project's own checks are in :doc:`project-checks-1`, :doc:`project-checks-2`, :doc:`project-checks-3` and :doc:`project-checks-4`, and
 the mutants in :doc:`mutants-1`, :doc:`mutants-2` and :doc:`mutants-3`. The RTL run over 1,000 shortest
 frames is :doc:`long-drain-1`.
