@@ -6,7 +6,7 @@ it. Every fault that was shown with a failing case is listed below with its fix 
 covers it. A second review of the fixed plan added cases R1 to R6, and cases C1 and C2 came from the
 closure of the physical design. Bench runs are selected with ``+test=NAME`` on the top-level testbench,
 and model tests are in ``model/tests``. Every bench run passes on the RTL and the final netlists in the
-sign-off runs signoff-te-7 and signoff-top-8, and every model test in CI. Cycle figures are at R = 14.
+sign-off runs signoff-te-7 and signoff-top-8 and in the release run release-2, and every model test in CI. Cycle figures are at R = 14.
 
 .. list-table::
    :header-rows: 1
@@ -148,8 +148,8 @@ sign-off runs signoff-te-7 and signoff-top-8, and every model test in CI. Cycle 
      - The three TopMetal1 straps of each rail nearest the partition's west edge are 14 um wide, the top
        has an 11 um TopMetal1 bus for each rail along the west strip, and every via stack down to Metal1
        stays ten cuts wide.
-     - ``make current-density`` at the 125 C limit on signoff-te-7 (0.51) and signoff-top-8 (0.64),
-       trials in grid-trial-2
+     - ``make current-density`` at the 125 C limit on signoff-te-7 (0.51) and signoff-top-8 (0.64), and
+       on release-2 (0.506 and 0.631); trials in grid-trial-2
    * - C2
      - Hold buffers that the ECO rounds put on nets from a partition's outputs had no diode of their own,
        and the partition's abstract hides the metal inside it. A stricter copy of the kit's antenna deck
@@ -162,5 +162,7 @@ sign-off runs signoff-te-7 and signoff-top-8, and every model test in CI. Cycle 
        Metal5, with up to 391 um of the partition's Metal4 on the net. The flow now also fixes a diode beside
        every partition pin at global route (5.7 um from its place at the median, 8.5 um at most), moving
        the cells in its way.
-     - ``make strict-antenna`` on te-route-3 (200.2) and top-route-6 (327.8 before the pin diodes). The
-       released top's reading is in ``runs/release-2.rst``.
+     - ``make strict-antenna`` on release-2, the release run of release 1.0: no gate over 220 at either
+       level, worst 200.2 in the partition and 214.4 at the top (inside two frame-buffer memories on a
+       BIST address net), each item from 200 to 220 listed in ``runs/release-2.rst``; top-route-6 read
+       327.8 before the pin diodes.
