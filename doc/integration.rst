@@ -10,7 +10,8 @@ document, and the function in the specification.
 
 Every figure below names the run that made it. Layout figures come from the routed top of run top-route-6
 and its sign-off run signoff-top-8, and partition figures from the routed partition of run te-route-3 and its
-sign-off run signoff-te-7.
+sign-off run signoff-te-7, except the supply currents and drops, which come from release 1.0's own run
+(release-2).
 
 The flow of release 1.0 differs from top-route-6's in the top's antenna diodes alone: at global route it
 fixes one diode beside each partition pin and lets the legalization move the cells in its way (579 cells,
@@ -194,11 +195,12 @@ your ring to every tap on TopMetal2. The taps stand where they stood in top-rout
      - 10 x 20
 
 Peak power is drawn with all 1,024 tones tracking full-scale uncorrelated input while 1,024-cycle frames
-drain at full rate. Sign-off measured 391.6 mW on that workload at the typical corner (signoff-top-8). The
-table gives the current of each rail at 1.25 times that power and the share that each tap carries, as
-``scripts/current_density.py`` reads them from the current map of signoff-top-8.
+drain at full rate. Sign-off measured 391.5 mW on that workload at the typical corner on release 1.0's top
+(release-2; 391.6 mW in signoff-top-8). The table gives the current of each rail at 1.25 times that power
+and the share that each tap carries, as ``scripts/current_density.py`` reads them from the current map of
+release-2 (``runs/opah_trk/current_density_release2.txt``).
 
-.. list-table:: Tap currents at 1.25 x peak (signoff-top-8)
+.. list-table:: Tap currents at 1.25 x peak (release-2)
    :header-rows: 1
 
    * - Rail
@@ -209,27 +211,28 @@ table gives the current of each rail at 1.25 times that power and the share that
      - W3 (mA)
      - S (mA)
    * - ``VDD``
-     - 408.0
+     - 407.9
      - 96.5
      - 98.8
      - 101.3
      - 95.1
      - 16.3
    * - ``VSS``
-     - 408.0
-     - 96.6
+     - 407.9
+     - 96.5
      - 98.8
      - 102.2
      - 97.5
      - 12.8
 
 Static IR drop is limited to 2% of the 1.2 V supply per rail at 1.25 times peak power, and the drops in
-your ring, the top's grid and a partition's grid add. At that power the top's grid drops 0.46% (``VDD``) and
-0.40% (``VSS``) from the taps (signoff-top-8) and a partition's own grid 0.052% and 0.059% (signoff-te-7),
-so 1.48% of ``VDD`` (17.8 mV) and 1.54% of ``VSS`` (18.4 mV) are left to your ring and its connection to the
-taps. At the same power every supply wire and via carries under 70% of its DC limit at 125 C, the worst at
-0.64 of that figure in the top and 0.51 in a partition (``scripts/current_density.py`` on the maps of
-signoff-top-8 and signoff-te-7).
+your ring, the top's grid and a partition's grid add. At that power the top's grid of release 1.0 drops
+0.461% (``VDD``) and 0.442% (``VSS``) from the taps and a partition's own grid 0.052% and 0.059% (release-2),
+so 1.487% of ``VDD`` (17.8 mV) and 1.499% of ``VSS`` (18.0 mV) are left to your ring and its connection to the
+taps. (signoff-top-8's top read 0.46% and 0.40%, which left 1.54% of ``VSS``; budget the release's figure.)
+At the same power every supply wire and via carries under 70% of its DC limit at 125 C, the worst at
+0.631 of that figure in the top and 0.506 in a partition (``scripts/current_density.py`` on the maps of
+release-2).
 
 Treat TopMetal2 over the whole block as blocked for chip signals, because it carries the block's own grid.
 
