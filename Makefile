@@ -132,11 +132,36 @@ $(1)-closed: $(1)-final
 	    $$(MAKE) --no-print-directory $(1)-eco ECO_SPEF_DIR=build/eco/$(1)/parasitics && \
 	    $$(MAKE) --no-print-directory $(1)-eco-final || exit 1; \
 	  done; \
+	  $$(MAKE) --no-print-directory $(1)-antenna-eco || exit 1; \
 	fi
 	ln -sf results/ihp-sg13g2/$(1)/eco/6_final.odb build/$(1)/final.odb
 	ln -sf results/ihp-sg13g2/$(1)/eco/6_final.gds build/$(1)/final.gds
 endef
 $(foreach block,$(BLOCKS),$(eval $(call block_eco,$(block))))
+
+# Antenna round after the ECO rounds: the stricter antenna deck reads the closed GDS, and
+# flow/antenna_eco.tcl puts a diode beside each gate that it reads over its limit of 200, then
+# reroutes those nets, and the round is finished as an ECO database of its own. The router's
+# and sign-off's antenna checks count a driver's diffusion joined on any metal and see no metal
+# inside a partition, so they pass such gates (release-2: 214.4, 201.1 and 200.2).
+define block_antenna
+.PHONY: $(1)-antenna-eco
+$(1)-antenna-eco:
+	rm -f build/strict-eco/$(1)/over.txt
+	STRICT_OUT=build/strict-eco/$(1) taskset -c $(CPUS) scripts/strict_antenna.sh $(1) build/$(1)/final.gds || true
+	test -e build/strict-eco/$(1)/over.txt || { echo "$(1)-antenna-eco: the stricter deck did not run"; exit 1; }
+	if [ -s build/strict-eco/$(1)/over.txt ]; then \
+	  eval "$$$$(make --no-print-directory -s -f flow/$(1)/setup.mk -f flow/views.mk PROJECT_ROOT=$(PROJECT_ROOT) print-views)"; \
+	  eval "$$$$(make --no-print-directory -s -f flow/$(1)/setup.mk -f flow/views.mk PROJECT_ROOT=$(PROJECT_ROOT) print-eco)"; \
+	  ANTENNA_ODB=build/$(1)/final.odb ANTENNA_ITEMS=build/strict-eco/$(1)/over.txt ECO_OUT=build/$(1)/eco.odb \
+	    ANTENNA_PARTITIONS="$(filter-out $(1),$(BLOCKS))" REPORTS_DIR=build/$(1) taskset -c $(CPUS) \
+	    openroad -no_init -threads $(THREADS) -exit flow/antenna_eco.tcl -log build/$(1)/antenna_eco.log || exit 1; \
+	  $$(MAKE) --no-print-directory $(1)-eco-final || exit 1; \
+	else \
+	  echo "$(1)-antenna-eco: no gate over the limit"; \
+	fi
+endef
+$(foreach block,$(BLOCKS),$(eval $(call block_antenna,$(block))))
 
 TOP_VIEW = build/opah_trk/opah_trk_slow.lib
 

@@ -13,6 +13,8 @@ def main():
     parser = argparse.ArgumentParser(description="Report the gates of a stricter antenna run by their worst ratio")
     parser.add_argument("report", help="KLayout report database of the run")
     parser.add_argument("--gds", default="", help="GDS that the run read, for the summary")
+    parser.add_argument("--over", default="", help="file to list the gates over the limit in, by ratio, rule and "
+                        "bounding box in microns, for the antenna ECO round")
     args = parser.parse_args()
 
     try:
@@ -50,6 +52,16 @@ def main():
     for shape, (ratio, rule) in sorted(gates.items(), key=lambda entry: -entry[1][0]):
         grade = "over 220" if ratio > STANDING else ("200 to 220" if ratio > LIMIT else "at most 200")
         print(f"  {ratio:8.1f}  {grade:11}  {rule:16} {shape}")
+    if args.over:
+        with open(args.over, "w") as listing:
+            for shape, (ratio, rule) in sorted(gates.items(), key=lambda entry: -entry[1][0]):
+                if ratio <= LIMIT:
+                    continue
+                points = [tuple(float(value) for value in point.split(","))
+                          for point in shape.strip("()").split(";")]
+                xs = [x for x, y in points]
+                ys = [y for x, y in points]
+                listing.write(f"{ratio:.1f} {rule} {min(xs)} {min(ys)} {max(xs)} {max(ys)}\n")
     over = [ratio for ratio, rule in gates.values() if ratio > STANDING]
     listed = [ratio for ratio, rule in gates.values() if LIMIT < ratio <= STANDING]
     worst = max((ratio for ratio, rule in gates.values()), default=0.0)

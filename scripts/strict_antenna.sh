@@ -33,5 +33,5 @@ klayout -b -r "$out/strict.drc" -rd input="$(readlink -f "$gds")" -rd topcell="$
   echo "strict_antenna: FAIL, klayout stopped"
   exit 1
 }
-python3 scripts/strict_antenna.py "$out/antenna.lyrdb" --gds "$gds" | tee "$out/summary.txt"
+python3 scripts/strict_antenna.py "$out/antenna.lyrdb" --gds "$gds" --over "$out/over.txt" | tee "$out/summary.txt"
 exit "${PIPESTATUS[0]}"
