@@ -68,10 +68,11 @@ Open:
   frame-buffer memories 2 and 3 on a BIST address net, 201.1 on Metal2 at a frame-buffer write-data mux
   on 605 um of Metal2, and 200.2 on Metal4 at the partition's port buffer `output4181`. None carries a
   diode on its own metal; sign-off's antenna check, which credits the driver, passes at both levels.
-- The top's clock-tree stage does not give the same database twice: release-2's top differs from
-  top-route-8, built by the same flow, from its clock tree on, though the stage's log gives the same
-  figures (setup +0.180 against +0.198 ns, see [runs/release-2.rst](runs/release-2.rst)). The partition
-  repeats to the last figure.
+- The build repeats: release-3 ran release-2 again from a clean clone of 5369ae8 on a new host and gave
+  every figure of release-2, and a second build beside it gave the same bytes at both levels from
+  synthesis to the final databases ([runs/release-3.rst](runs/release-3.rst)). Still open: top-route-8,
+  started from top-route-6's clock-tree database of earlier in the day, differs from both from its clock
+  tree on (setup +0.198 against +0.180 ns), and why that database differed was not found.
 - `runs/signoff.csv` holds the partition's figures of signoff-te-6, whose database signoff-te-7 and
   release-2 judged again with the changed testbench (18,775 bench cycles against 18,771 and 89.98 mW
   against 89.97 mW, timing unchanged), and the top's of signoff-top-10 (top-route-8).
