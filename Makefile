@@ -194,6 +194,13 @@ HANDOFF_DIR ?= build/handoff
 handoff-readback:
 	READBACK_THREADS=$(THREADS) taskset -c $(CPUS) scripts/handoff_readback.sh $(HANDOFF_DIR)
 
+# Figures of the integration notes from the final top, the hand-off views and the top's sign-off run
+.PHONY: integration-figures
+integration-figures:
+	python3 scripts/integration_figures.py --def $$(dirname $$(readlink -f build/opah_trk/final.odb))/6_final.def \
+	  --handoff $(HANDOFF_DIR) --signoff build/signoff/opah_trk | tee build/integration_figures.txt; \
+	exit $${PIPESTATUS[0]}
+
 # Timing views of the finished top, one corner a session, for the chip that instantiates it,
 # and its abstract with the notch cut out of the one that write_abstract_lef obstructs whole
 $(TOP_VIEW): build/opah_trk/final.odb
