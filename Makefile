@@ -201,6 +201,15 @@ integration-figures:
 	  --handoff $(HANDOFF_DIR) --signoff build/signoff/opah_trk | tee build/integration_figures.txt; \
 	exit $${PIPESTATUS[0]}
 
+# Pictures of each level's final GDS with the kit's layer colours (build/pictures/BLOCK_routed.png)
+.PHONY: pictures
+pictures:
+	mkdir -p build/pictures
+	for block in $(BLOCKS); do \
+	  klayout -zz -r scripts/layout_picture.py -rd gds=build/$$block/final.gds \
+	    -rd out=build/pictures/$${block}_routed.png -rd width=900 || exit 1; \
+	done
+
 # Timing views of the finished top, one corner a session, for the chip that instantiates it,
 # and its abstract with the notch cut out of the one that write_abstract_lef obstructs whole
 $(TOP_VIEW): build/opah_trk/final.odb

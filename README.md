@@ -99,8 +99,9 @@ Python 3.11 with pytest and matplotlib.
   fails. The bench still prints and checks its own FIGURE lines in CI. `.ci/run` installs what it needs and
   calls it.
 - `make` builds both levels to GDS, the partition with one ECO round and the top with two, each round
-  from sign-off's parasitics of the database before it
-  (`make BLOCK-closed`), and collects the hand-off views in `build/handoff/`.
+  from sign-off's parasitics of the database before it, and then an antenna round, in which the stricter
+  antenna deck reads the closed GDS and a diode goes beside each gate that it reads over 200
+  (`make BLOCK-closed`); it collects the hand-off views in `build/handoff/`.
 - `make tone_engine-final` and `make opah_trk-final` stop at the routed GDS before the ECO rounds.
 - `make checks`, `make flat-timing`, `make macro-clocks`, `make current-density` and
   `make strict-antenna` run the project's own checks on the final databases; current density needs a
@@ -111,6 +112,9 @@ Python 3.11 with pytest and matplotlib.
   in `build/logs/`. `SIGNOFF_ARGS` passes options to the sign-off command: release-2 ran
   `make signoff SIGNOFF_ARGS="--release -j 8"`, which took 2 hours 15 minutes with four-thread tools.
 - `make handoff-readback` reads every hand-off view back in OpenROAD and lists what each session read.
+- `make integration-figures` prints the figures of the integration notes (outline, pins, taps, clock
+  tree paths of the views, register clocks and port skew) from the final top, the hand-off views and the
+  top's sign-off run, each with the file it came from.
 
 Every tool runs on four threads on any host, so that runs repeat exactly, and is pinned to the last four
 cores that make may use unless you name them with `CPUS=a-b`.
