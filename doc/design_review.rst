@@ -165,4 +165,6 @@ sign-off runs signoff-te-7 and signoff-top-8 and in the release run release-2, a
      - ``make strict-antenna`` on release-2, the release run of release 1.0: no gate over 220 at either
        level, worst 200.2 in the partition and 214.4 at the top (inside two frame-buffer memories on a
        BIST address net), each item from 200 to 220 listed in ``runs/release-2.rst``; top-route-6 read
-       327.8 before the pin diodes.
+       327.8 before the pin diodes. release-3 read the same. An antenna round after the ECO rounds, on
+       trial in release-4, cleared those gates but left a moved net at 530 on the kit's rule, and is not
+       part of ``make``.

@@ -204,7 +204,21 @@ global_connect
 check_placement -verbose
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/antenna_eco_drc.rpt
-check_antennas -report_file $::env(REPORTS_DIR)/antenna_eco_antennas.log
+
+# The router may move neighbouring nets while it clears its violations, and a moved net can break
+# the kit's rule (release-4: u_apb_bridge_core/net5726 at 530 on Metal4), so repair as the ECO
+# rounds do, and stop if a violation is left
+for {set round 0} {$round < 3} {incr round} {
+  set before [count_masters sg13g2_antennanp]
+  repair_antennas -iterations 5 -ratio_margin 30
+  set added [expr {[count_masters sg13g2_antennanp] - $before}]
+  puts "antenna eco: repair round $round added $added diodes"
+  if {!$added && ![check_antennas]} break
+  detailed_route -output_drc $::env(REPORTS_DIR)/antenna_eco_drc.rpt
+}
+if {[check_antennas -report_file $::env(REPORTS_DIR)/antenna_eco_antennas.log]} {
+  error "antenna eco: the router's antenna check fails after the round"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(ECO_OUT)

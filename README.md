@@ -21,8 +21,9 @@ west taps and the south tap show at the die's edges.
 Release 1.0 is commit 5369ae8, tagged `v1.0`. Its release run (release-2) ran `make signoff` from a clean
 clone of that commit in an empty build folder, with the sign-off command's release bars (`--release`) at
 both levels: the partition `tone_engine` and the top `opah_trk` both give SIGNOFF PASS, and every project
-check passes on the same databases. The figures below come from that run unless another run is named,
-and [runs/](runs/) holds a record of each run. Physical figures are sign-off's unless marked as the flow's.
+check passes on the same databases. release-3 ran it again on a new host and gave every figure to the
+last digit. The figures below come from release-2 unless another run is named, and [runs/](runs/) holds a
+record of each run. The integration notes take their figures from release-3. Physical figures are sign-off's unless marked as the flow's.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -64,10 +65,15 @@ at 125 C and the stricter antenna deck, each shown failing on a bad input. `sign
 Open:
 
 - The stricter copy of the kit's antenna deck (a diode counts only where it joins the net on the gate's
-  own metal) reads no gate over 220, but three places from 200 to 220 (release-2): 214.4 on Metal5 inside
-  frame-buffer memories 2 and 3 on a BIST address net, 201.1 on Metal2 at a frame-buffer write-data mux
-  on 605 um of Metal2, and 200.2 on Metal4 at the partition's port buffer `output4181`. None carries a
-  diode on its own metal; sign-off's antenna check, which credits the driver, passes at both levels.
+  own metal) reads no gate over 220, but three places from 200 to 220 (release-2, release-3): 214.4 on
+  Metal5 inside frame-buffer memories 2 and 3 on a BIST address net, 201.1 on Metal2 at a frame-buffer
+  write-data mux on 605 um of Metal2, and 200.2 on Metal4 at the partition's port buffer `output4181`.
+  None carries a diode on its own metal; sign-off's antenna check, which credits the driver, passes at
+  both levels. An antenna round that puts a diode beside each such gate was tried in a release run
+  (release-4, commit df6705d): it left no gate over 200 in the partition and cleared the top's seven, but
+  detailed routing moved a neighbouring net, which then read 530 on the kit's rule, so sign-off failed
+  the top. The round now repairs that rule and stops if it fails, but no run has shown it since, and it
+  is not part of `make` ([runs/release-4.rst](runs/release-4.rst)).
 - The build repeats: release-3 ran release-2 again from a clean clone of 5369ae8 on a new host and gave
   every figure of release-2, and a second build beside it gave the same bytes at both levels from
   synthesis to the final databases ([runs/release-3.rst](runs/release-3.rst)). Still open: top-route-8,
@@ -99,9 +105,11 @@ Python 3.11 with pytest and matplotlib.
   fails. The bench still prints and checks its own FIGURE lines in CI. `.ci/run` installs what it needs and
   calls it.
 - `make` builds both levels to GDS, the partition with one ECO round and the top with two, each round
-  from sign-off's parasitics of the database before it, and then an antenna round, in which the stricter
-  antenna deck reads the closed GDS and a diode goes beside each gate that it reads over 200
-  (`make BLOCK-closed`); it collects the hand-off views in `build/handoff/`.
+  from sign-off's parasitics of the database before it
+  (`make BLOCK-closed`), and collects the hand-off views in `build/handoff/`.
+- `make BLOCK-antenna-eco` runs an antenna round on a closed block, on trial and not part of `make`: the
+  stricter antenna deck reads the closed GDS, a diode goes beside each gate that it reads over 200, and
+  the round is finished as the block's ECO database ([runs/release-4.rst](runs/release-4.rst)).
 - `make tone_engine-final` and `make opah_trk-final` stop at the routed GDS before the ECO rounds.
 - `make checks`, `make flat-timing`, `make macro-clocks`, `make current-density` and
   `make strict-antenna` run the project's own checks on the final databases; current density needs a
