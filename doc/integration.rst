@@ -8,33 +8,26 @@ feeds it through supply taps on TopMetal2 on the west and south edges. This note
 needs from the chip around it. The ports, registers and cycle numbers are specified in the interface
 document, and the function in the specification.
 
-Every figure below names the run that made it. Layout figures come from the routed top of run top-route-6
-and its sign-off run signoff-top-8, and partition figures from the routed partition of run te-route-3 and its
-sign-off run signoff-te-7, except the supply currents and drops, which come from release 1.0's own run
-(release-2).
-
-The flow of release 1.0 differs from top-route-6's in the top's antenna diodes alone: at global route it
-fixes one diode beside each partition pin and lets the legalization move the cells in its way (579 cells,
-6.6 um on average, when tried on top-route-6's clock-tree database). Outline, pins, supply taps, grid,
-placement and clock tree are built as before, but the routing and ECO rounds that follow differ, so
-figures that depend on them (tap currents, clock arrivals, slacks) move a little. The release run's own
-figures, at both levels, are in ``runs/release-2.rst``.
+Every figure below names the run that made it. They come from release 1.0's run release-3 (``make signoff``
+from a clean checkout of the release commit, with the sign-off command's release bars at both levels),
+which repeated the first release run, release-2, to the last figure. Most of them were printed by ``make
+integration-figures`` on release-3's build (``runs/opah_trk/integration_figures_release3.txt``).
 
 Outline
 -------
 
 The block is a rectangle of 3298.32 x 3725.76 um with a notch of 1319.33 x 1676.59 um cut from its
-northeast corner, 40% of the width by 45% of the height (top-route-6). The notch's inner corner lies at
+northeast corner, 40% of the width by 45% of the height (release-3). The notch's inner corner lies at
 (1978.99, 2049.17) um from the block's lower left corner, so the outline runs through these corners:
 
 .. code-block:: text
 
    (0, 0)  (3298.32, 0)  (3298.32, 2049.17)  (1978.99, 2049.17)  (1978.99, 3725.76)  (0, 3725.76)
 
-The floorplan scripts derive the outline from the partition's die (1819.0 x 881.4 um, te-route-3). The four
+The floorplan scripts derive the outline from the partition's die (1819.0 x 881.4 um, release-3). The four
 partitions stand in one column at the west side, ``u_engine0`` at the top, with 40 um channels between them
 and 40 um strips to the west, below and above. Placed on the site grid, the channels come out at 40.88 um
-(top-route-6). The notch's west edge lies 120 um east of the column and sets the width at 60% of it. The
+(release-3, ``make check-floorplan``). The notch's west edge lies 120 um east of the column and sets the width at 60% of it. The
 four frame buffers stand at the east side of the arm below the notch.
 
 Pins
@@ -42,11 +35,11 @@ Pins
 
 Every signal pin is a rectangle 0.3 um wide and 0.6 um deep, on Metal3 on the vertical edges and on Metal2
 on the horizontal edges. The flow places each pin with its outer side on the edge, so every pin's metal lies
-inside the outline, on the notch's edges too. In top-route-6, for example, ``smp_valid[0]`` is the Metal3
+inside the outline, on the notch's edges too. In release-3, for example, ``smp_valid[0]`` is the Metal3
 box from x 0 to 0.6 um and y 3197.31 to 3197.61 um, so its outer side lies on the west die edge (x 0), and
 ``tone_valid[0]`` spans x 1978.39 to 1978.99 um, ending on the notch's west edge (x 1978.99).
 
-.. list-table:: Pins (positions are pin centres along the edge, top-route-6)
+.. list-table:: Pins (positions are pin centres along the edge, release-3)
    :header-rows: 1
 
    * - Group
@@ -154,7 +147,7 @@ the middle of the arm. There are none at the notch. Each tap is a pin 20 um deep
 a TopMetal2 supply strap. A west tap is as wide as its strap (24 um) and a south tap is 10 um wide. Connect
 your ring to every tap on TopMetal2. The taps stand where they stood in top-route-5.
 
-.. list-table:: Supply taps (centres, top-route-6)
+.. list-table:: Supply taps (centres, release-3)
    :header-rows: 1
 
    * - Tap
@@ -196,9 +189,9 @@ your ring to every tap on TopMetal2. The taps stand where they stood in top-rout
 
 Peak power is drawn with all 1,024 tones tracking full-scale uncorrelated input while 1,024-cycle frames
 drain at full rate. Sign-off measured 391.5 mW on that workload at the typical corner on release 1.0's top
-(release-2; 391.6 mW in signoff-top-8). The table gives the current of each rail at 1.25 times that power
+(release-2, and release-3 again). The table gives the current of each rail at 1.25 times that power
 and the share that each tap carries, as ``scripts/current_density.py`` reads them from the current map of
-release-2 (``runs/opah_trk/current_density_release2.txt``).
+release-2 (``runs/opah_trk/current_density_release2.txt``); release-3 read the same currents.
 
 .. list-table:: Tap currents at 1.25 x peak (release-2)
    :header-rows: 1
@@ -229,7 +222,7 @@ Static IR drop is limited to 2% of the 1.2 V supply per rail at 1.25 times peak 
 your ring, the top's grid and a partition's grid add. At that power the top's grid of release 1.0 drops
 0.461% (``VDD``) and 0.442% (``VSS``) from the taps and a partition's own grid 0.052% and 0.059% (release-2),
 so 1.487% of ``VDD`` (17.8 mV) and 1.499% of ``VSS`` (18.0 mV) are left to your ring and its connection to the
-taps. (signoff-top-8's top read 0.46% and 0.40%, which left 1.54% of ``VSS``; budget the release's figure.)
+taps.
 At the same power every supply wire and via carries under 70% of its DC limit at 125 C, the worst at
 0.631 of that figure in the top and 0.506 in a partition (``scripts/current_density.py`` on the maps of
 release-2).
@@ -244,7 +237,7 @@ both run at 25 MHz (40 ns). Every crossing between the two clocks goes through a
 block, so your trees need not relate them.
 
 The top's timing views carry the clock tree paths of both clock pins. The views are those written from
-top-route-6's database, and the register clocks are sign-off's on the same database (signoff-top-8), with
+release-3's database, and the register clocks are sign-off's on the same database (release-3), with
 5% OCV. The register clocks are the same in all three modes.
 
 .. list-table:: Clock insertion delay (ns)
@@ -254,54 +247,54 @@ top-route-6's database, and the register clocks are sign-off's on the same datab
      - Corner
      - ``min_clock_tree_path``, rise and fall (views)
      - ``max_clock_tree_path``, rise and fall (views)
-     - Register clocks (signoff-top-8)
-     - Mean register clock (signoff-top-8)
+     - Register clocks (release-3)
+     - Mean register clock (release-3)
    * - ``clk``
      - slow
-     - 1.671, 1.641
-     - 4.235, 4.351
-     - 3.774 to 4.371
-     - 4.047
+     - 1.654, 1.626
+     - 4.212, 4.334
+     - 3.762 to 4.346
+     - 4.018
    * - ``clk``
      - typical
-     - 2.371, 1.149
-     - 2.822, 2.917
-     - 2.428 to 2.821
-     - 2.585
+     - 2.356, 1.134
+     - 2.809, 2.908
+     - 2.404 to 2.809
+     - 2.571
    * - ``clk``
      - fast
-     - 1.695, 0.874
-     - 2.038, 2.086
-     - 1.677 to 1.970
-     - 1.786
+     - 1.685, 0.859
+     - 2.032, 2.082
+     - 1.663 to 1.966
+     - 1.781
    * - ``pclk``
      - slow
-     - 0.949, 0.942
-     - 1.025, 0.965
-     - 0.974 to 1.050
-     - 1.013
+     - 0.950, 0.943
+     - 1.026, 0.967
+     - 0.975 to 1.051
+     - 1.014
    * - ``pclk``
      - typical
-     - 0.611, 0.600
-     - 0.666, 0.620
-     - 0.611 to 0.666
-     - 0.637
+     - 0.612, 0.601
+     - 0.667, 0.621
+     - 0.612 to 0.667
+     - 0.638
    * - ``pclk``
      - fast
-     - 0.417, 0.407
-     - 0.451, 0.424
-     - 0.407 to 0.441
-     - 0.422
+     - 0.417, 0.408
+     - 0.451, 0.425
+     - 0.408 to 0.441
+     - 0.423
 
 Each partition's own tree takes 1.91 to 2.10 ns of ``clk`` at the slow corner (1.23 to 1.37 ns typical,
-0.85 to 0.95 ns fast, in the partition's views written from te-route-3). The top's tree reaches the
+0.84 to 0.95 ns fast, in the partition's views of release-3). The top's tree reaches the
 partitions' clock pins earlier and delays the top's own 1,441 ``clk`` registers to match them, so the
 registers of both levels see the clock together. The port budgets count from the mean register clock,
 through the register nearest it, which ``-reference_pin`` names in each mode's SDC file. Balance your tree
 so that the registers that exchange data with the block see ``clk`` at the block's mean register clock,
-4.05 ns after the ``clk`` pin at the slow corner, and ``pclk`` likewise at 1.01 ns. Any difference comes out
+4.02 ns after the ``clk`` pin at the slow corner, and ``pclk`` likewise at 1.01 ns. Any difference comes out
 of the budgets or adds to them. The top keeps every port register within 0.27 ns of the mean on ``clk`` and
-within 0.04 ns on ``pclk`` at the slow corner (signoff-top-8), where sign-off allows 0.5 ns and 0.6 ns.
+within 0.04 ns on ``pclk`` at the slow corner (release-3), where sign-off allows 0.5 ns and 0.6 ns.
 
 Resets
 ------
@@ -332,7 +325,7 @@ interval, as seen at the channelizer's output. The block's NCOs assume this timi
 applies words at another point makes the demodulated phase drift after every retune. ``tone_index`` of lane
 k is {k, tone}, and ``tone_word`` is in turns per sample interval x 2^32. A slot presented at the sample pins
 in cycle c gives its tone update on the ``tone_*`` pins in cycle c + 12 + R, 26 cycles at R = 14 (bench run
-of signoff-top-8). The retune bound of 32 cycles runs from the sample pins to the synthesizer's port, so at
+of release-3). The retune bound of 32 cycles runs from the sample pins to the synthesizer's port, so at
 most 6 register stages may stand between the ``tone_*`` pins and that port.
 
 The channelizer must present each lane's tones 0 to 255 in ascending cyclic order, one tone every cycle,
@@ -407,7 +400,7 @@ east edges in the lowest 180 um, and each partition chain covers one horizontal 
 Chain 4 holds the top's ``pclk`` flops. Every chain and segment ends on a flop that reset clears, so
 ``scan_out`` is known from the end of a reset in functional mode too.
 
-.. list-table:: Scan chains (te-route-3's partitions in top-route-6, from ``make check-floorplan``)
+.. list-table:: Scan chains (release-3, from ``make check-floorplan``)
    :header-rows: 1
 
    * - Chain
@@ -442,8 +435,8 @@ Chain 4 holds the top's ``pclk`` flops. Every chain and segment ends on a flop t
      - 92
 
 One load of the longest chain takes 4,153 shift cycles, 166 us at 25 MHz. The scan shift check
-(``scripts/scan_shift.sh``, run by ``make checks``) shifted 256 bits through every chain of top-route-6's
-final database, over te-route-3's, with none wrong or unknown. A capture cycle (``test_mode`` high,
+(``scripts/scan_shift.sh``, run by ``make checks``) shifted 256 bits through every chain of release-3's
+final databases of both levels, with none wrong or unknown. A capture cycle (``test_mode`` high,
 ``scan_en`` low) is not a timing mode of its own, and only shift is signed off.
 
 Memory BIST
@@ -459,7 +452,7 @@ down r0 w1, down r1 w0, up r0). That is 10 operations an address, one a cycle, o
 the frame buffers (the partitions' 256-word macros skip the upper half) for each of two backgrounds, or
 10,240 operations. With the start synchronizer and the guard cycles around the broadcast, ``mbist_done``
 rises 10,252 ``clk`` edges after ``mbist_en`` rises, 85.4 us at 120 MHz. The bench's ``+test=bist`` run of
-signoff-top-8 measured 10,252 cycles for each of its two BIST runs.
+release-3 measured 10,252 cycles for each of its two BIST runs.
 
 ``mbist_done``, ``mbist_fail`` and ``MBIST_STATUS`` hold until the next rising edge of ``mbist_en`` or a core
 reset. ``mbist_fail`` high means that at least one macro failed, and ``MBIST_STATUS`` names each failing
@@ -512,20 +505,19 @@ constraints.
 
 The top's LEF gives the notched outline on the OVERLAP layer, with obstructions over the L-shaped area only,
 so the notch is free. In the GDS the boundary layer (prBoundary, 189/4) holds the same notched outline
-(top-route-6). Every pin's metal lies inside the outline, with its outer side on the edge, so keep the
+(release-3). Every pin's metal lies inside the outline, with its outer side on the edge, so keep the
 synthesizer's metal at least the layer's minimum spacing from the notch's edges.
 
 Open items
 ----------
 
-* Both levels passed sign-off on the databases named here, te-route-3 (signoff-te-7) and top-route-6
-  (signoff-top-8). The release run of release 1.0 (``make signoff`` from a clean checkout, with the sign-off
-  command's release bars at both levels) is recorded in ``runs/release-2.rst``, with whatever it left open.
-* A stricter copy of the kit's antenna deck, which counts a diode only where it joins the net on the gate's
-  own metal, read three gates in top-route-6's GDS over the 220 that may stand: 327.8, 305.7 and 260.6 at
-  APB read-data gates of ``u_apb_bridge_core`` on ``cfg_rdata`` nets from ``u_engine2``. Their diodes had
-  been legalized 13 to 19 um away at the nearest and joined the gate's side only on Metal5, while up to 391
-  um of the partition's own Metal4 hangs on each net between its driver and its pin. The release's flow
-  fixes a diode beside every partition pin for this reason; the deck's reading of the released top is in
-  ``runs/release-2.rst``. Gates from 200 to 220 may stand where listed: the partition reads 200.2 at its
-  port buffer ``output4181`` (te-route-3). Sign-off's own antenna check passes at both levels.
+* Both levels passed sign-off with the release bars in release-2 and again in release-3, from clean
+  checkouts of release 1.0, with every project check passing on the same databases (``runs/release-2.rst``
+  and ``runs/release-3.rst``).
+* A stricter copy of the kit's antenna deck, which counts a diode or driver only where the metal up to the
+  gate's own layer joins it, reads no gate over the 220 that may stand, but three places from 200 to 220:
+  214.4 on Metal5 at two frame-buffer memories' BIST address inputs, 201.1 on Metal2 at a frame-buffer
+  write-data mux, and 200.2 on Metal4 inside the partition (one cell for all four instances) at its port
+  buffer ``output4181``. Sign-off's own antenna check passes at both levels. A round that puts a diode
+  beside each such gate after the ECO rounds is on trial and not part of release 1.0
+  (``runs/release-4.rst``).
