@@ -74,8 +74,9 @@ Project checks
 Supply taps of the top at 1.25 times the workload (``runs/opah_trk/current_density_release2.txt``): the
 four west taps carry 95.1 to 101.3 mA (VDD) and 96.5 to 102.2 mA (VSS), the south tap 16.3 mA (VDD) and
 12.8 mA (VSS), 407.9 mA a rail in all. The maps of both rails at both levels, titled with this run, are
-in ``runs/tone_engine/`` and ``runs/opah_trk/``, and the routed pictures are ``runs/opah_trk_routed.png``
-and ``runs/tone_engine_routed.png``.
+in ``runs/tone_engine/`` and ``runs/opah_trk/``, and the routed pictures ``runs/opah_trk_routed.png``
+and ``runs/tone_engine_routed.png`` were drawn from release-2's databases at first and later by ``make
+pictures`` from release-3's, whose figures are the same.
 
 Stricter antenna deck: items from 200 to 220
 --------------------------------------------

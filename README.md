@@ -10,11 +10,13 @@ registers and the memory BIST. The specification is [doc/specification.rst](doc/
 the ports and registers are in [doc/interface.rst](doc/interface.rst), and the chip team's notes are in
 [doc/integration.rst](doc/integration.rst).
 
-![opah_trk routed: four partitions in the west column under the TopMetal2 supply pairs, frame buffers in the east arm, notch at the northeast](runs/opah_trk_routed.png)
+![opah_trk routed: four partitions in the west column, each with its four memories, the four frame-buffer memories in the east arm, notch at the northeast](runs/opah_trk_routed.png)
 
-The picture is the top of release 1.0 after routing and its two ECO rounds (run release-2, recorded in
-[runs/release-2.rst](runs/release-2.rst)). The pink bands are the TopMetal2 supply pairs, and the four
-west taps and the south tap show at the die's edges.
+The picture is the top of release 1.0 after routing and its two ECO rounds, drawn by `make pictures`
+(KLayout with the kit's layer colours) from the final GDS of run release-3, which repeated the release
+run release-2 ([runs/release-3.rst](runs/release-3.rst)). Each memory shows as two yellow arrays beside its
+decoder: four in each partition of the west column, along its north and south edges, and the four
+frame-buffer memories in the east arm.
 
 ## Targets and results
 
