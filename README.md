@@ -59,8 +59,9 @@ databases, are in [runs/tone_engine/](runs/tone_engine/) and [runs/opah_trk/](ru
 Closed: the specification, the bit-exact reference model and its phase error budget, the RTL at full size
 (frozen from commit 2fca6d5, see the specification's last section), the self-checking testbench (coverage
 at both levels above 99% of lines and 98% of branches, in CI), the constraints of the three modes at both
-levels, both levels signed off with the release bars from a clean checkout (release-2), the hand-off views
-with one SDC a mode and the top's notched LEF (`make handoff`, read back by `make handoff-readback`), and
+levels, both levels signed off with the release bars from a clean checkout (release-2, and release-3 again
+on a new host), the hand-off views with one SDC a mode and the top's notched LEF (`make handoff`, read
+back by `make handoff-readback`), the integration notes with their figures from release-3, and
 the project's own checks: four-state, BIST fault, scan shift, flat timing, memory clocks, current density
 at 125 C and the stricter antenna deck, each shown failing on a bad input. `signoff/pending` is empty.
 
