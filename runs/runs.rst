@@ -262,7 +262,7 @@ signoff-top-7, :doc:`top-route-7`, which also holds signoff-top-9, and :doc:`top
 signoff-top-10 and signoff-top-11. The release runs from a clean checkout are :doc:`release-1` (commit 0dafd28) and :doc:`release-2`, the
 release run of release 1.0 (commit 5369ae8, tag v1.0), and :doc:`release-3`, the same release run again on a new host, which gave
 the same figures and showed the build repeating byte for byte, and :doc:`release-4`, a release run of df6705d with an antenna
-round on trial, which failed the top's antenna check. The
+round on trial, which failed the top's antenna check, and :doc:`antenna-trial-1`, the repaired round on a copy of its build. The
 project's own checks are in :doc:`project-checks-1`, :doc:`project-checks-2`, :doc:`project-checks-3` and :doc:`project-checks-4`, and
 the mutants in :doc:`mutants-1`, :doc:`mutants-2` and :doc:`mutants-3`. The RTL run over 1,000 shortest
 frames is :doc:`long-drain-1`.

@@ -75,8 +75,10 @@ Open:
   both levels. An antenna round that puts a diode beside each such gate was tried in a release run
   (release-4, commit df6705d): it left no gate over 200 in the partition and cleared the top's seven, but
   detailed routing moved a neighbouring net, which then read 530 on the kit's rule, so sign-off failed
-  the top. The round now repairs that rule and stops if it fails, but no run has shown it since, and it
-  is not part of `make` ([runs/release-4.rst](runs/release-4.rst)).
+  the top. The round now repairs that rule and stops if it fails. On a copy of release-4's build, the
+  repaired round left no gate over 200 at the top and sign-off's antenna check passed, but the rest of
+  sign-off was not run on it, so the round is not part of `make` ([runs/release-4.rst](runs/release-4.rst),
+  [runs/antenna-trial-1.rst](runs/antenna-trial-1.rst)).
 - The build repeats: release-3 ran release-2 again from a clean clone of 5369ae8 on a new host and gave
   every figure of release-2, and a second build beside it gave the same bytes at both levels from
   synthesis to the final databases ([runs/release-3.rst](runs/release-3.rst)). Still open: top-route-8,
