@@ -1161,8 +1161,11 @@ proc west_clock_ribs {strip_edge step} {
     puts "clock ribs: rib $r at [ord::dbu_to_microns $y] um, [llength $ribs] buffers, [llength $members] leaf buffers"
   }
 
-  # Remove the tree buffers left without loads
-  foreach net [lsort -unique $old_nets] {
+  # Remove the tree buffers left without loads, in the order of the nets' names: sorting the
+  # handles themselves orders them by address, which the build path moves, and the order of
+  # removal decides which slots the later buffers take in the database
+  foreach name [lsort -unique [lmap net $old_nets {$net getName}]] {
+    set net [$block findNet $name]
     while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
       set driver [[lindex [$net getITerms] 0] getInst]
       set next [[$driver findITerm A] getNet]
