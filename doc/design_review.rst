@@ -42,8 +42,9 @@ sign-off runs signoff-te-7 and signoff-top-8 and in the release run release-2, a
    * - 4
      - The 50 um strip beside the notch needs about 240 vertical wires for P0 and P1 and has 229 tracks.
      - high
-     - The strip is 120 um wide. Partition pins toward the top logic sit in the lowest 180 um of the east
-       edge, so only P0's connections use the strip, and configuration, BIST, frame and test inputs are
+     - The strip is 120 um wide. Partition pins toward the top logic sit in the lowest 150 um of the east
+       edge (180 um up to release 1.0, which put P1's highest such pin 17 um above the notch's bottom edge),
+       so only P0's connections use the strip, and configuration, BIST, frame and test inputs are
        broadcast.
      - Top global route without overflow (top-route-6: 0 overflow, Metal2 at 15.8%), ``make check-floorplan``
        (pin sides and strip width), which passes on the placed top (top-route-6).

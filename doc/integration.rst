@@ -396,7 +396,7 @@ bypasses every reset synchronizer and clock gate. The block has five chains, and
 Chain k of 0 to 3 enters at ``scan_in[k]`` on the south edge and runs through chain k of each partition
 down the column, from ``u_engine0`` to ``u_engine3``. ``u_engine3``'s ``scan_out[k]`` then feeds a segment
 of the top's ``clk`` flops, whose last flop drives ``scan_out[k]``. The partitions' scan pins sit on their
-east edges in the lowest 180 um, and each partition chain covers one horizontal band of its partition.
+east edges in the lowest 150 um, and each partition chain covers one horizontal band of its partition.
 Chain 4 holds the top's ``pclk`` flops. Every chain and segment ends on a flop that reset clears, so
 ``scan_out`` is known from the end of a reset in functional mode too.
 

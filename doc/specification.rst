@@ -717,7 +717,7 @@ leave a logic band of about 0.55 mm. The north row holds NCO phase (west) and ci
 south row, flipped, holds tone word (west) and loop state (east), with all macro pin edges facing the band.
 Samples enter on the west edge and the pipeline runs west to east, so every memory sits beside the stage that
 reads it. Tone updates, results, configuration and BIST pins are on the east edge. The tone update pins sit
-in the upper half, and all pins that go to the top logic sit in the lowest 180 um. The clock enters near the
+in the upper half, and all pins that go to the top logic sit in the lowest 150 um. The clock enters near the
 middle of the east edge.
 
 Top outline
@@ -729,32 +729,36 @@ height. With a partition die of w by h, the outline follows from three rules:
 * The partition column (four partitions in R0, 40 um apart) fills the west side behind a 40 um ingress strip,
   and the strip beside the notch is 120 um wide, so the notch's west edge at 0.6 W lies at
   0.04 + w + 0.12 mm.
-* The notch's bottom edge at 0.55 H must lie at least 180 um above the bottom of P1 (2h + 0.08 mm), so that
-  the pins of P1 to P3 that go to the top logic face the arm.
-* The height is at least the column's, 4h + 0.12 mm.
+* The height is the column's with a 40 um strip below and above it, H = 4h + 0.20 mm.
+* The notch's bottom edge at 0.55 H must lie above every pin of P1 that goes to the top logic, so that the
+  pins of P1 to P3 that go to the top logic face the arm. P1's bottom lies at 2h + 0.12 mm (the strip
+  below the column, P3, P2 and two channels), so the notch's bottom edge lies 0.55 H - (2h + 0.12 mm) =
+  0.2h - 0.01 mm above it, 166 um for h = 0.88 mm. The flow rounds the lower strip and the channels up to
+  whole rows (41.58 and 40.88 um), which leaves 163 um, so the partition keeps those pins in the lowest
+  150 um of its east edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - R = 16 partition (1.83 x 0.89 mm)
-     - R = 14 partition (1.820 x 0.882 mm), run top-place-2
+     - R = 14 partition (1.819 x 0.881 mm), release-2
    * - Width W = (w + 0.16) / 0.6
      - 3.32 mm
-     - 3.296 mm
-   * - Height H = max(4h + 0.12, (2h + 0.26) / 0.55)
-     - 3.71 mm
-     - 3.723 mm
+     - 3.298 mm
+   * - Height H = 4h + 0.20
+     - 3.76 mm
+     - 3.726 mm
    * - Notch
-     - 1.33 x 1.67 mm
-     - 1.318 x 1.675 mm
+     - 1.33 x 1.69 mm
+     - 1.319 x 1.677 mm
    * - East arm below the notch
-     - 1.33 x 2.04 mm
-     - 1.318 x 2.048 mm
+     - 1.33 x 2.07 mm
+     - 1.319 x 2.049 mm
 
-The R = 14 column is the outline that the flow drew in run top-place-2 (die 3295.6 x 3722.7 um, notch from
-x = 1977.4 um and y = 2047.5 um, channels between partitions 41.65 um). The notch rule, not the column, sets the height in both, which
-leaves a band of 30 to 40 um north of P0. The four 512x32 macros (685.49 by 219.77 um, 150,650 um2 each, pins on one long edge) are not rotated.
+The R = 14 column is the outline of release-2 (die 3298.32 x 3725.76 um, notch from x = 1978.99 um and
+y = 2049.17 um, channels between partitions 40.88 um), which leaves a band of 35.8 um north of P0.
+``make check-floorplan`` holds the build to the notch rule. The four 512x32 macros (685.49 by 219.77 um, 150,650 um2 each, pins on one long edge) are not rotated.
 They stand in two face-to-face pairs (R0 over MX), each around an 80 um channel that holds the read and write
 registers, forming one column 4 x 219.77 + 2 x 80 = 1,039 um tall at the east side of the arm. The channel
 mouths open west toward the drain logic. The arm holds 602,600 um2 of macros and about 103,800 um2 of cells

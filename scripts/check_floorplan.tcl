@@ -209,6 +209,15 @@ if {$env(BLOCK) eq "opah_trk"} {
   expect [expr {abs([um [lindex $west 0]] - 40.0) < 1.0}] "40 um ingress strip west of the column ([format %.2f [um [lindex $west 0]]] um)"
   set strip [expr {$notch_x - $column_right}]
   expect [expr {$strip >= 119.0}] "[format %.1f $strip] um strip between the column and the notch"
+  set highest 0
+  foreach iterm [[lindex $partitions 1] getITerms] {
+    set mterm [$iterm getMTerm]
+    set name [$mterm getName]
+    if {[$mterm getSigType] ne "SIGNAL" || [string match smp_* $name] || [string match upd_* $name] || $name eq "clk"} continue
+    set highest [expr {max($highest, [um [[$iterm getBBox] yMax]])}]
+  }
+  expect [expr {$highest > 0 && $highest < $notch_y}] \
+    "u_engine1 pins to the top logic end at [format %.2f $highest] um, under the notch's bottom edge at [format %.2f $notch_y] um"
 
   puts "frame buffers"
   set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $banks]

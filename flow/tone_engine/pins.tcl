@@ -43,6 +43,6 @@ set_io_pin_constraint -pin_names $updates -region right:[expr {$middle + 20}]-[e
 # Take the clock in at the middle of the east edge
 set_io_pin_constraint -pin_names clk -region right:[expr {$middle - 5}]-[expr {$middle + 5}]
 
-# Keep every other port in the lowest 180 um of the east edge
+# Keep every other port low on the east edge, below the notch beside u_engine1 at the top
 set_io_pin_constraint -pin_names $others -region right:10-$::env(EAST_PIN_SPAN)
 puts "pins: [llength $samples] west, [llength $updates] updates, [llength $others] low east"

@@ -41,7 +41,7 @@ export PDN_TCL = $(FLOW_DIR)/tone_engine/grid.tcl
 
 # Pins and scan
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/tone_engine/pins.tcl
-export EAST_PIN_SPAN = 180
+export EAST_PIN_SPAN = 150
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export SCAN_CHAINS = 4
