@@ -132,19 +132,20 @@ $(1)-closed: $(1)-final
 	    $$(MAKE) --no-print-directory $(1)-eco ECO_SPEF_DIR=build/eco/$(1)/parasitics && \
 	    $$(MAKE) --no-print-directory $(1)-eco-final || exit 1; \
 	  done; \
+	  $$(MAKE) --no-print-directory $(1)-antenna-eco || exit 1; \
 	fi
 	ln -sf results/ihp-sg13g2/$(1)/eco/6_final.odb build/$(1)/final.odb
 	ln -sf results/ihp-sg13g2/$(1)/eco/6_final.gds build/$(1)/final.gds
 endef
 $(foreach block,$(BLOCKS),$(eval $(call block_eco,$(block))))
 
-# Antenna round on a closed block, on trial and not part of make: the stricter antenna deck reads the
-# closed GDS, and flow/antenna_eco.tcl puts a diode beside each gate that it reads over its limit of
-# 200, reroutes those nets and repairs what the router's check then finds, and the round is finished
-# as an ECO database of its own. The router's and sign-off's antenna checks count a driver's diffusion
+# Antenna round after the ECO rounds: the stricter antenna deck reads the closed GDS, and
+# flow/antenna_eco.tcl puts a diode beside each gate that it reads over its limit of 200, reroutes
+# those nets, repairs and checks the kit's rule on the router's wires, and the round is finished as
+# an ECO database of its own. The router's and sign-off's antenna checks count a driver's diffusion
 # joined on any metal and see no metal inside a partition, so they pass such gates (release-2: 214.4,
-# 201.1 and 200.2). Run within make BLOCK-closed in release-4, the top's round left a neighbouring net
-# at 530 on the kit's rule, which sign-off failed; the round now repairs and checks that rule.
+# 201.1 and 200.2). In release-4 the round left a neighbouring net at 530 on the kit's rule, which
+# sign-off failed, before the repair and check were added.
 define block_antenna
 .PHONY: $(1)-antenna-eco
 $(1)-antenna-eco:

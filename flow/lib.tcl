@@ -776,7 +776,8 @@ proc add_diode {master net location name} {
 # them before global placement instead moved the placement itself and broke a memory output's
 # capacitance and a clock pin's slew at sign-off (top-route-7).
 # clock_pins lists the pins to leave out, since the tree builder stops on a diode in a clock net.
-proc place_block_pin_diodes {block_master diode_name keepout {clock_pins {}}} {
+# With min_reach_um, only pins whose driver lies farther away than that get a diode.
+proc place_block_pin_diodes {block_master diode_name keepout {clock_pins {}} {min_reach_um 0} {kinds {input output}} {prefix partition}} {
   set block [ord::get_db_block]
   set diode [[ord::get_db] findMaster $diode_name]
   set width [$diode getWidth]
@@ -828,6 +829,8 @@ proc place_block_pin_diodes {block_master diode_name keepout {clock_pins {}}} {
       } elseif {[$iterm isOutputSignal]} {
         set kind output
       } else continue
+      if {$kind ni $kinds} continue
+      if {$min_reach_um > 0 && [driver_distance $iterm] <= $min_reach_um} continue
       lassign [beside_block_pin $iterm $diode $gap] tx ty
       # The side that the place faces, to search away from the block
       set box [$inst getBBox]
@@ -871,7 +874,7 @@ proc place_block_pin_diodes {block_master diode_name keepout {clock_pins {}}} {
         continue
       }
       lassign $best cost index cx cy orient
-      set name "partition_${kind}_diode_[dict get $counts $kind]"
+      set name "${prefix}_${kind}_diode_[dict get $counts $kind]"
       dict incr counts $kind
       set new [odb::dbInst_create $block $diode $name]
       [$new findITerm A] connect $net
@@ -883,11 +886,33 @@ proc place_block_pin_diodes {block_master diode_name keepout {clock_pins {}}} {
       lappend distances [ord::dbu_to_microns $cost]
     }
   }
+  if {$placed == 0} {
+    puts "antenna diodes: none at $block_master pins"
+    return 0
+  }
   set distances [lsort -real $distances]
   puts [format "antenna diodes: %d at %s inputs and %d at its outputs, fixed beside the pins, %.2f um from their places at the median and %.2f at most" \
     [dict get $counts input] $block_master [dict get $counts output] \
     [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances end]]
   return $placed
+}
+
+# Distance (um) from a pin to the driver of its net, a cell's output or a port
+proc driver_distance {iterm} {
+  lassign [iterm_centre $iterm] x y
+  set net [$iterm getNet]
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    lassign [iterm_centre $driver] dx dy
+    return [ord::dbu_to_microns [expr {abs($dx - $x) + abs($dy - $y)}]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    return [ord::dbu_to_microns [expr {abs($dx - $x) + abs($dy - $y)}]]
+  }
+  return 0
 }
 
 # Place a diode beside each input and each output of every instance of a hard block, and beside

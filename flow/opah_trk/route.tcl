@@ -15,6 +15,12 @@ if {![grt::have_routes]} {
   place_block_pin_diodes tone_engine sg13g2_antennanp $::env(PARTITION_KEEPOUT)
   add_block_diodes tone_engine sg13g2_antennanp $::env(PARTITION_KEEPOUT)
 
+  # Put a diode beside each frame-buffer memory input driven from over 300 um away. The BIST
+  # broadcast reached two memories' address inputs over 349 um of Metal5, 214.4 on the
+  # stricter deck (release-2), which the router rated with the distant driver's diffusion.
+  place_block_pin_diodes RM_IHPSG13_2P_512x32_c2_bm_bist sg13g2_antennanp $::env(MACRO_PIN_KEEPOUT) \
+    {A_CLK B_CLK} 300 input memory
+
   # Connect the diodes' supplies and legalize them
   global_connect
   detailed_placement

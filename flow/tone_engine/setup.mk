@@ -71,6 +71,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Antenna repair with margin in the hook, in place of the stock round without one
 export SKIP_ANTENNA_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tone_engine/diodes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tone_engine/route.tcl
 
 # Fill, without the kit's decap cells, whose layout breaks M1.b
