@@ -254,6 +254,18 @@ signoff:
 	tail -n 4 build/logs/signoff-checks.log build/logs/signoff-layout.log; \
 	exit $$status
 
+# The kit's extra DRC rules on the top's release layout, a release step outside make signoff. The
+# configuration is the top's own with the extra rules on and patience 4, since they take over an
+# hour on this die.
+FULL_DECK = build/full_deck/opah_trk_full_deck.toml
+.PHONY: full-deck
+full-deck:
+	mkdir -p $(dir $(FULL_DECK))
+	grep -q '^extra_rules = false$$' signoff/opah_trk.toml || { echo "full-deck: no deck setting in signoff/opah_trk.toml"; exit 1; }
+	{ echo "# Written by make full-deck from signoff/opah_trk.toml"; echo "patience = 4"; \
+	  sed 's/^extra_rules = false$$/extra_rules = true/' signoff/opah_trk.toml; } > $(FULL_DECK)
+	signoff run $(FULL_DECK) --only drc --out build/full_deck/run $(SIGNOFF_ARGS)
+
 # The project's checks on the final netlists and databases, each run even if one before failed
 signoff-checks:
 	status=0; \
