@@ -254,6 +254,11 @@ signoff:
 	tail -n 4 build/logs/signoff-checks.log build/logs/signoff-layout.log; \
 	exit $$status
 
+# Digests of every stage's database of both levels, to compare two builds file by file
+.PHONY: digests
+digests:
+	scripts/stage_digests.sh build
+
 # The kit's extra DRC rules on the top's release layout, a release step outside make signoff. The
 # configuration is the top's own with the extra rules on and patience 4, since they take over an
 # hour on this die.
