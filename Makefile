@@ -62,7 +62,14 @@ $(call results,$(1))/clock_period.txt: $(wildcard constraints/$(1)/*.sdc)
 endef
 $(foreach block,$(BLOCKS),$(eval $(call constraint_files,$(block))))
 
-# Timing views of the routed partition, one corner a session
+# Extract a finished block at each corner as sign-off does, into build/views/BLOCK/parasitics
+# The flow's own SPEF is the nominal extraction, and sign-off scales its capacitance at the slow
+# and fast corners, so views written from it had the partition's clock tree 2.5% early at slow.
+view_parasitics = signoff run signoff/$(1).toml --only parasitics --out build/views/$(1) \
+	> build/$(1)/view_parasitics.log 2>&1 || { tail -3 build/$(1)/view_parasitics.log; exit 1; };
+
+# Timing views of the routed partition, one corner a session, each with sign-off's parasitics
+# of its corner, so that the view's figures are those that sign-off measures
 PARTITION_VIEW = build/tone_engine/tone_engine_slow.lib
 # The views follow build/tone_engine/final.odb, which the ECO moves to its own database.
 # CI stops the partition at its clock tree and takes the views from there, with estimated
@@ -74,12 +81,14 @@ tone_engine-abstract:
 $(PARTITION_VIEW): build/tone_engine/$(PARTITION_STAGE).odb
 	eval "$$(make --no-print-directory -s -f flow/tone_engine/setup.mk -f flow/views.mk PROJECT_ROOT=$(PROJECT_ROOT) print-abstract)"; \
 	odb=$$(readlink -f $<); \
-	spef=$(if $(filter final,$(PARTITION_STAGE)),$${odb%.odb}.spef,); \
+	$(if $(filter final,$(PARTITION_STAGE)),$(call view_parasitics,tone_engine)) \
 	for corner in fast typ slow; do \
+	  spef=$(if $(filter final,$(PARTITION_STAGE)),$$(ls build/views/tone_engine/parasitics/$${corner}_*.spef),); \
 	  ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$$odb ABSTRACT_SPEF=$$spef ABSTRACT_DIR=build/tone_engine \
 	    taskset -c $(CPUS) openroad -no_init -threads $(THREADS) -exit flow/abstract.tcl \
-	    > build/tone_engine/abstract_$$corner.log 2>&1 || exit 1; \
+	    > build/tone_engine/abstract_$$corner.log 2>&1 || { grep -E "^liberty_view|^Error" build/tone_engine/abstract_$$corner.log; exit 1; }; \
 	done
+	python3 scripts/check_liberty_supplies.py build/tone_engine/tone_engine_{slow,typ,fast}.lib
 opah_trk-synth: tone_engine-abstract
 
 # Tests of every landing: model, testbench, mutants, partition placement and early sign-off
@@ -212,16 +221,19 @@ pictures:
 	    -rd out=build/pictures/$${block}_routed.png -rd width=900 || exit 1; \
 	done
 
-# Timing views of the finished top, one corner a session, for the chip that instantiates it,
-# and its abstract with the notch cut out of the one that write_abstract_lef obstructs whole
+# Timing views of the finished top, one corner a session with sign-off's parasitics of the corner,
+# for the chip that instantiates it, and its abstract with the notch cut out of the one that
+# write_abstract_lef obstructs whole
 $(TOP_VIEW): build/opah_trk/final.odb
 	eval "$$(make --no-print-directory -s -f flow/opah_trk/setup.mk -f flow/views.mk PROJECT_ROOT=$(PROJECT_ROOT) print-abstract)"; \
 	odb=$$(readlink -f $<); \
+	$(call view_parasitics,opah_trk) \
 	for corner in fast typ slow; do \
-	  ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$$odb ABSTRACT_SPEF=$${odb%.odb}.spef ABSTRACT_DIR=build/opah_trk \
-	    taskset -c $(CPUS) openroad -no_init -threads $(THREADS) -exit flow/abstract.tcl \
-	    > build/opah_trk/abstract_$$corner.log 2>&1 || exit 1; \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$$odb ABSTRACT_SPEF=$$(ls build/views/opah_trk/parasitics/$${corner}_*.spef) \
+	    ABSTRACT_DIR=build/opah_trk taskset -c $(CPUS) openroad -no_init -threads $(THREADS) -exit flow/abstract.tcl \
+	    > build/opah_trk/abstract_$$corner.log 2>&1 || { grep -E "^liberty_view|^Error" build/opah_trk/abstract_$$corner.log; exit 1; }; \
 	done; \
+	python3 scripts/check_liberty_supplies.py build/opah_trk/opah_trk_{slow,typ,fast}.lib || exit 1; \
 	mv build/opah_trk/opah_trk.lef build/opah_trk/opah_trk_bloated.lef; \
 	NOTCH_ODB=$$odb NOTCH_ABSTRACT=build/opah_trk/opah_trk_bloated.lef NOTCH_LEF=build/opah_trk/opah_trk.lef \
 	  taskset -c $(CPUS) openroad -no_init -exit flow/notch_lef.tcl > build/opah_trk/notch_lef.log 2>&1
@@ -322,6 +334,12 @@ current-density:
 	status=0; for level in $(CURRENT_LEVELS); do \
 	  python3 scripts/current_density.py $$level --run "$(CURRENT_RUN)" || status=1; \
 	done; exit $$status
+
+# Clock tree paths of the timing views against the register clocks of both levels' sign-off runs,
+# each partition register at its clock pin's arrival in the top's view session plus its own clock
+.PHONY: clock-tree-paths
+clock-tree-paths:
+	python3 scripts/check_clock_tree_paths.py --views build --signoff build/signoff
 
 # Antenna ratios of each level's final GDS on a stricter copy of the kit's deck, which credits a
 # diode only on its own metal; a gate over 220 fails, and gates from 200 to 220 are listed

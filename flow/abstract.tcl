@@ -32,3 +32,44 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $stem.lef
 }
 puts "abstract: $stem\_$corner.lib"
+
+# Measure each register's clock, midway between its early and late arrival
+# write_timing_model takes a partition's clock tree path from the arrival at its clock pin
+# alone, without the partition's own tree, so the view's clock tree paths are written again
+# from these arrivals. A memory or partition clock pin is listed under its cell, and
+# liberty_view.py adds a partition's own tree from its view and leaves memories out, as the
+# mean register clock that the port budgets count from does.
+set table [open $stem\_$corner\_clocks.tsv w]
+foreach clock [all_clocks] {
+  set source [get_full_name [lindex [get_property $clock sources] 0]]
+  puts $table [join [list clock [get_name $clock] $source [expr {[$clock time fall] * 1e9}]] "\t"]
+}
+set sinks 0
+foreach pin [all_registers -clock_pins] {
+  set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+  set kind [expr {[$master isBlock] ? [$master getName] : "register"}]
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    puts "abstract: [get_full_name $pin] is reached by [llength $clocks] clocks, left out"
+    continue
+  }
+  set arrivals {}
+  foreach edge {rise fall} {
+    lappend arrivals [expr {([get_property $pin arrival_min_$edge] + [get_property $pin arrival_max_$edge]) / 2}]
+  }
+  puts $table [join [list sink [get_name $clocks] [get_full_name $pin] $kind {*}$arrivals] "\t"]
+  incr sinks
+}
+close $table
+puts "abstract: $sinks clock pins measured"
+
+# Give the view its supply pins and its clock tree paths
+set supplies {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set type [$bterm getSigType]
+  if {$type in {POWER GROUND}} { lappend supplies --[string tolower $type] [$bterm getName] }
+}
+set libs $::env([string toupper $corner]_LIB_FILES)
+set partitions [expr {$::env(PARTITION) eq "" ? {} : [list $::env(PARTITION)_$corner.lib]}]
+exec python3 $::env(FLOW_DIR)/liberty_view.py $stem\_$corner.lib --cell-library [lindex $libs 0] {*}$supplies \
+  --clocks $stem\_$corner\_clocks.tsv --partitions {*}$partitions >@ stdout 2>@ stderr

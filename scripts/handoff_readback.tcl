@@ -51,8 +51,8 @@ proc design_ports {} {
 }
 
 # Compare two pin lists by name and direction
-# write_timing_model writes the supply pins as signal inputs and the netlist has none, so a
-# difference on a supply pin of the abstract is noted and not counted.
+# The timing views give the supply pins as pg_pins, which are not listed among their pins, and the
+# netlist has none, so a difference on a supply pin of the abstract is noted and not counted.
 proc compare_pins {label first_name first second_name second supplies} {
   set differences {}
   dict for {name direction} $first {
