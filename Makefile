@@ -243,9 +243,9 @@ $(TOP_VIEW): build/opah_trk/final.odb
 # Every step runs, and the target fails if any of them failed. The partition's sign-off runs
 # beside the top's build, and must end before the top's starts, whose levels check reads it.
 # The checks that read only the built files run beside the top's sign-off, each chain on one
-# thread or THREADS; current density reads sign-off's ir folders and runs last. Each background
-# step writes build/logs/signoff-STEP.log. SIGNOFF_ARGS passes options to the sign-off command
-# (--release for a release run, -j N for its jobs).
+# thread or THREADS; current density and the views' clock tree paths read sign-off's folders and
+# run last. Each background step writes build/logs/signoff-STEP.log. SIGNOFF_ARGS passes options
+# to the sign-off command (--release for a release run, -j N for its jobs).
 SIGNOFF_ARGS ?=
 final_netlist = $$(dirname $$(readlink -f build/$(1)/final.odb))/6_final.v
 .PHONY: signoff signoff-checks signoff-layout-checks
@@ -261,6 +261,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-layout-checks > build/logs/signoff-layout.log 2>&1 & layout=$$!; \
 	signoff run signoff/opah_trk.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory current-density || status=1; \
+	$(MAKE) --no-print-directory clock-tree-paths || status=1; \
 	wait $$checks || { echo "signoff: project checks failed, see build/logs/signoff-checks.log"; status=1; }; \
 	wait $$layout || { echo "signoff: layout checks failed, see build/logs/signoff-layout.log"; status=1; }; \
 	tail -n 4 build/logs/signoff-checks.log build/logs/signoff-layout.log; \

@@ -236,9 +236,14 @@ Clocks
 both run at 25 MHz (40 ns). Every crossing between the two clocks goes through a synchronizer inside the
 block, so your trees need not relate them.
 
-The top's timing views carry the clock tree paths of both clock pins. The views are those written from
-release-3's database, and the register clocks are sign-off's on the same database (release-3), with
-5% OCV. The register clocks are the same in all three modes.
+The top's timing views carry the clock tree paths of both clock pins. In the views that the flow writes
+now, ``min_clock_tree_path`` and ``max_clock_tree_path`` give the earliest and latest register clock of
+both levels as sign-off measures it, so you can balance your tree against them directly (see Views and
+modes). The table's view columns are those of release-3's views, which were written before this change.
+Their ``min_clock_tree_path`` of ``clk`` is the arrival at the partitions' clock pins, without the
+partitions' own trees, and their figures were timed with the nominal parasitics at every corner, so do
+not use them for balancing. The register clocks are sign-off's on the same database (release-3), with 5%
+OCV, and they are the same in all three modes. Sign-off lists the top's own registers only.
 
 .. list-table:: Clock insertion delay (ns)
    :header-rows: 1
@@ -287,7 +292,12 @@ release-3's database, and the register clocks are sign-off's on the same databas
      - 0.423
 
 Each partition's own tree takes 1.91 to 2.10 ns of ``clk`` at the slow corner (1.23 to 1.37 ns typical,
-0.84 to 0.95 ns fast, in the partition's views of release-3). The top's tree reaches the
+0.84 to 0.95 ns fast, in the partition's views of release-3, before this change), and 1.964 to 2.129 ns as
+sign-off measures it on the partition (1.238 to 1.346 ns typical, 0.837 to 0.915 ns fast, release-3). Added
+to the arrival at each partition's clock pin, this puts the partitions' registers at 3.713 to 4.342 ns at the
+slow corner, so the registers of both levels see ``clk`` from 3.713 to 4.346 ns. These are the clock tree
+paths of ``clk`` that the current flow writes from release-3's databases (2.397 to 2.809 ns typical, 1.654 to
+1.966 ns fast), and its ``pclk`` paths equal the register clocks in the table. The top's tree reaches the
 partitions' clock pins earlier and delays the top's own 1,441 ``clk`` registers to match them, so the
 registers of both levels see the clock together. The port budgets count from the mean register clock,
 through the register nearest it, which ``-reference_pin`` names in each mode's SDC file. Balance your tree
@@ -499,7 +509,21 @@ The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -
 and hold in every mode at all three with 5% OCV and the extracted parasitics, and the SPEF is the nominal
 extraction. Each SDC holds the constraints that sign-off reads for its mode, resolved at the slow corner,
 with port delays counted from the clock pin of one register (``-reference_pin``), so read it with the
-netlist and SPEF. The Liberty views are written with ``test_mode``, ``scan_en`` and the BIST enable left
+netlist and SPEF.
+
+Each Liberty view declares ``VDD`` and ``VSS`` as supply pins (``pg_pin``, primary power and primary ground)
+with a ``voltage_map`` at the corner's voltage, 1.08 V, 1.20 V or 1.32 V, and relates every signal pin and bus
+to them, so your flow need not time or tie the supplies. The views of release-3 were written before this
+change and list ``VDD`` and ``VSS`` as signal inputs with no arcs. Each view is timed with sign-off's
+extraction of its own corner. Its clock tree paths span every register of the level that the view stands for,
+and of the partitions inside it, with each register's clock taken midway between its early and late arrival.
+A partition register counts as the arrival at the partition's clock pin plus the partition's own tree, and
+the memories are left out, as they are from the mean register clock. The view's ``comment`` gives the same
+split for each clock. ``make clock-tree-paths`` holds the views to sign-off's register clocks within 5 ps,
+and it takes the arrival at the partitions' clock pins from the session that wrote the view, since sign-off
+does not report it.
+
+The Liberty views are written with ``test_mode``, ``scan_en`` and the BIST enable left
 free, so that one view holds the arcs of all three modes, and you set each mode's case analysis in your own
 constraints.
 

@@ -116,9 +116,11 @@ Python 3.11 with pytest and matplotlib.
   stricter antenna deck reads the closed GDS, a diode goes beside each gate that it reads over 200, and
   the round is finished as the block's ECO database ([runs/release-4.rst](runs/release-4.rst)).
 - `make tone_engine-final` and `make opah_trk-final` stop at the routed GDS before the ECO rounds.
-- `make checks`, `make flat-timing`, `make macro-clocks`, `make current-density` and
-  `make strict-antenna` run the project's own checks on the final databases; current density needs a
-  whole sign-off run first. `make long-drain` runs 1,000 shortest frames on the RTL, outside CI.
+- `make checks`, `make flat-timing`, `make macro-clocks`, `make current-density`,
+  `make clock-tree-paths` and `make strict-antenna` run the project's own checks on the final databases
+  and views; current density and the views' clock tree paths need a whole sign-off run first. The
+  Liberty views are held to their supply pins as they are written. `make long-drain` runs 1,000
+  shortest frames on the RTL, outside CI.
 - `make signoff` is the release: both levels from a clean checkout to GDS with their ECO rounds and
   hand-off views, the sign-off command at each level (the partition's beside the top's build), then the
   project's own checks, those that read only the built files beside the top's sign-off, with their logs
