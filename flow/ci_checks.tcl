@@ -12,13 +12,37 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Fail on an unconstrained endpoint, an unclocked register or a port without a delay
 puts "constraints: $::env(CHECK_SDC)"
-if {![check_setup -verbose]} {
+if {![check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -multiple_clock \
+  -loops -generated_clocks]} {
   puts "FAIL: check_setup"
   incr failures
 }
 
-# Fail on a macro that is off the grid, outside the core or overlapping another
+# Leave out of the unclocked registers only the spare flops whose clock a tie cell holds
 set block [ord::get_db_block]
+with_output_to_variable report { check_setup -verbose -no_clock }
+set unclocked 0
+set spares 0
+foreach line [split $report "\n"] {
+  if {![regexp {^\s+(\S+)/(\S+)$} $line -> name pin]} continue
+  set inst [$block findInst $name]
+  set driver ""
+  if {$inst ne "NULL" && [string match spare_* $name] && [[$inst findITerm $pin] getNet] ne "NULL"} {
+    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [[[$iterm getInst] getMaster] getName] }
+    }
+  }
+  if {[string match sg13g2_tie* $driver]} {
+    incr spares
+  } else {
+    puts "FAIL: unclocked register pin $name/$pin"
+    incr unclocked
+  }
+}
+puts "unclocked: $spares spare flops with their clocks tied, $unclocked other register pins"
+if {$unclocked} { incr failures }
+
+# Fail on a macro that is off the grid, outside the core or overlapping another
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}

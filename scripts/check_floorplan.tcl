@@ -298,12 +298,31 @@ proc chain_loads {net} {
   return $found
 }
 
-# Trace every scan chain from its input port
+# Tell whether a tie cell drives a pin
+proc tie_driven {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+# Trace every scan chain from its input port, leaving out the spare flops, whose scan input
+# a tie cell holds
 puts "scan chains"
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} { dict set scan_flops [$inst getName] 0 }
+  set scan_input [$inst findITerm SCD]
+  if {$scan_input eq "NULL"} continue
+  if {[string match spare_* [$inst getName]] && [tie_driven $scan_input]} {
+    incr spare_flops
+    continue
+  }
+  dict set scan_flops [$inst getName] 0
 }
+puts "  $spare_flops spare flops with their scan inputs tied, off the chains"
 set chained 0
 set chains [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] scan_in*]]
 for {set chain 0} {$chain < $chains} {incr chain} {

@@ -6,6 +6,7 @@ import re
 import sys
 
 BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate")
+TIES = ("sg13g2_tielo", "sg13g2_tiehi")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 
 
@@ -155,9 +156,13 @@ def trace(path, module, chains, block, block_lengths):
         lengths.append(length)
         through = f" through {', '.join(path_text)}," if path_text else ""
         print(f"scan_chains: chain {chain}: {length} flops,{through} last {last}")
-    # Every scan flop must sit on a chain
-    scan_flops = sum(1 for cell, instance, pins in instances if "SCD" in pins)
-    print(f"scan_chains: {own_flops} of {scan_flops} scan flops of {module} on the chains")
+    # Every scan flop must sit on a chain, but the spare flops, whose scan input a tie cell holds
+    tied = {net for cell, instance, pins in instances if cell.startswith(TIES) for net in pins.values()}
+    spares = sum(1 for cell, instance, pins in instances
+                 if "SCD" in pins and instance.startswith("spare_") and pins["SCD"] in tied)
+    scan_flops = sum(1 for cell, instance, pins in instances if "SCD" in pins) - spares
+    print(f"scan_chains: {own_flops} of {scan_flops} scan flops of {module} on the chains, "
+          f"{spares} spare flops with their scan inputs tied")
     if own_flops != scan_flops:
         sys.exit(f"scan_chains: {scan_flops - own_flops} scan flops are on no chain")
     return lengths
