@@ -15,4 +15,8 @@ foreach inst [$block getInsts] {
 # Move a sample pin to the east edge
 set die [$block getDieArea]
 place_pin -pin_name smp_valid -layer Metal3 -location [list [ord::dbu_to_microns [$die xMax]] 300] -pin_size {0.6 0.3}
+
+# Take the first spare flop's scan input off its tie, which puts it among the chained flops
+[[$block findInst spare_0_flop] findITerm SCD] disconnect
+
 write_db $::env(BROKEN_ODB)

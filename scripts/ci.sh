@@ -20,14 +20,16 @@ step() {
   fi
 }
 
-# Expect the floorplan check to fail on the orientation and the pin side that were broken
+# Expect the floorplan check to fail on the orientation, the pin side and the spare flop that
+# were broken
 floorplan_fails() {
   local out=build/ci/floorplan_broken.out
   if scripts/check_floorplan.sh tone_engine build/ci/broken.odb > $out 2>&1; then
     return 1
   fi
   cat $out
-  grep -q "FAIL  u_loop_memory.* pins facing north" $out && grep -q "FAIL .*smp_valid (east" $out
+  grep -q "FAIL  u_loop_memory.* pins facing north" $out && grep -q "FAIL .*smp_valid (east" $out &&
+    grep -q "FAIL  every one of .* scan flops in exactly one chain" $out
 }
 
 step model python3 -m pytest -q model/tests

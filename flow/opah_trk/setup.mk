@@ -69,8 +69,12 @@ export LOAD_ADDITIONAL_FILES = 0
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export SCAN_CHAINS = 4
-# Stitch after the full global placement, since every pin is placed ahead of it
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Stitch after the full global placement, since every pin is placed ahead of it, then add spare
+# cells for metal-only changes off the chains: 1.5% of the cell area, two fifths of them among
+# the tone merge's, the buffer control's, the drain's and the registers' cells
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/opah_trk/place.tcl
+export SPARE_SHARE = 1.5
+export SPARE_FOCUS = u_tone_merge u_buffer_control u_result_drain u_top_registers
 
 # Placement, connecting the supplies of every buffer that repair adds
 export PLACE_DENSITY = 0.55

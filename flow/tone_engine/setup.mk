@@ -46,7 +46,11 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export SCAN_CHAINS = 4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
+# Spare cells for metal-only changes, 1.5% of the cell area, placed after global placement and
+# off the chains, with two fifths of them among the loop's and the result stage's cells
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_SHARE = 1.5
+export SPARE_FOCUS = u_pi_loop u_result_stage
 
 # Placement, connecting the supplies of every buffer that repair adds
 export PLACE_DENSITY = 0.62
