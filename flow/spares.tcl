@@ -189,7 +189,8 @@ proc spread_bins {candidates count {first {}}} {
 
 # Share two fifths of the groups among the focus modules by their cell area, each in the bins where
 # its cells make up at least a tenth of the 30 um window and three tenths of the cells there, the
-# first in its densest bin
+# first in the emptiest such bin. A first group in the result drain's densest bin lengthened the
+# drain's critical nets and cost 0.17 ns of setup at placement.
 set window [expr {(3 * [ord::dbu_to_microns $::spare_step]) ** 2}]
 set focus_total 0.0
 foreach module $focus {
@@ -202,20 +203,21 @@ set placements {}
 foreach module $focus {
   set count [expr {max(1, round(0.4 * $groups * $total($module) / $focus_total))}]
   set candidates {}
-  set densest {}
-  set most 0.0
+  set emptiest {}
+  set least inf
   foreach bin $free_bins {
     lassign $bin i j
     set own [window_area $module_area($module) $i $j]
-    if {$own < 0.1 * $window || $own < 0.3 * [window_area $::spare_bin_area $i $j]} continue
+    set all [window_area $::spare_bin_area $i $j]
+    if {$own < 0.1 * $window || $own < 0.3 * $all} continue
     lappend candidates $bin
-    if {$own > $most} {
-      set densest $bin
-      set most $own
+    if {$all < $least} {
+      set emptiest $bin
+      set least $all
     }
   }
   if {![llength $candidates]} { error "spares: no free bin among the cells of $module" }
-  foreach bin [spread_bins $candidates $count $densest] { lappend placements [list $bin $module] }
+  foreach bin [spread_bins $candidates $count $emptiest] { lappend placements [list $bin $module] }
   puts "spares: $count groups among the cells of $module ([llength $candidates] bins)"
 }
 
