@@ -439,6 +439,23 @@ One load of the longest chain takes 4,153 shift cycles, 166 us at 25 MHz. The sc
 final databases of both levels, with none wrong or unknown. A capture cycle (``test_mode`` high,
 ``scan_en`` low) is not a timing mode of its own, and only shift is signed off.
 
+Spare cells
+-----------
+
+Each partition holds 52 groups of spare cells and the top's own logic holds 15, 223 groups in the block
+(run spares-1), so that a late fix can be made in metal alone. A group has two ``sg13g2_inv_1``, an
+``sg13g2_nand2_1``, an ``sg13g2_nor2_1``, an ``sg13g2_a21oi_1``, an ``sg13g2_mux2_1``, an ``sg13g2_buf_1``
+and an ``sg13g2_sdfrbp_1`` scan flop. The partition's groups cover 1.49% of its cell area and the top's
+1.48% of its own. Their instances are named ``spare_N_ROLE`` (``spare_4_nand``, ``spare_4_flop``), inside
+the ``tone_engine`` netlist for the partitions' groups.
+
+The inputs are tied through the kit's tie cells, ``spare_N_tie_low0`` to ``spare_N_tie_low2`` and
+``spare_N_tie_high``, none of which drives more than six pins. The ``sg13g2_tielo`` cells hold every gate
+input low, and the flop's data, scan input, scan enable and clock too, and the ``sg13g2_tiehi`` cell holds
+the flop's reset high. The outputs are left open. The spare flops are on no chain, so the chains above
+keep their lengths, and their clocks are on no clock net, so a timing tool that lists unclocked registers
+lists the spare flops, which you can leave out.
+
 Memory BIST
 -----------
 

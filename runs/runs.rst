@@ -241,6 +241,26 @@ included.
      - 0
      - 0
      - 59%
+   * - spares-1
+     - tone_engine
+     - RTL of 2fca6d5 with spare cells
+     - clock tree
+     - +0.07
+     - 0
+     - +0.06
+     - not run
+     - not run
+     - 63%
+   * - spares-1
+     - opah_trk
+     - RTL of 2fca6d5 with spare cells, partition views of release-3
+     - clock tree
+     - +0.02
+     - 0
+     - +0.06
+     - not run
+     - not run
+     - 59%
 
 The flow scripts of the placement and clock-tree runs up to top-cts-3 are the ones committed in c869af1,
 those of te-route-1 the ones committed in ff8930c, those of te-route-2 and top-cts-4 the ones of ffea1af,
@@ -249,7 +269,7 @@ ones of 3bb22c9, those of top-route-3 the ones of 6053b10 with the ECO round of 
 top-route-4 the ones of 10be975, those of top-route-5 the ones of 4d0c6c1, and those of te-route-3 and
 top-route-6 the ones of 4648985 (the ECO round of cf659a4), both built by ``make`` in new build folders,
 those of top-route-7 the ones of cce1eda (trial 1) and a working copy of it (trial 2), and those of
-top-route-8 the ones of 65cf196, from top-route-6's clock-tree database. The figures of top-route-3 and later are the flow's after the last ECO
+top-route-8 the ones of 65cf196, from top-route-6's clock-tree database, and those of spares-1 the ones of 44f07f2. The figures of top-route-3 and later are the flow's after the last ECO
 round. The records below explain the runs
 that decided something: :doc:`te-place-1`, :doc:`te-place-2`, :doc:`te-place-3`, :doc:`te-route-1`,
 :doc:`signoff-te-1`, :doc:`signoff-te-2`, :doc:`te-route-2`, :doc:`signoff-te-4`, :doc:`top-place-1`,
@@ -265,4 +285,4 @@ the same figures and showed the build repeating byte for byte, and :doc:`release
 round on trial, which failed the top's antenna check, and :doc:`antenna-trial-1`, the repaired round on a copy of its build. The
 project's own checks are in :doc:`project-checks-1`, :doc:`project-checks-2`, :doc:`project-checks-3` and :doc:`project-checks-4`, and
 the mutants in :doc:`mutants-1`, :doc:`mutants-2` and :doc:`mutants-3`. The RTL run over 1,000 shortest
-frames is :doc:`long-drain-1`.
+frames is :doc:`long-drain-1`, and the spare cells at both levels are in :doc:`spares-1`.

@@ -97,6 +97,29 @@ Open:
   notch's bottom edge. The rule's formula for that bottom (2h + 0.08 mm) also leaves out the 41.6 um
   below the column (the bottom lies at 1886.2 um).
 
+## Spare cells
+
+Both levels carry spare cells, so that a late fix can be made in metal alone. `flow/spares.tcl` adds
+them after global placement, once the scan chains are stitched, so that they join no chain, and detailed
+placement legalizes them into the whitespace beside the placed logic. A group holds two inverters, a
+NAND2, a NOR2, an AOI21 (`sg13g2_a21oi_1`), a mux (`sg13g2_mux2_1`), a buffer and a scan flop with
+reset (`sg13g2_sdfrbp_1`), 157.9 um2 with its four tie cells, and the script sizes the count to 1.5% of
+the level's cell area at global placement. In run spares-1 the partition took 52 groups (624 cells,
+8,208 um2, 1.49% of its 550,710 um2), and the top's own logic 15 groups (180 cells, 2,368 um2, 1.48% of
+160,106 um2), so the whole block holds 223. Two fifths of the groups stand among the cells most likely to
+change: the PI loop (12) and the result stage (9) in the partition, and the tone merge (1), the buffer
+control (2), the result drain (3) and the APB registers (1) at the top. The rest are spread over the rows
+where cells stand, in the top's arm and strips too ([runs/spares-1.rst](runs/spares-1.rst)).
+
+Every input is tied through the kit's tie cells, none of which drives more than six pins. `sg13g2_tielo`
+holds the gates' inputs and the flop's data, scan input, scan enable and clock low, and `sg13g2_tiehi`
+holds the flop's reset high. Every output is left open. The cells are named `spare_N_ROLE` (for example
+`spare_12_mux` and its tie `spare_12_tie_low1`), so that an ECO finds them by name. The logic gates are
+dont_touch, so repair and the ECO rounds neither resize nor remove them. The flop is not, because a
+dont_touch flop stops the tree builder (ODB-0370), and since its clock is tied, the tree never reaches
+it. The floorplan check, the scan shift check and CI's placement checks leave out only those spare flops
+whose scan input or clock is tied.
+
 ## Building and testing
 
 You need the installed `signoff` command (the project's sign-off), OpenROAD with its flow scripts
