@@ -2,7 +2,8 @@
 # Stage digests
 # Usage: scripts/stage_digests.sh [BUILD]
 # Prints the MD5 digest of each stage's database of both levels, so that two builds can be
-# compared file by file. A missing stage file fails.
+# compared file by file. A missing stage file fails. The global-route database is left out: its
+# bytes differ from build to build while its cells, nets and the routed result do not (repeat-1).
 build=${1:-build}
 status=0
 echo "stage digests of $build"
@@ -10,7 +11,7 @@ for block in tone_engine opah_trk; do
   base=$build/$block/results/ihp-sg13g2/$block/base
   eco=$build/$block/results/ihp-sg13g2/$block/eco
   for file in $base/1_2_yosys.v $base/2_floorplan.odb $base/3_3_place_gp.odb $base/3_place.odb \
-      $base/4_cts.odb $base/5_1_grt.odb $base/5_route.odb $base/6_final.odb \
+      $base/4_cts.odb $base/5_route.odb $base/6_final.odb \
       $eco/6_final.odb $eco/6_final.def $eco/6_final.gds \
       $build/$block/${block}_slow.lib $build/$block/${block}_fast.lib $build/$block/${block}_typ.lib; do
     if [ -f "$file" ]; then
