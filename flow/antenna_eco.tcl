@@ -160,7 +160,9 @@ global_route -start_incremental
 
 # One diode for each pin found, however many gate shapes stand on it
 set protected {}
-set window [ord::microns_to_dbu 30]
+# Search 60 um around the pin: in front of a memory, the 20 um blockage and the pin diodes and
+# logic beyond it left no free site within 30 um of u_phase_memory's A_BIST_ADDR[0] (rc-1)
+set window [ord::microns_to_dbu 60]
 set reach [ord::microns_to_dbu 12]
 set count 0
 while {[$block findInst "gate_antenna_diode_$count"] ne "NULL"} { incr count }
@@ -185,7 +187,7 @@ foreach item $items {
       lassign [beside_block_pin $iterm $diode_master [ord::microns_to_dbu 1.0]] px py
     }
     set site [antenna_free_site $px $py [$diode_master getWidth] $window]
-    if {![llength $site]} { error "antenna eco: no free site within 30 um of $name" }
+    if {![llength $site]} { error "antenna eco: no free site within [ord::dbu_to_microns $window] um of $name" }
     lassign $site sx sy orient cost
     set diode [odb::dbInst_create $block $diode_master "gate_antenna_diode_$count"]
     incr count
