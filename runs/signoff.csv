@@ -4,33 +4,33 @@ opah_trk,bench_retune_latency_cycles,26
 opah_trk,bench_samples_per_cycle,4
 opah_trk,bench_workload_end_ns,153804
 opah_trk,bench_workload_start_ns,119668
-opah_trk,cell_area_um2,222638
+opah_trk,cell_area_um2,228444
 opah_trk,core_area_um2,1.21978e+07
 opah_trk,die_area_um2,1.22887e+07
 opah_trk,excepted_endpoints,516
 opah_trk,exceptions,15
-opah_trk,hold_slack_ns,0.045285
+opah_trk,hold_slack_ns,0.02645
 opah_trk,max_delays_ns,8
 opah_trk,period_ns,8.333
-opah_trk,power_mw,391.546
-opah_trk,setup_slack_ns,0.198186
+opah_trk,power_mw,392.693
+opah_trk,setup_slack_ns,0.093258
 opah_trk,synth_cells,5472
 opah_trk,timed_endpoints,12513
-opah_trk,wire_length_um,1.64513e+06
-tone_engine,bench_cycles,18771
+opah_trk,wire_length_um,1.65892e+06
+tone_engine,bench_cycles,18775
 tone_engine,bench_retune_latency_cycles,26
 tone_engine,bench_samples_per_cycle,4
-tone_engine,bench_workload_end_ns,153762
-tone_engine,bench_workload_start_ns,119626
-tone_engine,cell_area_um2,602914
+tone_engine,bench_workload_end_ns,153804
+tone_engine,bench_workload_start_ns,119668
+tone_engine,cell_area_um2,610961
 tone_engine,core_area_um2,1.55338e+06
 tone_engine,die_area_um2,1.60333e+06
 tone_engine,excepted_endpoints,0
 tone_engine,exceptions,9
-tone_engine,hold_slack_ns,0.062749
+tone_engine,hold_slack_ns,0.056443
 tone_engine,period_ns,8.333
-tone_engine,power_mw,89.969
-tone_engine,setup_slack_ns,0.03408
+tone_engine,power_mw,89.8197
+tone_engine,setup_slack_ns,0.183934
 tone_engine,synth_cells,33112
 tone_engine,timed_endpoints,25884
-tone_engine,wire_length_um,1.6078e+06
+tone_engine,wire_length_um,1.61879e+06
