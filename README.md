@@ -64,38 +64,47 @@ on a new host), the hand-off views with one SDC a mode and the top's notched LEF
 back by `make handoff-readback`), the integration notes with their figures from release-3, and
 the project's own checks: four-state, BIST fault, scan shift, flat timing, memory clocks, current density
 at 125 C and the stricter antenna deck, each shown failing on a bad input. `signoff/pending` is empty.
+Since 1.0: the build repeats in any folder (repeat-1), the specification's notch rule and the build agree
+(the partition's pins to the top logic sit in the lowest 150 um, and `make check-floorplan` holds
+`u_engine1`'s pins under the notch; it fails on 1.0's top), the Liberty views carry `VDD` and `VSS` as
+supply pins and clock tree paths that span both levels' registers (each checked, and shown failing on
+1.0's views), and both levels carry spare cells (below), all in rc-1.
 
 Open:
 
-- The stricter copy of the kit's antenna deck (a diode counts only where it joins the net on the gate's
-  own metal) reads no gate over 220, but three places from 200 to 220 (release-2, release-3): 214.4 on
-  Metal5 inside frame-buffer memories 2 and 3 on a BIST address net, 201.1 on Metal2 at a frame-buffer
-  write-data mux on 605 um of Metal2, and 200.2 on Metal4 at the partition's port buffer `output4181`.
-  None carries a diode on its own metal; sign-off's antenna check, which credits the driver, passes at
-  both levels. An antenna round that puts a diode beside each such gate was tried in a release run
-  (release-4, commit df6705d): it left no gate over 200 in the partition and cleared the top's seven, but
-  detailed routing moved a neighbouring net, which then read 530 on the kit's rule, so sign-off failed
-  the top. The round now repairs that rule and stops if it fails. On a copy of release-4's build, the
-  repaired round left no gate over 200 at the top and sign-off's antenna check passed, but the rest of
-  sign-off was not run on it, so the round is not part of `make` ([runs/release-4.rst](runs/release-4.rst),
-  [runs/antenna-trial-1.rst](runs/antenna-trial-1.rst)).
-- The build repeats: release-3 ran release-2 again from a clean clone of 5369ae8 on a new host and gave
-  every figure of release-2, and a second build beside it gave the same bytes at both levels from
-  synthesis to the final databases ([runs/release-3.rst](runs/release-3.rst)). Still open: top-route-8,
-  started from top-route-6's clock-tree database of earlier in the day, differs from both from its clock
-  tree on (setup +0.198 against +0.180 ns), and why that database differed was not found.
-- `runs/signoff.csv` holds the partition's figures of signoff-te-6, whose database signoff-te-7 and
-  release-2 judged again with the changed testbench (18,775 bench cycles against 18,771 and 89.98 mW
-  against 89.97 mW, timing unchanged), and the top's of signoff-top-10 (top-route-8).
+- Release 1.1 is not made yet. Its candidate run rc-1 (886378d, [runs/rc-1.rst](runs/rc-1.rst)) gives
+  SIGNOFF PASS at both levels with every project check, but without the release bars. Against 1.0 the
+  partition gained setup (+0.184 against +0.034 ns), while the top lost setup (+0.093 against +0.180 ns)
+  and hold (+0.026 against +0.058 ns), and its current density rose to 0.836 of the limit. These losses
+  are not traced yet.
+- The stricter antenna deck reads 203.5 on Metal2 at `u_phase_memory`'s `A_BIST_ADDR[0]` in the
+  partition (rc-1). The diodes of the antenna round landed 35 to 47 um from the pin and did not clear
+  it. Memory inputs driven from over 300 um away now get a diode before global routing, and the round
+  after the ECO rounds is part of `make BLOCK-closed`.
+- The kit's extra DRC rules passed on release 1.0's top (full-deck-1, [runs/full-deck-1.rst](runs/full-deck-1.rst)),
+  with the partitions as black boxes. They have not run on rc-1's top or on a partition layout.
+- The views' `min_clock_tree_path` and `max_clock_tree_path` now span the registers of both levels, but
+  the memories, clocked earlier on purpose, lie below that span.
 - Mutants that no pin-level test can see are listed in [runs/mutants-1.rst](runs/mutants-1.rst),
   [runs/mutants-2.rst](runs/mutants-2.rst) and [runs/mutants-3.rst](runs/mutants-3.rst).
 - The locked cell counts are twice the requirements' estimates; the partition holds 33,112 cells at
   R = 14.
-- The specification's notch rule puts the notch's bottom edge at least 180 um above the bottom of the
-  partition beside it (`u_engine1`); the locked outline leaves 163 um, so the band in which that
-  partition's pins to the top logic may sit (the lowest 180 um of its east edge) reaches 17 um above the
-  notch's bottom edge. The rule's formula for that bottom (2h + 0.08 mm) also leaves out the 41.6 um
-  below the column (the bottom lies at 1886.2 um).
+
+## Releases
+
+| Release | Commit | Tag | Release run | Partition setup / hold | Top setup / hold |
+|---|---|---|---|---|---|
+| 1.0 | 5369ae8 | `v1.0` | release-2, repeated by release-3 | +0.034 / +0.063 ns | +0.180 / +0.058 ns |
+| 1.1 | not made | | candidate rc-1 (886378d) | +0.184 / +0.056 ns | +0.093 / +0.026 ns |
+
+The tags are set in the repository; a clone that does not fetch tags shows none. The build repeats from
+committed files alone since commit 6166058: before it, the order in which the top's clock script removed
+buffers followed memory addresses, which the build path moves, so the top of 1.0's flow differs between
+build folders ([runs/repeat-1.rst](runs/repeat-1.rst)). rc-1 was built twice, at two paths on two sets of
+cores, with the same digest for every stage of both levels. The databases are not committed. A release
+is kept as its commit, and `make digests` on a rebuild is compared with the release's list in `runs/`
+(`runs/release-3_digests.txt` for 1.0, whose top a rebuild gives only in some folders, and
+`runs/rc-1_digests.txt`). A metal-only change starts from a rebuild that matches the list.
 
 ## Spare cells
 
@@ -135,9 +144,11 @@ Python 3.11 with pytest and matplotlib.
 - `make` builds both levels to GDS, the partition with one ECO round and the top with two, each round
   from sign-off's parasitics of the database before it
   (`make BLOCK-closed`), and collects the hand-off views in `build/handoff/`.
-- `make BLOCK-antenna-eco` runs an antenna round on a closed block, on trial and not part of `make`: the
-  stricter antenna deck reads the closed GDS, a diode goes beside each gate that it reads over 200, and
-  the round is finished as the block's ECO database ([runs/release-4.rst](runs/release-4.rst)).
+- `make BLOCK-antenna-eco` runs the antenna round on a closed block, as the last step of `make
+  BLOCK-closed`: the stricter antenna deck reads the closed GDS, a diode goes beside each gate that it
+  reads over 200, the kit's rule is repaired and checked, and the round is finished as the block's ECO
+  database. `make full-deck` runs sign-off's DRC with the kit's extra rules on the top (hours), and
+  `make digests` lists the digest of every stage's database of both levels.
 - `make tone_engine-final` and `make opah_trk-final` stop at the routed GDS before the ECO rounds.
 - `make checks`, `make flat-timing`, `make macro-clocks`, `make current-density`,
   `make clock-tree-paths` and `make strict-antenna` run the project's own checks on the final databases
