@@ -285,4 +285,8 @@ the same figures and showed the build repeating byte for byte, and :doc:`release
 round on trial, which failed the top's antenna check, and :doc:`antenna-trial-1`, the repaired round on a copy of its build. The
 project's own checks are in :doc:`project-checks-1`, :doc:`project-checks-2`, :doc:`project-checks-3` and :doc:`project-checks-4`, and
 the mutants in :doc:`mutants-1`, :doc:`mutants-2` and :doc:`mutants-3`. The RTL run over 1,000 shortest
-frames is :doc:`long-drain-1`, and the spare cells at both levels are in :doc:`spares-1`.
+frames is :doc:`long-drain-1`, and the spare cells at both levels are in :doc:`spares-1`. The cause of
+the top's two outcomes from one commit is in :doc:`repeat-1`, the candidate of release 1.1 in
+:doc:`rc-1`, the kit's extra DRC rules on 1.0's top in :doc:`full-deck-1`, the release run of release
+1.1 (commit d82376e, tag v1.1) in :doc:`release-5`, and the partition's memory diodes from 150 um in
+:doc:`antenna-trial-2`.

@@ -12,42 +12,43 @@ the ports and registers are in [doc/interface.rst](doc/interface.rst), and the c
 
 ![opah_trk routed: four partitions in the west column, each with its four memories, the four frame-buffer memories in the east arm, notch at the northeast](runs/opah_trk_routed.png)
 
-The picture is the top of release 1.0 after routing and its two ECO rounds, drawn by `make pictures`
-(KLayout with the kit's layer colours) from the final GDS of run release-3, which repeated the release
-run release-2 ([runs/release-3.rst](runs/release-3.rst)). Each memory shows as two yellow arrays beside its
+The picture is the top of release 1.1 after routing, its two ECO rounds and its antenna round, drawn by
+`make pictures` (KLayout with the kit's layer colours) from the final GDS of the release run release-5
+([runs/release-5.rst](runs/release-5.rst)). Each memory shows as two yellow arrays beside its
 decoder: four in each partition of the west column, along its north and south edges, and the four
 frame-buffer memories in the east arm.
 
 ## Targets and results
 
-Release 1.0 is commit 5369ae8, tagged `v1.0`. Its release run (release-2) ran `make signoff` from a clean
+Release 1.1 is commit d82376e, tagged `v1.1`. Its release run (release-5) ran `make signoff` from a clean
 clone of that commit in an empty build folder, with the sign-off command's release bars (`--release`) at
-both levels: the partition `tone_engine` and the top `opah_trk` both give SIGNOFF PASS, and every project
-check passes on the same databases. release-3 ran it again on a new host and gave every figure to the
-last digit. The figures below come from release-2 unless another run is named, and [runs/](runs/) holds a
-record of each run. The integration notes take their figures from release-3. Physical figures are sign-off's unless marked as the flow's.
+both levels. The partition `tone_engine` and the top `opah_trk` both give SIGNOFF PASS, and every project
+check passes on the same databases. The figures below come from release-5, the integration notes take
+theirs from it too, and [runs/](runs/) holds a record of each run. Release 1.0's figures are kept in the
+release list below. Physical figures are sign-off's unless marked as the flow's.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Throughput 4 samples a cycle | 4.0 | release-2 (sign-off goals, `+test=workload`) |
-| Retune latency at most 32 cycles | 26 cycles (R = 14) | release-2 (sign-off goals, `+test=workload`) |
-| Core clock 8.333 ns at slow 1.08 V 125 C with 5% OCV, partition | setup +0.034 ns in every mode | release-2 |
-| Core clock, top | setup +0.180 ns in every mode | release-2 |
-| Hold at every corner | partition +0.063 ns; top +0.058 ns | release-2 |
-| Flat timing across the hierarchy | setup +0.190 ns (inside a partition, slow corner), hold +0.053 ns (fast corner), every mode | release-2 (`make flat-timing`) |
-| Memories clocked no later than their capture registers | 28 ps (partition memories) to 309 ps (frame buffers) ahead | release-2 (`make macro-clocks`) |
-| Partition start utilization 54% | core sized at 54%, 1802 x 862 um | release-2 (`make check-floorplan`) |
-| Channels between partitions at most 50 um | 40.88 um | release-2 (`make check-floorplan`) |
-| Notched outline, 40% of width by 45% of height, at most 12.30 mm2 | die 3298.3 x 3725.8 um, 12.289 mm2 | release-2 (`make check-floorplan`, sign-off goals) |
-| Five TopMetal2 taps a rail, west and south, none at the notch | 4 west (one a partition) and 1 south a rail | release-2 (`make check-floorplan`) |
-| Partition cells, estimate 17,000 | 33,112 at R = 14 | release-2 (synthesis) |
-| Top cells, estimate 11,000 | 5,472, partitions and macros counted as cells | release-2 (synthesis) |
-| Static IR drop, partition share 0.64% at the workload | 0.047% over the block pins at 90.0 mW | release-2 |
-| Static IR drop at the top's real taps, 0.96% at the workload | 0.37% (VDD), 0.35% (VSS) at 391.5 mW | release-2 |
-| Current density under 70% of the DC limit at 125 C, at 1.25 times the workload | partition 0.51 of it; top 0.63 of it | release-2 (`make current-density`) |
-| DRC and LVS clean | both levels clean | release-2 |
-| Antennas: no gate over 220 on the stricter deck, those over 200 listed | worst 200.2 (partition), 214.4 (top), listed in the record | release-2 (`make strict-antenna`) |
-| Scan and BIST shown on the final netlists | four-state, BIST fault and scan shift checks pass | release-2 (`make checks`) |
+| Throughput 4 samples a cycle | 4.0 | release-5 (sign-off goals, `+test=workload`) |
+| Retune latency at most 32 cycles | 26 cycles (R = 14) | release-5 (sign-off goals, `+test=workload`) |
+| Core clock 8.333 ns at slow 1.08 V 125 C with 5% OCV, partition | setup +0.184 ns in every mode | release-5 |
+| Core clock, top | setup +0.093 ns in every mode | release-5 |
+| Hold at every corner | partition +0.056 ns; top +0.026 ns | release-5 |
+| Flat timing across the hierarchy | setup +0.317 ns (slow corner), hold +0.009 ns (fast corner, inside the top), every mode | release-5 (`make flat-timing`) |
+| Memories clocked no later than their capture registers | 29 ps (partition memories) to 230 ps (frame buffers) ahead | release-5 (`make macro-clocks`) |
+| Partition start utilization 54% | core sized at 54%, 1802 x 862 um | release-5 (`make check-floorplan`) |
+| Channels between partitions at most 50 um | 40.88 um | release-5 (`make check-floorplan`) |
+| Notched outline, 40% of width by 45% of height, at most 12.30 mm2 | die 3298.3 x 3725.8 um, 12.289 mm2 | release-5 (`make check-floorplan`, sign-off goals) |
+| Five TopMetal2 taps a rail, west and south, none at the notch | 4 west (one a partition) and 1 south a rail | release-5 (`make check-floorplan`) |
+| Partition cells, estimate 17,000 | 33,112 at R = 14 | release-5 (synthesis) |
+| Top cells, estimate 11,000 | 5,472, partitions and macros counted as cells | release-5 (synthesis) |
+| Static IR drop, partition share 0.64% at the workload | 0.05% over the block pins at 89.8 mW | release-5 |
+| Static IR drop at the top's real taps, 0.96% at the workload | 0.34% (VDD and VSS) at 392.7 mW | release-5 |
+| Current density under 70% of the DC limit at 125 C, at 1.25 times the workload | partition 0.64 of it; top 0.84 of it | release-5 (`make current-density`) |
+| DRC and LVS clean | both levels clean | release-5 |
+| Antennas: no gate over 220 on the stricter deck, those over 200 listed | worst 203.5 at both levels (one partition gate, listed below) | release-5 (`make strict-antenna`) |
+| Scan and BIST shown on the final netlists | four-state, BIST fault and scan shift checks pass | release-5 (`make checks`) |
+| Spare cells, about 1.5% of each level's cell area | 52 groups a partition, 15 at the top | spares-1 |
 
 The current-density limit at 125 C is the process specification's 105 C figure derated by Black's
 equation (0.500, derived in the specification's power grid section), and `scripts/current_density.py`
@@ -59,32 +60,36 @@ databases, are in [runs/tone_engine/](runs/tone_engine/) and [runs/opah_trk/](ru
 Closed: the specification, the bit-exact reference model and its phase error budget, the RTL at full size
 (frozen from commit 2fca6d5, see the specification's last section), the self-checking testbench (coverage
 at both levels above 99% of lines and 98% of branches, in CI), the constraints of the three modes at both
-levels, both levels signed off with the release bars from a clean checkout (release-2, and release-3 again
-on a new host), the hand-off views with one SDC a mode and the top's notched LEF (`make handoff`, read
-back by `make handoff-readback`), the integration notes with their figures from release-3, and
-the project's own checks: four-state, BIST fault, scan shift, flat timing, memory clocks, current density
-at 125 C and the stricter antenna deck, each shown failing on a bad input. `signoff/pending` is empty.
-Since 1.0: the build repeats in any folder (repeat-1), the specification's notch rule and the build agree
-(the partition's pins to the top logic sit in the lowest 150 um, and `make check-floorplan` holds
-`u_engine1`'s pins under the notch; it fails on 1.0's top), the Liberty views carry `VDD` and `VSS` as
-supply pins and clock tree paths that span both levels' registers (each checked, and shown failing on
-1.0's views), and both levels carry spare cells (below), all in rc-1.
+levels, both levels signed off with the release bars from a clean checkout (release 1.0 in release-2 and
+release-3, release 1.1 in release-5), the hand-off views with one SDC a mode and the top's notched LEF
+(`make handoff`, read back by `make handoff-readback`), the integration notes with their figures from
+release-5, and the project's own checks: four-state, BIST fault, scan shift, flat timing, memory clocks,
+current density at 125 C, the stricter antenna deck, the views' supply pins and the views' clock tree
+paths, each shown failing on a bad input. `signoff/pending` is empty. Release 1.1 adds to 1.0: the build
+repeats in any folder and on any host (repeat-1, rc-1, release-5), the specification's notch rule and the
+build agree (the partition's pins to the top logic sit in the lowest 150 um, and `make check-floorplan`
+holds `u_engine1`'s pins under the notch; it fails on 1.0's top), the Liberty views carry `VDD` and `VSS`
+as supply pins and clock tree paths that span both levels' registers (each checked, and shown failing on
+1.0's views), both levels carry spare cells (below), and an antenna round runs in `make BLOCK-closed`.
 
 Open:
 
-- Release 1.1 is not made yet. Its candidate run rc-1 (886378d, [runs/rc-1.rst](runs/rc-1.rst)) gives
-  SIGNOFF PASS at both levels with every project check, but without the release bars. Against 1.0 the
-  partition gained setup (+0.184 against +0.034 ns), while the top lost setup (+0.093 against +0.180 ns)
-  and hold (+0.026 against +0.058 ns), and its current density rose to 0.836 of the limit. These losses
-  are not traced yet.
-- The stricter antenna deck reads 203.5 on Metal2 at `u_phase_memory`'s `A_BIST_ADDR[0]` in the
-  partition (rc-1). The diodes of the antenna round landed 35 to 47 um from the pin and did not clear
-  it. Memory inputs driven from over 300 um away now get a diode before global routing, and the round
-  after the ECO rounds is part of `make BLOCK-closed`.
+- The stricter antenna deck reads 203.5 in release 1.1, on Metal2 at two gate shapes inside
+  `u_phase_memory` (the partition, and the top's GDS that holds it). Their net, on the memory's `A_REN`
+  and `A_MEN`, runs 180 um on Metal2 from its driver, under the 300 um from which 1.1's flow puts a diode
+  at a memory pin before global routing, and the antenna round's diodes landed too far away to be joined
+  on Metal2. Commit d18fd59 lowers that distance to 150 um, and the partition then reads no gate over 200
+  (antenna-trial-2, [runs/antenna-trial-2.rst](runs/antenna-trial-2.rst)). Its whole build and sign-off
+  (rc-2) had not finished when this was written, so it is not in a release.
+- Against 1.0 the top lost setup (+0.093 against +0.180 ns) and hold (+0.026 against +0.058 ns), the flat
+  run's hold at the fast corner is +0.009 ns inside the top, and current density rose to 0.84 of the limit
+  at the top (0.64 in the partition). [runs/release-5.rst](runs/release-5.rst) shows where: a late tail of
+  the top's register tree (its latest clock 0.22 ns later than in 1.0), five hold buffers on the APB read
+  path, and clock buffers' own supply pins as the densest items. The cause of the later tail is not found.
 - The kit's extra DRC rules passed on release 1.0's top (full-deck-1, [runs/full-deck-1.rst](runs/full-deck-1.rst)),
-  with the partitions as black boxes. They have not run on rc-1's top or on a partition layout.
-- The views' `min_clock_tree_path` and `max_clock_tree_path` now span the registers of both levels, but
-  the memories, clocked earlier on purpose, lie below that span.
+  with the partitions as black boxes. They have not run on release 1.1's top or on a partition layout.
+- The views' `min_clock_tree_path` and `max_clock_tree_path` span the registers of both levels, but the
+  memories, clocked earlier on purpose, lie below that span.
 - Mutants that no pin-level test can see are listed in [runs/mutants-1.rst](runs/mutants-1.rst),
   [runs/mutants-2.rst](runs/mutants-2.rst) and [runs/mutants-3.rst](runs/mutants-3.rst).
 - The locked cell counts are twice the requirements' estimates; the partition holds 33,112 cells at
@@ -95,16 +100,21 @@ Open:
 | Release | Commit | Tag | Release run | Partition setup / hold | Top setup / hold |
 |---|---|---|---|---|---|
 | 1.0 | 5369ae8 | `v1.0` | release-2, repeated by release-3 | +0.034 / +0.063 ns | +0.180 / +0.058 ns |
-| 1.1 | not made | | candidate rc-1 (886378d) | +0.184 / +0.056 ns | +0.093 / +0.026 ns |
+| 1.1 | d82376e | `v1.1` | release-5 | +0.184 / +0.056 ns | +0.093 / +0.026 ns |
+
+1.0's other figures: power 89.98 mW (partition) and 391.55 mW (top), current density 0.51 and 0.63 of the
+limit, flat timing +0.190 ns setup and +0.053 ns hold, and 214.4 as the worst gate on the stricter antenna
+deck ([runs/release-2.rst](runs/release-2.rst)).
 
 The tags are set in the repository; a clone that does not fetch tags shows none. The build repeats from
-committed files alone since commit 6166058: before it, the order in which the top's clock script removed
+committed files alone since commit 6166058. Before it, the order in which the top's clock script removed
 buffers followed memory addresses, which the build path moves, so the top of 1.0's flow differs between
 build folders ([runs/repeat-1.rst](runs/repeat-1.rst)). rc-1 was built twice, at two paths on two sets of
-cores, with the same digest for every stage of both levels. The databases are not committed. A release
-is kept as its commit, and `make digests` on a rebuild is compared with the release's list in `runs/`
-(`runs/release-3_digests.txt` for 1.0, whose top a rebuild gives only in some folders, and
-`runs/rc-1_digests.txt`). A metal-only change starts from a rebuild that matches the list.
+cores, and release-5 once more on another host, each with the same digest for every stage of both
+levels. The databases are not committed. A release is kept as its commit, and `make digests` on a
+rebuild is compared with the release's list in `runs/` (`runs/release-3_digests.txt` for 1.0, whose top
+a rebuild gives only in some folders, and `runs/release-5_digests.txt` for 1.1). A metal-only change
+starts from a rebuild that matches the list.
 
 ## Spare cells
 
@@ -158,8 +168,9 @@ Python 3.11 with pytest and matplotlib.
 - `make signoff` is the release: both levels from a clean checkout to GDS with their ECO rounds and
   hand-off views, the sign-off command at each level (the partition's beside the top's build), then the
   project's own checks, those that read only the built files beside the top's sign-off, with their logs
-  in `build/logs/`. `SIGNOFF_ARGS` passes options to the sign-off command: release-2 ran
-  `make signoff SIGNOFF_ARGS="--release -j 8"`, which took 2 hours 15 minutes with four-thread tools.
+  in `build/logs/`. `SIGNOFF_ARGS` passes options to the sign-off command: release-5 ran
+  `make signoff SIGNOFF_ARGS="--release -j 8"`, which took 3 hours 6 minutes with four-thread tools
+  beside two other builds.
 - `make handoff-readback` reads every hand-off view back in OpenROAD and lists what each session read.
 - `make integration-figures` prints the figures of the integration notes (outline, pins, taps, clock
   tree paths of the views, register clocks and port skew) from the final top, the hand-off views and the
