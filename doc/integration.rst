@@ -8,16 +8,17 @@ feeds it through supply taps on TopMetal2 on the west and south edges. This note
 needs from the chip around it. The ports, registers and cycle numbers are specified in the interface
 document, and the function in the specification.
 
-Every figure below names the run that made it. They come from release 1.0's run release-3 (``make signoff``
-from a clean checkout of the release commit, with the sign-off command's release bars at both levels),
-which repeated the first release run, release-2, to the last figure. Most of them were printed by ``make
-integration-figures`` on release-3's build (``runs/opah_trk/integration_figures_release3.txt``).
+Every figure below names the run that made it. Most come from release 1.1's run release-5 (``make
+signoff`` from a clean checkout of the release commit, with the sign-off command's release bars at both
+levels), and most of those were printed by ``make integration-figures`` on its build. A figure that
+release-5 did not record names its own earlier run, most often release 1.0's run release-3, which repeated
+the first release run, release-2, to the last figure.
 
 Outline
 -------
 
 The block is a rectangle of 3298.32 x 3725.76 um with a notch of 1319.33 x 1676.59 um cut from its
-northeast corner, 40% of the width by 45% of the height (release-3). The notch's inner corner lies at
+northeast corner, 40% of the width by 45% of the height (release-5). The notch's inner corner lies at
 (1978.99, 2049.17) um from the block's lower left corner, so the outline runs through these corners:
 
 .. code-block:: text
@@ -27,19 +28,19 @@ northeast corner, 40% of the width by 45% of the height (release-3). The notch's
 The floorplan scripts derive the outline from the partition's die (1819.0 x 881.4 um, release-3). The four
 partitions stand in one column at the west side, ``u_engine0`` at the top, with 40 um channels between them
 and 40 um strips to the west, below and above. Placed on the site grid, the channels come out at 40.88 um
-(release-3, ``make check-floorplan``). The notch's west edge lies 120 um east of the column and sets the width at 60% of it. The
-four frame buffers stand at the east side of the arm below the notch.
+(release-3, ``make check-floorplan``). The notch's west edge lies 120 um east of the column and sets the
+width at 60% of it. The four frame buffers stand at the east side of the arm below the notch.
 
 Pins
 ----
 
 Every signal pin is a rectangle 0.3 um wide and 0.6 um deep, on Metal3 on the vertical edges and on Metal2
 on the horizontal edges. The flow places each pin with its outer side on the edge, so every pin's metal lies
-inside the outline, on the notch's edges too. In release-3, for example, ``smp_valid[0]`` is the Metal3
+inside the outline, on the notch's edges too. In release-5, for example, ``smp_valid[0]`` is the Metal3
 box from x 0 to 0.6 um and y 3197.31 to 3197.61 um, so its outer side lies on the west die edge (x 0), and
 ``tone_valid[0]`` spans x 1978.39 to 1978.99 um, ending on the notch's west edge (x 1978.99).
 
-.. list-table:: Pins (positions are pin centres along the edge, release-3)
+.. list-table:: Pins (positions are pin centres along the edge, release-5)
    :header-rows: 1
 
    * - Group
@@ -147,7 +148,7 @@ the middle of the arm. There are none at the notch. Each tap is a pin 20 um deep
 a TopMetal2 supply strap. A west tap is as wide as its strap (24 um) and a south tap is 10 um wide. Connect
 your ring to every tap on TopMetal2. The taps stand where they stood in top-route-5.
 
-.. list-table:: Supply taps (centres, release-3)
+.. list-table:: Supply taps (centres, release-5)
    :header-rows: 1
 
    * - Tap
@@ -188,12 +189,11 @@ your ring to every tap on TopMetal2. The taps stand where they stood in top-rout
      - 10 x 20
 
 Peak power is drawn with all 1,024 tones tracking full-scale uncorrelated input while 1,024-cycle frames
-drain at full rate. Sign-off measured 391.5 mW on that workload at the typical corner on release 1.0's top
-(release-2, and release-3 again). The table gives the current of each rail at 1.25 times that power
-and the share that each tap carries, as ``scripts/current_density.py`` reads them from the current map of
-release-2 (``runs/opah_trk/current_density_release2.txt``); release-3 read the same currents.
+drain at full rate. Sign-off measured 392.7 mW on that workload at the typical corner on release 1.1's top
+(release-5). The table gives the current of each rail at 1.25 times that power and the share that each tap
+carries, as ``scripts/current_density.py`` reads them from release-5's current map.
 
-.. list-table:: Tap currents at 1.25 x peak (release-2)
+.. list-table:: Tap currents at 1.25 x peak (release-5)
    :header-rows: 1
 
    * - Rail
@@ -204,28 +204,28 @@ release-2 (``runs/opah_trk/current_density_release2.txt``); release-3 read the s
      - W3 (mA)
      - S (mA)
    * - ``VDD``
-     - 407.9
-     - 96.5
-     - 98.8
-     - 101.3
-     - 95.1
+     - 409.1
+     - 96.7
+     - 99.3
+     - 101.5
+     - 95.3
      - 16.3
    * - ``VSS``
-     - 407.9
-     - 96.5
-     - 98.8
-     - 102.2
-     - 97.5
+     - 409.1
+     - 96.8
+     - 99.3
+     - 102.5
+     - 97.7
      - 12.8
 
 Static IR drop is limited to 2% of the 1.2 V supply per rail at 1.25 times peak power, and the drops in
-your ring, the top's grid and a partition's grid add. At that power the top's grid of release 1.0 drops
-0.461% (``VDD``) and 0.442% (``VSS``) from the taps and a partition's own grid 0.052% and 0.059% (release-2),
-so 1.487% of ``VDD`` (17.8 mV) and 1.499% of ``VSS`` (18.0 mV) are left to your ring and its connection to the
+your ring, the top's grid and a partition's grid add. At that power the top's grid of release 1.1 drops
+0.428% (``VDD``) and 0.430% (``VSS``) from the taps and a partition's own grid 0.052% and 0.062% (release-5),
+so 1.520% of ``VDD`` (18.2 mV) and 1.508% of ``VSS`` (18.1 mV) are left to your ring and its connection to the
 taps.
 At the same power every supply wire and via carries under 70% of its DC limit at 125 C, the worst at
-0.631 of that figure in the top and 0.506 in a partition (``scripts/current_density.py`` on the maps of
-release-2).
+0.836 of that figure in the top and 0.640 in a partition (``scripts/current_density.py`` on the maps of
+release-5).
 
 Treat TopMetal2 over the whole block as blocked for chip signals, because it carries the block's own grid.
 
@@ -236,14 +236,12 @@ Clocks
 both run at 25 MHz (40 ns). Every crossing between the two clocks goes through a synchronizer inside the
 block, so your trees need not relate them.
 
-The top's timing views carry the clock tree paths of both clock pins. In the views that the flow writes
-now, ``min_clock_tree_path`` and ``max_clock_tree_path`` give the earliest and latest register clock of
-both levels as sign-off measures it, so you can balance your tree against them directly (see Views and
-modes). The table's view columns are those of release-3's views, which were written before this change.
-Their ``min_clock_tree_path`` of ``clk`` is the arrival at the partitions' clock pins, without the
-partitions' own trees, and their figures were timed with the nominal parasitics at every corner, so do
-not use them for balancing. The register clocks are sign-off's on the same database (release-3), with 5%
-OCV, and they are the same in all three modes. Sign-off lists the top's own registers only.
+The top's timing views carry the clock tree paths of both clock pins. Their ``min_clock_tree_path`` and
+``max_clock_tree_path`` give the earliest and latest register clock of both levels as sign-off measures it,
+so you can balance your tree against them directly (see Views and modes). The table's view columns are
+those of release-5's views. The register clocks are sign-off's in mode ``func`` on the same database
+(release-5), with 5% OCV. Sign-off lists the top's own registers only. At each corner the views' earliest
+``clk`` is a partition register's, and their latest is one of the top's.
 
 .. list-table:: Clock insertion delay (ns)
    :header-rows: 1
@@ -252,59 +250,60 @@ OCV, and they are the same in all three modes. Sign-off lists the top's own regi
      - Corner
      - ``min_clock_tree_path``, rise and fall (views)
      - ``max_clock_tree_path``, rise and fall (views)
-     - Register clocks (release-3)
-     - Mean register clock (release-3)
+     - Register clocks (release-5)
+     - Mean register clock (release-5)
    * - ``clk``
      - slow
-     - 1.654, 1.626
-     - 4.212, 4.334
-     - 3.762 to 4.346
-     - 4.018
+     - 3.650, 3.614
+     - 4.570, 4.685
+     - 3.786 to 4.570
+     - 4.082
    * - ``clk``
      - typical
-     - 2.356, 1.134
-     - 2.809, 2.908
-     - 2.404 to 2.809
-     - 2.571
+     - 2.345, 2.317
+     - 2.951, 3.055
+     - 2.429 to 2.951
+     - 2.599
    * - ``clk``
      - fast
-     - 1.685, 0.859
-     - 2.032, 2.082
-     - 1.663 to 1.966
-     - 1.781
+     - 1.609, 1.592
+     - 2.064, 2.117
+     - 1.675 to 2.064
+     - 1.792
    * - ``pclk``
      - slow
-     - 0.950, 0.943
-     - 1.026, 0.967
-     - 0.975 to 1.051
-     - 1.014
+     - 0.975, 0.966
+     - 1.047, 0.988
+     - 0.975 to 1.047
+     - 1.013
    * - ``pclk``
      - typical
-     - 0.612, 0.601
-     - 0.667, 0.621
-     - 0.612 to 0.667
-     - 0.638
+     - 0.610, 0.601
+     - 0.661, 0.622
+     - 0.610 to 0.661
+     - 0.637
    * - ``pclk``
      - fast
-     - 0.417, 0.408
-     - 0.451, 0.425
-     - 0.408 to 0.441
-     - 0.423
+     - 0.405, 0.399
+     - 0.435, 0.417
+     - 0.405 to 0.435
+     - 0.422
 
-Each partition's own tree takes 1.91 to 2.10 ns of ``clk`` at the slow corner (1.23 to 1.37 ns typical,
-0.84 to 0.95 ns fast, in the partition's views of release-3, before this change), and 1.964 to 2.129 ns as
-sign-off measures it on the partition (1.238 to 1.346 ns typical, 0.837 to 0.915 ns fast, release-3). Added
-to the arrival at each partition's clock pin, this puts the partitions' registers at 3.713 to 4.342 ns at the
-slow corner, so the registers of both levels see ``clk`` from 3.713 to 4.346 ns. These are the clock tree
-paths of ``clk`` that the current flow writes from release-3's databases (2.397 to 2.809 ns typical, 1.654 to
-1.966 ns fast), and its ``pclk`` paths equal the register clocks in the table. The top's tree reaches the
-partitions' clock pins earlier and delays the top's own 1,441 ``clk`` registers to match them, so the
-registers of both levels see the clock together. The port budgets count from the mean register clock,
-through the register nearest it, which ``-reference_pin`` names in each mode's SDC file. Balance your tree
-so that the registers that exchange data with the block see ``clk`` at the block's mean register clock,
-4.02 ns after the ``clk`` pin at the slow corner, and ``pclk`` likewise at 1.01 ns. Any difference comes out
-of the budgets or adds to them. The top keeps every port register within 0.27 ns of the mean on ``clk`` and
-within 0.04 ns on ``pclk`` at the slow corner (release-3), where sign-off allows 0.5 ns and 0.6 ns.
+Each partition's own tree takes 1.989 to 2.147 ns of a rising ``clk`` at the slow corner (1.253 to 1.357 ns
+typical, 0.846 to 0.921 ns fast), as the partition's views of release-5 give it. The arrival at the four
+partitions' clock pins is 1.091 to 1.415 ns at the typical corner (0.762 to 0.954 ns fast), so the
+partitions' registers see ``clk`` at 2.345 to 2.772 ns typical and 1.609 to 1.875 ns fast, and the top's
+own 1,441 registers at 2.429 to 2.951 ns and 1.675 to 2.064 ns. At the slow corner the registers of both
+levels see ``clk`` from 3.650 to 4.570 ns. These figures are release-5's, from ``make clock-tree-paths``.
+The top's tree reaches the partitions' clock pins earlier and delays the top's own registers to match
+them, so the registers of both levels see the clock together, although the top's latest registers come
+0.18 to 0.19 ns after the partitions' latest at the typical and fast corners. The ``pclk`` paths equal the
+register clocks in the table. The port budgets count from the mean register clock, through the register
+nearest it, which ``-reference_pin`` names in each mode's SDC file. Balance your tree so that the registers
+that exchange data with the block see ``clk`` at the block's mean register clock, 4.08 ns after the ``clk``
+pin at the slow corner, and ``pclk`` likewise at 1.01 ns. Any difference comes out of the budgets or adds
+to them. The top keeps every port register within 0.30 ns of the mean on ``clk`` and within 0.04 ns on
+``pclk`` at the slow corner (release-5), where sign-off allows 0.5 ns and 0.6 ns.
 
 Resets
 ------
@@ -410,7 +409,7 @@ east edges in the lowest 150 um, and each partition chain covers one horizontal 
 Chain 4 holds the top's ``pclk`` flops. Every chain and segment ends on a flop that reset clears, so
 ``scan_out`` is known from the end of a reset in functional mode too.
 
-.. list-table:: Scan chains (release-3, from ``make check-floorplan``)
+.. list-table:: Scan chains (release-3, from ``make check-floorplan``, the same in release-5)
    :header-rows: 1
 
    * - Chain
@@ -444,10 +443,12 @@ Chain 4 holds the top's ``pclk`` flops. Every chain and segment ends on a flop t
      - 92
      - 92
 
-One load of the longest chain takes 4,153 shift cycles, 166 us at 25 MHz. The scan shift check
-(``scripts/scan_shift.sh``, run by ``make checks``) shifted 256 bits through every chain of release-3's
-final databases of both levels, with none wrong or unknown. A capture cycle (``test_mode`` high,
-``scan_en`` low) is not a timing mode of its own, and only shift is signed off.
+Release-5 stitches its chains from the same synthesized netlists at both levels and adds the spare flops
+only after stitching, so its chains have the lengths in the table. One load of the longest chain takes
+4,153 shift cycles, 166 us at 25 MHz. The scan shift check (``scripts/scan_shift.sh``, run by ``make
+checks``) shifted 256 bits through every chain of release-5's final databases of both levels in 811 s,
+with none wrong or unknown. A capture cycle (``test_mode`` high, ``scan_en`` low) is not a timing mode of
+its own, and only shift is signed off.
 
 Spare cells
 -----------
@@ -530,15 +531,15 @@ netlist and SPEF.
 
 Each Liberty view declares ``VDD`` and ``VSS`` as supply pins (``pg_pin``, primary power and primary ground)
 with a ``voltage_map`` at the corner's voltage, 1.08 V, 1.20 V or 1.32 V, and relates every signal pin and bus
-to them, so your flow need not time or tie the supplies. The views of release-3 were written before this
-change and list ``VDD`` and ``VSS`` as signal inputs with no arcs. Each view is timed with sign-off's
-extraction of its own corner. Its clock tree paths span every register of the level that the view stands for,
-and of the partitions inside it, with each register's clock taken midway between its early and late arrival.
-A partition register counts as the arrival at the partition's clock pin plus the partition's own tree, and
-the memories are left out, as they are from the mean register clock. The view's ``comment`` gives the same
-split for each clock. ``make clock-tree-paths`` holds the views to sign-off's register clocks within 5 ps,
-and it takes the arrival at the partitions' clock pins from the session that wrote the view, since sign-off
-does not report it.
+to them, so your flow need not time or tie the supplies. The flow checks the supply pins of every view
+that it writes. Each view is timed with sign-off's extraction of its own corner. Its clock tree paths span
+every register of the level that the view stands for, and of the partitions inside it, with each
+register's clock taken midway between its early and late arrival. A partition register counts as the
+arrival at the partition's clock pin plus the partition's own tree, and the memories are left out, as they
+are from the mean register clock. The view's ``comment`` gives the same split for each clock. ``make
+clock-tree-paths`` holds the views to sign-off's register clocks within 5 ps, and it takes the arrival at
+the partitions' clock pins from the session that wrote the view, since sign-off does not report it.
+Release-5's views passed both checks.
 
 The Liberty views are written with ``test_mode``, ``scan_en`` and the BIST enable left
 free, so that one view holds the arcs of all three modes, and you set each mode's case analysis in your own
@@ -552,13 +553,14 @@ synthesizer's metal at least the layer's minimum spacing from the notch's edges.
 Open items
 ----------
 
-* Both levels passed sign-off with the release bars in release-2 and again in release-3, from clean
-  checkouts of release 1.0, with every project check passing on the same databases (``runs/release-2.rst``
-  and ``runs/release-3.rst``).
+* Both levels passed sign-off with the release bars in release-5, from a clean checkout of release 1.1,
+  with every project check passing on the same databases. Release 1.0 passed the same way in release-2
+  and again in release-3.
 * A stricter copy of the kit's antenna deck, which counts a diode or driver only where the metal up to the
-  gate's own layer joins it, reads no gate over the 220 that may stand, but three places from 200 to 220:
-  214.4 on Metal5 at two frame-buffer memories' BIST address inputs, 201.1 on Metal2 at a frame-buffer
-  write-data mux, and 200.2 on Metal4 inside the partition (one cell for all four instances) at its port
-  buffer ``output4181``. Sign-off's own antenna check passes at both levels. A round that puts a diode
-  beside each such gate after the ECO rounds is on trial and not part of release 1.0
-  (``runs/release-4.rst``).
+  gate's own layer joins it, reads no gate over the 220 that may stand, but one place over 200 in
+  release-5. It reads 203.5 on Metal2 at two gate shapes inside the partition's ``u_phase_memory`` (one
+  cell for all four instances, and the top's GDS holds the same gates). Their net joins the memory's
+  ``A_REN`` and ``A_MEN`` pins and runs 180 um on Metal2 from its driver, under the 300 um from which
+  release 1.1's flow puts a diode beside a memory pin. Sign-off's own antenna check passes at both
+  levels. A diode from 150 um clears these gates in the partition (antenna-trial-2), but the top did not
+  build with that partition (rc-2), so no release carries it yet.

@@ -86,8 +86,10 @@ the comparison rests on 1.0's committed reports (``runs/opah_trk/worst_paths_rel
   ``response_rdata[6]`` (+0.093 ns, 20 cells), where 1.0's was the drain's ``word_index[0]`` into the
   buffer control (+0.180 ns). Five hold buffers (``sg13g2_dlygate4sd3_1``, ``hold6732`` to
   ``hold6736``) add 3.43 ns of its 7.81 ns at the slow corner, and its start register drives 290 fF
-  in 0.98 ns. The endpoint's worst hold slack at the fast corner is +0.50 ns. The hold repair that
-  placed those buffers was not traced to its path.
+  in 0.98 ns. The endpoint's worst hold slack at the fast corner is +0.50 ns. The five buffers are not in
+  the clock-tree database and are in the global-route database, where the design's delay cells go from
+  487 to 836, so the global-route stage's repair put them in. Which hold path they were put in for was
+  not traced.
 - Hold. Sign-off's worst is ``u_frame_buffers/macro_write_data[45]`` into
   ``u_sample_ingress/slot_errors[6]`` (+0.026 ns, fast). The flat run reads +0.009 ns from
   ``u_buffer_control/frames_dropped[12]`` to ``frames_dropped[15]``, whose capture clock arrives

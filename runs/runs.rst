@@ -289,4 +289,4 @@ frames is :doc:`long-drain-1`, and the spare cells at both levels are in :doc:`s
 the top's two outcomes from one commit is in :doc:`repeat-1`, the candidate of release 1.1 in
 :doc:`rc-1`, the kit's extra DRC rules on 1.0's top in :doc:`full-deck-1`, the release run of release
 1.1 (commit d82376e, tag v1.1) in :doc:`release-5`, and the partition's memory diodes from 150 um in
-:doc:`antenna-trial-2`.
+:doc:`antenna-trial-2`, whose whole build :doc:`rc-2` stopped at the top's first ECO round.
