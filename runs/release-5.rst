@@ -28,8 +28,9 @@ Verdicts
 
 Every figure equals rc-1's, and ``make digests`` gave the same 28 lines as rc-1's list, from synthesis
 to the final GDS (time stamps cleared) and the timing views at both levels
-(``runs/release-5_digests.txt``). The build therefore repeated across two sessions, two hosts and
-three build folders.
+(``runs/release-5_digests.txt``). The development build of the same commit, at another path on cores
+8 to 11, gave the same lines too. The build therefore repeated across two sessions, two hosts and four
+build folders.
 
 Project checks
 --------------
@@ -111,6 +112,7 @@ Not run
 -------
 
 - The kit's extra DRC rules were not run by this release run (the sign-off command leaves them out of
-  a release of over 10,000 cells). ``make full-deck`` was started on the development build's top GDS
-  of the same commit.
+  a release of over 10,000 cells). ``make full-deck`` was started at 17:09 on the development build's
+  top GDS, whose digest equals this run's, and had not finished when this record was written. It needs
+  about 4 hours (full-deck-1), so it has no result for release 1.1.
 - The integration notes and the README take their figures from this run.
