@@ -73,9 +73,10 @@ current density, the views' supply pins and clock tree paths, and the stricter a
 
 The stricter deck reads 203.5 on Metal2 at two gate shapes inside ``u_phase_memory`` at (377.4,
 747.0 to 749.6) um of the partition, which the top's GDS holds as well. Their net joins the memory's
-``A_REN`` and ``A_MEN`` and runs 180 um on Metal2 from its driver, under the 300 um at which this
-flow puts a diode at a memory pin before global routing. It stays listed in release 1.1. The flow
-after it (d18fd59) puts the diode from 150 um, which clears it (antenna-trial-2).
+``A_REN`` and ``A_MEN`` (``u_phase_memory/u_sram/net12060``) and runs 180 um on Metal2 from its
+driver, under the 300 um at which this flow puts a diode at a memory pin before global routing. It
+stays listed in release 1.1. A diode from 150 um clears it in the partition (antenna-trial-2), but the
+top did not build with that partition (rc-2).
 
 Against 1.0
 -----------
