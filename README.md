@@ -79,11 +79,11 @@ Open:
   `u_phase_memory/u_sram/net12060`, on the memory's `A_REN` and `A_MEN`, runs 180 um on Metal2 from its
   driver, under the 300 um from which 1.1's flow puts a diode at a memory pin before global routing, and
   the antenna round's diodes landed too far away to be joined on Metal2. With that distance at 150 um
-  the partition reads no gate over 200 (antenna-trial-2, [runs/antenna-trial-2.rst](runs/antenna-
-  trial-2.rst)), but the whole build of that change (rc-2, [runs/rc-2.rst](runs/rc-2.rst)) stopped in
-  the top's first ECO round on routing congestion, after the new partition view left the top with -0.17
-  ns setup and -0.24 ns hold after global routing. The change was taken back (4f0d7c8), and main builds
-  release 1.1's flow.
+  the partition reads no gate over 200 (antenna-trial-2,
+  [runs/antenna-trial-2.rst](runs/antenna-trial-2.rst)), but the whole build of that change (rc-2,
+  [runs/rc-2.rst](runs/rc-2.rst)) stopped in the top's first ECO round on routing congestion, after the
+  new partition view left the top with -0.17 ns setup and -0.24 ns hold after global routing. The change
+  was taken back (4f0d7c8), and main builds release 1.1's flow.
 - Against 1.0 the top lost setup (+0.093 against +0.180 ns) and hold (+0.026 against +0.058 ns), the flat
   run's hold at the fast corner is +0.009 ns inside the top, and current density rose to 0.84 of the limit
   at the top (0.64 in the partition). [runs/release-5.rst](runs/release-5.rst) shows where: a late tail of
