@@ -47,7 +47,7 @@ The partition's new view changed the top from its placement on. After global rou
 -0.24 ns on ``u_buffer_control/write_data[43]``, because more delay there would break setup
 (``RSZ-0062``, ``RSZ-0064``). The ECO round then put in the hold buffers and diodes that it needed, and
 incremental global routing did not fit them. The congestion map was not read, and no remedy was
-tried in this session.
+tried before this record was written.
 
 Since ``make`` no longer built the top, 4f0d7c8 put the threshold back at 300 um, so main builds the
 flow of release 1.1. The partition's 203.5 stays open, and the top's hold and setup on the frame-buffer

@@ -29,7 +29,7 @@ Verdicts
 Every figure equals rc-1's, and ``make digests`` gave the same 28 lines as rc-1's list, from synthesis
 to the final GDS (time stamps cleared) and the timing views at both levels
 (``runs/release-5_digests.txt``). The development build of the same commit, at another path on cores
-8 to 11, gave the same lines too. The build therefore repeated across two sessions, two hosts and four
+8 to 11, gave the same lines too. The build therefore repeated across two days, two hosts and four
 build folders.
 
 Project checks
