@@ -358,7 +358,8 @@ Start-up
      - Use
    * - ``ID``
      - 0x3800
-     - 0x4F54_010E at R = 14, read without ``apb_pslverr`` once the core is out of reset
+     - 0x4F54_020E at R = 14 on release 1.2 (0x4F54_010E on 1.1), read without ``apb_pslverr`` once the core
+       is out of reset
    * - ``CTRL``
      - 0x3804
      - bit 0 ``FRAME_ENABLE``

@@ -5,7 +5,8 @@ Opah-TRK takes four lanes of channelizer samples on its west edge, sends four la
 synthesizer from the notch, and streams results on a valid/ready port on its south edge. You configure it and
 reach every per-tone memory word through an APB slave. Each of the four ``tone_engine`` partitions has the
 same ports toward the top logic. The function and the arithmetic behind these ports are given in the
-specification. Cycle numbers below use R = ``ROTATIONS`` (14 in the design).
+specification. Cycle numbers below use R = ``ROTATIONS`` (14 in the design). This document describes release
+1.2, which differs from release 1.1 only in three top registers (see APB address map).
 
 Top ports
 ---------
@@ -323,8 +324,8 @@ partition.
    * - 0x3800
      - ``ID``
      - read
-     - 0x4F54_0100 + R (0x4F54_010E)
-     - ``ROTATIONS`` in bits 7:0
+     - 0x4F54_0200 + R (0x4F54_020E)
+     - revision 0x02 in bits 15:8, ``ROTATIONS`` in bits 7:0
    * - 0x3804
      - ``CTRL``
      - read, write
@@ -337,9 +338,9 @@ partition.
      - frame period in ``clk`` cycles, 1,024 to 65,535 in bits 15:0
    * - 0x380C
      - ``FRAMES_DROPPED``
-     - read
+     - read, clear on write
      - 0
-     - frames dropped for want of an empty buffer, 16 bits, saturating
+     - frames dropped for want of an empty buffer, 16 bits, saturating. A write of any data clears it.
    * - 0x3810
      - ``FRAMES_SENT``
      - read
@@ -347,15 +348,26 @@ partition.
      - frames whose last word was transferred, 32 bits, wrapping
    * - 0x3814
      - ``SLOT_ERRORS``
-     - read
+     - read, clear on write
      - 0
-     - slot order breaks of lane k in bits 8k+7:8k, 8 bits each, saturating
+     - slot order breaks of lane k in bits 8k+7:8k, 8 bits each, saturating. A write of any data clears all
+       four lanes.
    * - 0x3818
      - ``MBIST_STATUS``
      - read
      - 0
      - bit 31 done, bit 30 fail, bits 3:0 frame buffer banks 0 to 3, bits 4k+7:4k+4 partition k's NCO phase,
        tone word, loop state and circle fit macros
+
+A write to ``FRAMES_DROPPED`` or ``SLOT_ERRORS`` ends without ``apb_pslverr`` and clears the counter in the one
+``clk`` cycle in which the bridge presents the access to the top registers. That cycle lies after the access
+phase starts and before ``apb_pready`` rises. A count made in a ``clk`` cycle that ends before the access phase
+starts is therefore cleared, and one made after the access has ended is kept. A count made while the access is
+in progress may or may not be kept.
+
+Parts of release 1.1 read revision 0x01 in ``ID`` (0x4F54_010E at R = 14). On them a write to
+``FRAMES_DROPPED`` or ``SLOT_ERRORS`` ends with ``apb_pslverr`` and changes nothing, and only a core reset
+returns the counters to 0. Read the revision before you rely on the clear.
 
 Partition map
 -------------
@@ -444,7 +456,8 @@ region 4 of the tone.
      - R
      - ``ROTATIONS`` in bits 7:0
 
-Unused register bits are ignored on a write and read as 0.
+Unused register bits are ignored on a write and read as 0. ``REPEAT_DROPS`` and ``TIMEOUTS`` are unchanged
+in release 1.2 and have no clear on write. Only a core reset returns them to 0.
 
 Error answers
 -------------
@@ -452,7 +465,7 @@ Error answers
 These accesses end with ``apb_pslverr`` (and, inside a partition, ``cfg_error``) and change nothing:
 
 * region 14 of lanes 1 to 3, and indices 7 to 255 of the top's block (0x381C to 0x3BFC)
-* a write to ``ID``, ``FRAMES_DROPPED``, ``FRAMES_SENT``, ``SLOT_ERRORS`` or ``MBIST_STATUS``
+* a write to ``ID``, ``FRAMES_SENT`` or ``MBIST_STATUS``
 * a write to ``FRAME_LENGTH`` outside 1,024 to 65,535 (bits 31:16 must be 0)
 * regions 5 to 13 of any lane, and indices 8 to 255 of region 15
 * a write to ``REPEAT_DROPS``, ``TIMEOUTS`` or ``INFO``
@@ -500,6 +513,13 @@ When requests meet
        same buffer. A ``frame_start`` that finds no EMPTY buffer drops the frame whole.
    * - ``frame_start`` and a buffer's last read in the same cycle
      - The buffer is still DRAINING in that cycle, so the frame does not get it.
+   * - A write to ``FRAMES_DROPPED`` and a dropped frame counted in the same cycle
+     - The clear wins. ``FRAMES_DROPPED`` reads 0 afterwards, and the frame is dropped whole but not counted.
+       A dropped frame is counted in the cycle in which its ``frame_start`` is high.
+   * - A write to ``SLOT_ERRORS`` and a slot order break counted in the same cycle
+     - The clear wins. All four lanes read 0 afterwards, and the break is not counted. A break between the
+       slots presented at the sample ports in cycles c - 1 and c is counted in cycle c + 2 and shows in the
+       count from cycle c + 3.
    * - BIST and functional use
      - While ``bist_en`` is high the functional memory enables are held low, so samples and host accesses
        neither read nor write any macro. Tone updates, reports and per-tone answers during BIST carry no

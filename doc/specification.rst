@@ -509,8 +509,8 @@ Ingress and tone merge
 
 Lane k of the sample ports feeds ``u_engine``\ k through one register at the west edge. The ingress compares
 each lane's ``smp_tone`` with its previous value plus one, modulo 256, and counts each break in
-``SLOT_ERRORS`` (8 bits a lane, saturating). Comparisons start between the first two slots taken after a
-core reset. The slot is passed on regardless.
+``SLOT_ERRORS`` (8 bits a lane, saturating), which you clear for all four lanes with a write. Comparisons
+start between the first two slots taken after a core reset. The slot is passed on regardless.
 
 The tone updates of lane k leave through one register near the lane's notch-edge pins, with the global index
 ``tone_index`` = {k, ``upd_tone``}.
@@ -541,7 +541,8 @@ DRAINING. In the rules below s is the cycle in which ``frame_start`` is high.
      - The frame takes it and it becomes FILLING. With both EMPTY the frame takes the one not filled last,
        and buffer 0 first after a core reset.
    * - ``frame_start`` with no buffer EMPTY in cycle s
-     - The frame is dropped whole, its reports are discarded, ``FRAMES_DROPPED`` + 1.
+     - The frame is dropped whole, its reports are discarded, ``FRAMES_DROPPED`` + 1 (saturating, cleared by
+       a write).
    * - a report reaches the top's report register (one cycle after the ``rpt_*`` pins) in cycles s + 1 to
        s + 320
      - It is written to the FILLING buffer and counted.
@@ -843,7 +844,7 @@ Verification
 The reference model comes first. ``python3 model/phase_error.py`` checks the phase error budget, and
 ``python3 -m pytest -q model/tests`` checks the model against its own rules: phase coherence with a
 synthesizer model under large retunes, missing samples, host word and fit writes, timeouts, reports, core
-reset, drain order and the stall allowance.
+reset, drain order, the stall allowance and the clear of the top's counters.
 
 One self-checking top-level testbench, written from this specification, tests the partitions where they
 stand and compares every tone update and result word with the model. Each run starts with a core reset and a
@@ -892,3 +893,21 @@ The RTL under ``rtl/`` is frozen from commit 2fca6d5, the last change that the f
 and sign-off called for (register arrays packed so that every register keeps its name through synthesis). A
 later RTL change needs a reason from a sign-off or flow report, a review finding or a failing test, which its
 commit message names, and it restarts both levels from synthesis.
+
+Release 1.2
+-----------
+
+Release 1.2 lets you clear ``FRAMES_DROPPED`` and ``SLOT_ERRORS`` with a write of any data, and ``ID`` reads
+revision 0x02 in bits 15:8 (0x4F54_020E at R = 14). Both counters saturate, and in release 1.1 only a core
+reset returned them to 0. With ``res_ready`` held low at the shortest frame (1,024 cycles), frames drop at
+117,188 a second, so ``FRAMES_DROPPED`` reaches 65,535 after 0.56 s. From then on you could not see whether
+frames still drop without resetting the core, which stops the tracking of all 1,024 tones. A lane's
+``SLOT_ERRORS`` sticks in the same way after 255 slot breaks. The access rules, the cycle of the clear and its
+outcome against a count in the same cycle are given in the interface document, under APB address map and When
+requests meet.
+
+The change is made in metal only on release 1.1's routed top, so parts built from 1.1's base layers can
+carry it. The register block decodes the two writes, and each clear resets its counter in the cycle of the
+access with priority over a count. ``rtl/`` and ``tb/`` stay release 1.1's, and the RTL change is a patch in
+``eco/`` that the build applies to a copy, so 1.2 does not restart synthesis. The partitions are not changed,
+so ``REPEAT_DROPS`` and ``TIMEOUTS`` keep release 1.1's behaviour. The reference model describes release 1.2.

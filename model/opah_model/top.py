@@ -11,7 +11,8 @@ FRAME_WORDS = LANES * TONES
 FRAME_LENGTH_MIN = 1024
 CLOSE_TIMEOUT = 320
 READS_IN_FLIGHT = 6
-ID_BASE = 0x4F54_0100
+REVISION = 0x02
+ID_BASE = 0x4F54_0000 | REVISION << 8
 
 TOP_REGION = 14
 REGISTER_ID = 0x3800
@@ -39,6 +40,7 @@ class TopTiming:
     first_read: int = 2
     read_latency: int = 4
     credit_return: int = 2
+    slot_check: int = 2
 
 
 @dataclass
@@ -89,7 +91,10 @@ class OpahTrk:
         self.frames_dropped = 0
         self.frames_sent = 0
         self.slot_errors = [0] * LANES
+        self.slot_breaks = deque()
         self.last_tone = [None] * LANES
+        self.clear_frames_dropped_cycle = None
+        self.clear_slot_errors_cycle = None
         self.frame_buffer = None
         self.frame_start_cycle = None
         self.fill_order = []
@@ -102,7 +107,11 @@ class OpahTrk:
 
     # host access
     def apb(self, write, paddr, wdata=0):
-        """Start an APB access in the current cycle and return a handle that is filled in when it ends."""
+        """Start an APB access in the current cycle and return a handle that is filled in when it ends.
+
+        A top register access is performed at once, in the current cycle, and a write that clears a counter
+        wins over a count in the same cycle.
+        """
         lane = (paddr >> 14) & 3
         address = (paddr >> 2) & 0xFFF
         access = HostAccess(lane, bool(write), address, arith.unsigned(wdata, 32))
@@ -123,6 +132,12 @@ class OpahTrk:
                 self.frame_enable = access.wdata & 1
             elif paddr == REGISTER_FRAME_LENGTH and FRAME_LENGTH_MIN <= access.wdata < 1 << 16:
                 self.frame_length = access.wdata
+            elif paddr == REGISTER_FRAMES_DROPPED:
+                self.frames_dropped = 0
+                self.clear_frames_dropped_cycle = self.cycle
+            elif paddr == REGISTER_SLOT_ERRORS:
+                self.slot_errors = [0] * LANES
+                self.clear_slot_errors_cycle = self.cycle
             else:
                 access.error = True
             return
@@ -182,13 +197,21 @@ class OpahTrk:
         for lane, (valid, i_sample, q_sample, tone) in enumerate(lanes):
             previous = self.last_tone[lane]
             if previous is not None and tone != (previous + 1) % TONES:
-                self.slot_errors[lane] = saturate(self.slot_errors[lane] + 1, 8)
+                self.slot_breaks.append((t + timing.slot_check, lane))
             self.last_tone[lane] = tone
             engine = self.engines[lane]
             engine.check_timeout(partition_cycle)
             engine.slot(partition_cycle, valid, i_sample, q_sample, tone)
             for event in engine.take_events():
                 self.pending.append((lane, event))
+
+        # count slot breaks
+        # A break is counted two cycles after its slot, behind the ingress and check registers, and a
+        # clear in that cycle wins.
+        while self.slot_breaks and self.slot_breaks[0][0] <= t:
+            _, lane = self.slot_breaks.popleft()
+            if self.clear_slot_errors_cycle != t:
+                self.slot_errors[lane] = saturate(self.slot_errors[lane] + 1, 8)
 
         # partition outputs
         updates = []
@@ -228,7 +251,9 @@ class OpahTrk:
     def _start_frame(self, t):
         empty = [buffer for buffer in self.buffers if buffer.state == EMPTY]
         if not empty:
-            self.frames_dropped = saturate(self.frames_dropped + 1, 16)
+            # a clear in this cycle wins
+            if self.clear_frames_dropped_cycle != t:
+                self.frames_dropped = saturate(self.frames_dropped + 1, 16)
             self.frame_buffer = None
             return
         buffer = empty[0]

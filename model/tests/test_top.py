@@ -86,7 +86,12 @@ def test_stall_allowance_is_cumulative():
 
 def test_registers_and_errors():
     top = OpahTrk()
-    assert read(top, REGISTER_ID) == 0x4F54_0100 | arith.ROTATIONS_DEFAULT
+    assert read(top, REGISTER_ID) == 0x4F54_0200 | arith.ROTATIONS_DEFAULT
+    assert read(top, REGISTER_ID) == 0x4F54_020E
+    for register in (REGISTER_ID, REGISTER_FRAMES_SENT, REGISTER_MBIST_STATUS):
+        assert top.apb(True, register, 0).error
+    for register in (REGISTER_FRAMES_DROPPED, REGISTER_SLOT_ERRORS):
+        assert not top.apb(True, register, 0xFFFF_FFFF).error
     assert top.apb(True, REGISTER_FRAME_LENGTH, 1023).error
     assert read(top, REGISTER_FRAME_LENGTH) == 1024
     assert not top.apb(True, REGISTER_FRAME_LENGTH, 2000).error
@@ -107,6 +112,117 @@ def test_slot_errors_counted_per_lane():
     slot_errors = read(top, REGISTER_SLOT_ERRORS)
     assert slot_errors & 0xFF == 0
     assert (slot_errors >> 8) & 0xFF > 0
+
+
+def step_lanes(top, skip_lane=None, skip_from=None, ready=True):
+    tones = []
+    for lane in range(4):
+        tone = top.cycle % TONES
+        if lane == skip_lane and top.cycle >= skip_from:
+            tone = (tone + 1) % TONES
+        tones.append((False, 0, 0, tone))
+    top.step(tones, ready)
+
+
+def run_to(top, cycle, **kwargs):
+    while top.cycle < cycle:
+        step_lanes(top, **kwargs)
+
+
+def first_drop_cycle():
+    top = OpahTrk()
+    enable_frames(top)
+    while read(top, REGISTER_FRAMES_DROPPED) == 0:
+        step_lanes(top, ready=False)
+    return top.cycle - 1
+
+
+def test_frames_dropped_cleared_by_write():
+    top = OpahTrk()
+    enable_frames(top)
+    run_to(top, 5 * 1024, ready=False)
+    dropped = read(top, REGISTER_FRAMES_DROPPED)
+    print(f"{dropped} frames dropped with res_ready low")
+    assert dropped == 3
+
+    write = top.apb(True, REGISTER_FRAMES_DROPPED, 0x1234)
+    assert write.done and not write.error
+    assert read(top, REGISTER_FRAMES_DROPPED) == 0
+    run_to(top, 7 * 1024, ready=False)
+    assert read(top, REGISTER_FRAMES_DROPPED) == 2
+
+    # start from saturation
+    top.frames_dropped = 0xFFFF
+    run_to(top, 8 * 1024, ready=False)
+    assert read(top, REGISTER_FRAMES_DROPPED) == 0xFFFF
+    top.apb(True, REGISTER_FRAMES_DROPPED, 0)
+    assert read(top, REGISTER_FRAMES_DROPPED) == 0
+
+
+def test_frames_dropped_clear_wins_in_same_cycle():
+    drop = first_drop_cycle()
+    print(f"first frame dropped in cycle {drop}")
+    expected = {drop - 1: 1, drop: 0, drop + 1: 0}
+    for clear, count in expected.items():
+        top = OpahTrk()
+        enable_frames(top)
+        run_to(top, clear, ready=False)
+        top.apb(True, REGISTER_FRAMES_DROPPED, 0)
+        run_to(top, drop + 2, ready=False)
+        dropped = read(top, REGISTER_FRAMES_DROPPED)
+        print(f"clear in cycle {clear}: FRAMES_DROPPED {dropped}")
+        assert dropped == count
+
+        # check the frame is still dropped whole
+        assert top.frame_buffer is None
+
+
+def broken_slots(top, cycles):
+    for _ in range(cycles):
+        cycle = top.cycle
+        tones = [cycle % TONES, (cycle * 2) % TONES, cycle % TONES, cycle % 7]
+        top.step([(False, 0, 0, tone) for tone in tones])
+
+
+def test_slot_errors_cleared_by_write():
+    top = OpahTrk()
+    broken_slots(top, 400)
+    slot_errors = read(top, REGISTER_SLOT_ERRORS)
+    print(f"SLOT_ERRORS 0x{slot_errors:08X} after 400 cycles")
+    assert slot_errors == 56 << 24 | 0xFF << 8
+
+    write = top.apb(True, REGISTER_SLOT_ERRORS, 0x5A5A_5A5A)
+    assert write.done and not write.error
+    assert read(top, REGISTER_SLOT_ERRORS) == 0
+
+    # check counting restarts with the slots from cycle 399 on
+    broken_slots(top, 10)
+    slot_errors = read(top, REGISTER_SLOT_ERRORS)
+    print(f"SLOT_ERRORS 0x{slot_errors:08X} ten cycles after the clear")
+    assert slot_errors == 2 << 24 | 9 << 8
+
+
+def test_slot_errors_clear_wins_in_same_cycle():
+    lane = 2
+    skip = 600
+    counted = skip + 2
+
+    # check the break is counted two cycles after its slot
+    top = OpahTrk()
+    run_to(top, counted, skip_lane=lane, skip_from=skip)
+    assert read(top, REGISTER_SLOT_ERRORS) == 0
+    step_lanes(top, skip_lane=lane, skip_from=skip)
+    assert read(top, REGISTER_SLOT_ERRORS) == 1 << 8 * lane
+
+    expected = {counted - 1: 1, counted: 0, counted + 1: 0}
+    for clear, count in expected.items():
+        top = OpahTrk()
+        run_to(top, clear, skip_lane=lane, skip_from=skip)
+        top.apb(True, REGISTER_SLOT_ERRORS, 0)
+        run_to(top, counted + 20, skip_lane=lane, skip_from=skip)
+        slot_errors = read(top, REGISTER_SLOT_ERRORS)
+        print(f"clear in cycle {clear}, break counted in cycle {counted}: SLOT_ERRORS 0x{slot_errors:08X}")
+        assert slot_errors == count << 8 * lane
 
 
 def test_bist_leaves_memories_zero():
