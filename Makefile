@@ -91,6 +91,86 @@ $(PARTITION_VIEW): build/tone_engine/$(PARTITION_STAGE).odb
 	python3 scripts/check_liberty_supplies.py build/tone_engine/tone_engine_{slow,typ,fast}.lib
 opah_trk-synth: tone_engine-abstract
 
+# Release 1.2: a metal-only ECO on 1.1's routed top. rtl/ and tb/ stay 1.1's; eco/rtl.patch and
+# eco/tb.patch make 1.2's RTL and testbench in a copy (build/opah_trk_eco/src), which the ECO's
+# synthesis, sign-off configuration and checks read.
+ECO_DIR = build/opah_trk_eco
+ECO_SRC = $(ECO_DIR)/src
+.PHONY: eco-src
+eco-src:
+	rm -rf $(ECO_SRC); mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in eco/rtl.patch $(wildcard eco/tb.patch); do \
+	  (cd $(ECO_SRC) && patch -p1 --no-backup-if-mismatch -s) < $$patch || { echo "eco-src: $$patch does not apply"; exit 1; }; \
+	done
+
+# ORFS run for the ECO's own build folder
+orfs_eco = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/opah_trk/setup.mk WORK_HOME=$(PROJECT_ROOT)/$(ECO_DIR) \
+	PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(THREADS) $(1)
+ECO_RESULTS = $(ECO_DIR)/results/ihp-sg13g2/opah_trk/base
+BASE_RESULTS = $(call eco_results,opah_trk)
+
+# Synthesize 1.2's RTL with 1.1's script, in the order in which 1.1's flow lists the files
+.PHONY: opah_trk_eco-synth
+opah_trk_eco-synth: eco-src tone_engine-abstract
+	files=$$(cd $(ECO_SRC)/rtl && LC_ALL=C ls -1 lib/*.sv && LC_ALL=C ls -1 top/*.sv); \
+	$(call orfs_eco,VERILOG_FILES="$$(for file in $$files; do printf '%s ' $(PROJECT_ROOT)/$(ECO_SRC)/rtl/$$file; done)" synth)
+	ln -sf results/ihp-sg13g2/opah_trk/base/1_2_yosys.v $(ECO_DIR)/synth.v
+
+# Hold the rebuilt 1.1 to release 1.1's digests before the ECO takes its top
+# ECO_BASE_BUILD names another build folder to compare, and ECO_BASE_DIGESTS another list.
+ECO_BASE_BUILD ?= build
+ECO_BASE_DIGESTS ?= runs/release-5_digests.txt
+.PHONY: eco-base-check
+eco-base-check:
+	mkdir -p $(ECO_DIR)
+	scripts/stage_digests.sh $(ECO_BASE_BUILD) > $(ECO_DIR)/base_digests.txt || true
+	if ! diff <(grep -v -e '^#' -e '^stage digests of' $(ECO_BASE_DIGESTS)) <(grep -v '^stage digests of' $(ECO_DIR)/base_digests.txt) \
+	    > $(ECO_DIR)/base_digests.diff; then \
+	  cat $(ECO_DIR)/base_digests.diff; \
+	  echo "eco-base-check: $(ECO_BASE_BUILD) differs from $(ECO_BASE_DIGESTS), so the ECO stops"; exit 1; \
+	fi
+	echo "eco-base-check: $(ECO_BASE_BUILD) equals $(ECO_BASE_DIGESTS)"
+
+# Patch 1.1's routed top with spare and tie cells, route the changed nets alone around every
+# other wire, and finish the database as a flow stage of the ECO's own folder
+# The changed nets keep 1.0 um clear of the long runs of every setup path within 0.5 ns at the
+# slow corner in 1.1's top, which hold the read path to the bridge's response among the registers
+# that the patch taps
+ECO_GUARD_SLACK = 0.5
+ECO_GUARD_UM = 1.0
+# The router stops after 12 passes: its last markers lie against the held nets' special wiring, and
+# sign-off's routing and drc checks judge the final database. Nets named in ECO_RELEASED_NETS are
+# routed again with the changed nets.
+ECO_ROUTE_ITERATIONS = 12
+ECO_RELEASED_NETS =
+.PHONY: opah_trk_eco-route opah_trk_eco
+opah_trk_eco-route: eco-base-check
+	mkdir -p $(ECO_RESULTS)
+	ECO_BASE_ODB=build/opah_trk/final.odb ECO_CHANGED_NETS=$(ECO_DIR)/changed_nets.txt \
+	  ECO_PATCHED_ODB=$(ECO_DIR)/patched.odb ECO_PATCHED_DEF=$(ECO_DIR)/patched.def \
+	  taskset -c $(CPUS) openroad -no_init -exit eco/opah_trk_eco.tcl > $(ECO_DIR)/patch.log 2>&1 || { tail -5 $(ECO_DIR)/patch.log; exit 1; }
+	$(call views,opah_trk); ECO_BASE_ODB=build/opah_trk/final.odb ECO_BASE_SPEF=$(BASE_RESULTS)/6_final.spef \
+	  ECO_BASE_SDC=$(BASE_RESULTS)/6_final.sdc ECO_GUARD_SLACK=$(ECO_GUARD_SLACK) ECO_GUARDED_NETS=$(ECO_DIR)/guarded_nets.txt \
+	  taskset -c $(CPUS) openroad -no_init -threads $(THREADS) -exit eco/guarded_nets.tcl > $(ECO_DIR)/guarded_nets.log 2>&1 \
+	  || { tail -5 $(ECO_DIR)/guarded_nets.log; exit 1; }
+	tail -1 $(ECO_DIR)/guarded_nets.log
+	eval "$$(make --no-print-directory -s -f flow/opah_trk/setup.mk -f eco/views.mk PROJECT_ROOT=$(PROJECT_ROOT) \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 print-lefs)"; \
+	  ECO_CHANGED_NETS=$(ECO_DIR)/changed_nets.txt ECO_PATCHED_DEF=$(ECO_DIR)/patched.def ECO_PATCHED_ODB=$(ECO_DIR)/patched.odb \
+	  ECO_OUT=$(ECO_DIR)/routed.odb ECO_DRC_REPORT=$(ECO_DIR)/route_drc.rpt ECO_THREADS=$(THREADS) \
+	  ECO_GUARDED_NETS=$(ECO_DIR)/guarded_nets.txt ECO_GUARD_UM=$(ECO_GUARD_UM) \
+	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_RELEASED_NETS="$(ECO_RELEASED_NETS)" \
+	  taskset -c $(CPUS) openroad -python -exit eco/route_changed.py > $(ECO_DIR)/route.log 2>&1 || { tail -5 $(ECO_DIR)/route.log; exit 1; }
+	cp $(ECO_DIR)/routed.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(BASE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(call orfs_eco,do-6_report do-6_final.sdc do-gds)
+	ln -sf results/ihp-sg13g2/opah_trk/base/6_final.odb $(ECO_DIR)/final.odb
+	ln -sf results/ihp-sg13g2/opah_trk/base/6_final.gds $(ECO_DIR)/final.gds
+opah_trk_eco: opah_trk_eco-synth opah_trk_eco-route
+
 # Tests of every landing: model, testbench, mutants, partition placement and early sign-off
 ci:
 	scripts/ci.sh
@@ -179,25 +259,28 @@ TOP_VIEW = build/opah_trk/opah_trk_slow.lib
 # Hand-off views of each finished block: layout, abstract, timing views one corner a session,
 # netlist with the diode cells that its SPEF names, parasitics, and the constraints of each
 # sign-off mode, each from the database that final.odb names. The top's abstract must keep
-# the notch free.
+# the notch free. The views are release 1.2's: the partition's and the ECO's top.
+HANDOFF_LEVELS = tone_engine:build/tone_engine opah_trk:$(ECO_DIR)
 .PHONY: handoff handoff-readback
-handoff: opah_trk-closed $(TOP_VIEW)
-	for block in $(BLOCKS); do \
-	  test -e build/$$block/final.odb || { echo "handoff: build/$$block/final.odb missing"; exit 1; }; \
-	  results=$$(dirname $$(readlink -f build/$$block/final.odb)); \
+handoff: opah_trk-closed $(TOP_VIEW) opah_trk_eco $(ECO_VIEW)
+	for level in $(HANDOFF_LEVELS); do \
+	  block=$${level%%:*}; dir=$${level#*:}; \
+	  test -e $$dir/final.odb || { echo "handoff: $$dir/final.odb missing"; exit 1; }; \
+	  results=$$(dirname $$(readlink -f $$dir/final.odb)); \
 	  out=build/handoff/$$block; rm -rf $$out; mkdir -p $$out; \
 	  for file in 6_final.gds 6_final.spef; do \
 	    test -s $$results/$$file || { echo "handoff: $$results/$$file missing"; exit 1; }; \
 	    cp $$results/$$file $$out/$$block.$${file##*.}; \
 	  done; \
 	  NETLIST_ODB=$$results/6_final.odb NETLIST_OUT=$$out/$$block.v taskset -c $(CPUS) \
-	    openroad -no_init -exit flow/handoff_netlist.tcl > build/$$block/handoff_netlist.log 2>&1 || exit 1; \
+	    openroad -no_init -exit flow/handoff_netlist.tcl > $$dir/handoff_netlist.log 2>&1 || exit 1; \
 	done
-	for block in $(BLOCKS); do \
-	  cp build/$$block/$$block.lef build/$$block/$${block}_{slow,typ,fast}.lib build/handoff/$$block/; \
-	  MODE_SDC_THREADS=$(THREADS) taskset -c $(CPUS) scripts/mode_sdc.sh $$block build/$$block/final.odb build/handoff/$$block || exit 1; \
+	for level in $(HANDOFF_LEVELS); do \
+	  block=$${level%%:*}; dir=$${level#*:}; \
+	  cp $$dir/$$block.lef $$dir/$${block}_{slow,typ,fast}.lib build/handoff/$$block/; \
+	  MODE_SDC_THREADS=$(THREADS) MODE_SDC_LOGS=$$dir taskset -c $(CPUS) scripts/mode_sdc.sh $$block $$dir/final.odb build/handoff/$$block || exit 1; \
 	done
-	python3 scripts/check_notch_lef.py build/handoff/opah_trk/opah_trk.lef $$(dirname $$(readlink -f build/opah_trk/final.odb))/6_final.def
+	python3 scripts/check_notch_lef.py build/handoff/opah_trk/opah_trk.lef $$(dirname $$(readlink -f $(ECO_DIR)/final.odb))/6_final.def
 	ls -l build/handoff/*
 
 # Read every hand-off view back in OpenROAD (HANDOFF_DIR, by default build/handoff)
@@ -224,30 +307,40 @@ pictures:
 # Timing views of the finished top, one corner a session with sign-off's parasitics of the corner,
 # for the chip that instantiates it, and its abstract with the notch cut out of the one that
 # write_abstract_lef obstructs whole
-$(TOP_VIEW): build/opah_trk/final.odb
+define top_views
 	eval "$$(make --no-print-directory -s -f flow/opah_trk/setup.mk -f flow/views.mk PROJECT_ROOT=$(PROJECT_ROOT) print-abstract)"; \
 	odb=$$(readlink -f $<); \
-	$(call view_parasitics,opah_trk) \
+	$(call view_parasitics,$(2)) \
 	for corner in fast typ slow; do \
-	  ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$$odb ABSTRACT_SPEF=$$(ls build/views/opah_trk/parasitics/$${corner}_*.spef) \
-	    ABSTRACT_DIR=build/opah_trk taskset -c $(CPUS) openroad -no_init -threads $(THREADS) -exit flow/abstract.tcl \
-	    > build/opah_trk/abstract_$$corner.log 2>&1 || { grep -E "^liberty_view|^Error" build/opah_trk/abstract_$$corner.log; exit 1; }; \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$$odb ABSTRACT_SPEF=$$(ls build/views/$(2)/parasitics/$${corner}_*.spef) \
+	    ABSTRACT_DIR=$(1) taskset -c $(CPUS) openroad -no_init -threads $(THREADS) -exit flow/abstract.tcl \
+	    > $(1)/abstract_$$corner.log 2>&1 || { grep -E "^liberty_view|^Error" $(1)/abstract_$$corner.log; exit 1; }; \
 	done; \
-	python3 scripts/check_liberty_supplies.py build/opah_trk/opah_trk_{slow,typ,fast}.lib || exit 1; \
-	mv build/opah_trk/opah_trk.lef build/opah_trk/opah_trk_bloated.lef; \
-	NOTCH_ODB=$$odb NOTCH_ABSTRACT=build/opah_trk/opah_trk_bloated.lef NOTCH_LEF=build/opah_trk/opah_trk.lef \
-	  taskset -c $(CPUS) openroad -no_init -exit flow/notch_lef.tcl > build/opah_trk/notch_lef.log 2>&1
+	python3 scripts/check_liberty_supplies.py $(1)/opah_trk_{slow,typ,fast}.lib || exit 1; \
+	mv $(1)/opah_trk.lef $(1)/opah_trk_bloated.lef; \
+	NOTCH_ODB=$$odb NOTCH_ABSTRACT=$(1)/opah_trk_bloated.lef NOTCH_LEF=$(1)/opah_trk.lef \
+	  taskset -c $(CPUS) openroad -no_init -exit flow/notch_lef.tcl > $(1)/notch_lef.log 2>&1
+endef
+$(TOP_VIEW): build/opah_trk/final.odb
+	$(call top_views,build/opah_trk,opah_trk)
+
+# The same views of 1.2's top, from the ECO's database and its own sign-off configuration
+ECO_VIEW = $(ECO_DIR)/opah_trk_slow.lib
+$(ECO_VIEW): $(ECO_DIR)/final.odb
+	$(call top_views,$(ECO_DIR),opah_trk_eco)
 
 # Release: both levels from a clean checkout to GDS with their ECO rounds and hand-off views,
-# the sign-off command at each level, then the project's own checks on the final databases.
-# Every step runs, and the target fails if any of them failed. The partition's sign-off runs
-# beside the top's build, and must end before the top's starts, whose levels check reads it.
-# The checks that read only the built files run beside the top's sign-off, each chain on one
-# thread or THREADS; current density and the views' clock tree paths read sign-off's folders and
-# run last. Each background step writes build/logs/signoff-STEP.log. SIGNOFF_ARGS passes options
-# to the sign-off command (--release for a release run, -j N for its jobs).
+# 1.1's top again with its digests held to release 1.1's, then 1.2's metal-only ECO on it, the
+# sign-off command at the partition, 1.1's top and 1.2's top, and the project's own checks on
+# 1.2's final databases. Every step runs, and the target fails if any of them failed. The
+# partition's sign-off runs beside the tops' build, and must end before a top's starts, whose
+# levels check reads it. The checks that read only the built files run beside the tops' sign-off,
+# each chain on one thread or THREADS; current density and the views' clock tree paths read
+# sign-off's folders and run last. Each background step writes build/logs/signoff-STEP.log.
+# SIGNOFF_ARGS passes options to the sign-off command (--release for a release run, -j N for its jobs).
 SIGNOFF_ARGS ?=
-final_netlist = $$(dirname $$(readlink -f build/$(1)/final.odb))/6_final.v
+final_netlist = $$(dirname $$(readlink -f $(1)/final.odb))/6_final.v
+final_spef = $$(dirname $$(readlink -f $(1)/final.odb))/6_final.spef
 .PHONY: signoff signoff-checks signoff-layout-checks
 signoff:
 	mkdir -p build/logs; rm -f build/logs/signoff-*.log
@@ -260,6 +353,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-checks > build/logs/signoff-checks.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory signoff-layout-checks > build/logs/signoff-layout.log 2>&1 & layout=$$!; \
 	signoff run signoff/opah_trk.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/opah_trk_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory current-density || status=1; \
 	$(MAKE) --no-print-directory clock-tree-paths || status=1; \
 	wait $$checks || { echo "signoff: project checks failed, see build/logs/signoff-checks.log"; status=1; }; \
@@ -272,30 +366,41 @@ signoff:
 digests:
 	scripts/stage_digests.sh build
 
-# The kit's extra DRC rules on the top's release layout, a release step outside make signoff. The
-# configuration is the top's own with the extra rules on and patience 4, since they take over an
-# hour on this die.
-FULL_DECK = build/full_deck/opah_trk_full_deck.toml
+# The kit's extra DRC rules on a level's release layout, a release step outside make signoff.
+# FULL_DECK_LEVEL names the sign-off configuration (opah_trk_eco for 1.2's top, tone_engine for the
+# partition). The configuration is the level's own with the extra rules on and patience 4, since
+# they take over an hour on the top's die; each level has its own folder under build/full_deck.
+FULL_DECK_LEVEL ?= opah_trk_eco
+FULL_DECK = build/full_deck/$(FULL_DECK_LEVEL)_full_deck.toml
 .PHONY: full-deck
 full-deck:
 	mkdir -p $(dir $(FULL_DECK))
-	grep -q '^extra_rules = false$$' signoff/opah_trk.toml || { echo "full-deck: no deck setting in signoff/opah_trk.toml"; exit 1; }
-	{ echo "# Written by make full-deck from signoff/opah_trk.toml"; echo "patience = 4"; \
-	  sed 's/^extra_rules = false$$/extra_rules = true/' signoff/opah_trk.toml; } > $(FULL_DECK)
-	signoff run $(FULL_DECK) --only drc --out build/full_deck/run $(SIGNOFF_ARGS)
+	config=signoff/$(FULL_DECK_LEVEL).toml; \
+	{ echo "# Written by make full-deck from $$config"; echo "patience = 4"; \
+	  if grep -q '^extra_rules = false$$' $$config; then \
+	    sed 's/^extra_rules = false$$/extra_rules = true/' $$config; \
+	  elif grep -q '^\[decks\]' $$config; then \
+	    echo "full-deck: $$config has a [decks] table without extra_rules = false" >&2; exit 1; \
+	  else \
+	    cat $$config; printf '\n[decks]\nextra_rules = true\n'; \
+	  fi; } > $(FULL_DECK) || { rm -f $(FULL_DECK); exit 1; }
+	signoff validate $(FULL_DECK)
+	signoff run $(FULL_DECK) --only drc --out build/full_deck/$(FULL_DECK_LEVEL) $(SIGNOFF_ARGS)
 
 # The project's checks on the final netlists and databases, each run even if one before failed
 signoff-checks:
 	status=0; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory checks CHECK_TOP_NETLIST=$(call final_netlist,opah_trk) \
-	  CHECK_PARTITION_NETLIST=$(call final_netlist,tone_engine) \
-	  SCAN_PARTITION=build/tone_engine/final.odb SCAN_TOP=build/opah_trk/final.odb || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_DESIGN=designs/opah_trk_eco.json \
+	  CHECK_TOP_NETLIST=$(call final_netlist,$(ECO_DIR)) CHECK_PARTITION_NETLIST=$(call final_netlist,build/tone_engine) \
+	  SCAN_PARTITION=build/tone_engine/final.odb SCAN_TOP=$(ECO_DIR)/final.odb || status=1; \
 	echo "signoff-checks: exit $$status"; exit $$status
 signoff-layout-checks:
 	status=0; \
-	for check in strict-antenna macro-clocks flat-timing; do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
+	$(MAKE) --no-print-directory strict-antenna STRICT_LEVELS="tone_engine:build/tone_engine/final.gds opah_trk:$(ECO_DIR)/final.gds" || status=1; \
+	for check in macro-clocks flat-timing; do \
+	  TOP_NETLIST=$(call final_netlist,$(ECO_DIR)) TOP_SPEF=$(call final_spef,$(ECO_DIR)) \
+	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	echo "signoff-layout-checks: exit $$status"; exit $$status
 
@@ -312,6 +417,7 @@ clean:
 
 # Project checks beside the sign-off command: four-state and BIST fault runs on the RTL and
 # the netlists, and a scan shift through every chain of the stitched databases
+CHECK_DESIGN ?= designs/opah_trk.json
 CHECK_TOP_NETLIST ?= build/opah_trk/synth.v
 CHECK_PARTITION_NETLIST ?= build/tone_engine/synth.v
 SCAN_PARTITION ?= build/tone_engine/placed.odb
@@ -319,12 +425,12 @@ SCAN_TOP ?= build/opah_trk/placed.odb
 
 .PHONY: four-state bist-fault scan-shift checks
 four-state:
-	scripts/four_state.sh
-	scripts/four_state.sh $(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST)
+	CHECK_DESIGN=$(CHECK_DESIGN) scripts/four_state.sh
+	CHECK_DESIGN=$(CHECK_DESIGN) scripts/four_state.sh $(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST)
 
 bist-fault:
-	scripts/bist_fault.sh
-	scripts/bist_fault.sh $(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST)
+	CHECK_DESIGN=$(CHECK_DESIGN) scripts/bist_fault.sh
+	CHECK_DESIGN=$(CHECK_DESIGN) scripts/bist_fault.sh $(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST)
 
 scan-shift:
 	scripts/scan_shift.sh $(SCAN_PARTITION) $(SCAN_TOP)
@@ -344,7 +450,7 @@ macro-clocks:
 
 # Supply current density at 1.25 times the workload against 70% of the technology's DC limits at 125 C,
 # with IR-drop and current-density maps, from each level's sign-off ir folder
-CURRENT_LEVELS ?= $(BLOCKS)
+CURRENT_LEVELS ?= tone_engine opah_trk_eco
 CURRENT_RUN ?=
 
 .PHONY: current-density
@@ -355,15 +461,26 @@ current-density:
 
 # Clock tree paths of the timing views against the register clocks of both levels' sign-off runs,
 # each partition register at its clock pin's arrival in the top's view session plus its own clock
+# The ECO's top stands in build/opah_trk_eco, so its views and sign-off folder are linked under
+# the names that the check reads
 .PHONY: clock-tree-paths
 clock-tree-paths:
-	python3 scripts/check_clock_tree_paths.py --views build --signoff build/signoff
+	rm -rf build/clock_tree_paths; mkdir -p build/clock_tree_paths/views build/clock_tree_paths/signoff
+	ln -s ../../tone_engine build/clock_tree_paths/views/tone_engine
+	ln -s ../../opah_trk_eco build/clock_tree_paths/views/opah_trk
+	ln -s ../../signoff/tone_engine build/clock_tree_paths/signoff/tone_engine
+	ln -s ../../signoff/opah_trk_eco build/clock_tree_paths/signoff/opah_trk
+	python3 scripts/check_clock_tree_paths.py --views build/clock_tree_paths/views --signoff build/clock_tree_paths/signoff
 
 # Antenna ratios of each level's final GDS on a stricter copy of the kit's deck, which credits a
 # diode only on its own metal; a gate over 220 fails, and gates from 200 to 220 are listed
+STRICT_LEVELS ?= tone_engine:build/tone_engine/final.gds opah_trk:build/opah_trk/final.gds
 .PHONY: strict-antenna
 strict-antenna:
-	status=0; for level in $(BLOCKS); do taskset -c $(CPUS) scripts/strict_antenna.sh $$level || status=1; done; exit $$status
+	status=0; for entry in $(STRICT_LEVELS); do \
+	  gds=$${entry#*:}; STRICT_OUT=build/strict/$$(basename $$(dirname $$gds)) \
+	    taskset -c $(CPUS) scripts/strict_antenna.sh $${entry%%:*} $$gds || status=1; \
+	done; exit $$status
 
 # Drain of 1,000 consecutive shortest frames on the RTL with stalls that add up to the stall
 # allowance, outside CI (LONG_DRAIN_FRAMES frames, in build/checks/long_drain)
@@ -372,3 +489,11 @@ LONG_DRAIN_FRAMES ?= 1000
 .PHONY: long-drain
 long-drain:
 	LONG_DRAIN_JOBS=$(THREADS) taskset -c $(CPUS) scripts/long_drain.sh $(LONG_DRAIN_FRAMES)
+
+# Saturation of FRAMES_DROPPED by real drops of shortest frames on 1.2's RTL, then a clear, outside CI
+# (LONG_CLEAR_DROPS drops and 8 more, in build/checks/long_clear)
+LONG_CLEAR_DROPS ?= 65535
+
+.PHONY: long-clear
+long-clear: eco-src
+	LONG_CLEAR_JOBS=$(THREADS) taskset -c $(CPUS) scripts/long_clear.sh $(LONG_CLEAR_DROPS)

@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases through
 it. Every fault that was shown with a failing case is listed below with its fix and the test or run that
-covers it. A second review of the fixed plan added cases R1 to R6, and cases C1 and C2 came from the
-closure of the physical design. Bench runs are selected with ``+test=NAME`` on the top-level testbench,
+covers it. A second review of the fixed plan added cases R1 to R6, cases C1 and C2 came from the
+closure of the physical design, and cases E1 to E5 from the review of release 1.2's plan. Bench runs are selected with ``+test=NAME`` on the top-level testbench,
 and model tests are in ``model/tests``. Every bench run passes on the RTL and the final netlists in the
 sign-off runs signoff-te-7 and signoff-top-8 and in the release run release-2, and every model test in CI. Cycle figures are at R = 14.
 
@@ -169,3 +169,37 @@ sign-off runs signoff-te-7 and signoff-top-8 and in the release run release-2, a
        327.8 before the pin diodes. release-3 read the same. An antenna round after the ECO rounds, on
        trial in release-4, cleared those gates but left a moved net at 530 on the kit's rule, and is not
        part of ``make``.
+   * - E1
+     - The router of a metal-only change also moves neighbouring wires and clock trunks, which the
+       ``frozen`` check's clock-tree item does not see, and the counter's register path
+       ``frames_dropped[12]`` to ``frames_dropped[15]`` has +0.009 ns of hold in flat timing.
+     - high
+     - The ECO routes the changed nets in a scratch database in which every other net is special wiring,
+       and copies only their wiring into 1.1's database. The changed nets keep 1.0 um clear of the long
+       runs of the nets on setup paths within 0.5 ns.
+     - sign-off's ``frozen`` check and ``nets_rerouted`` goal on ``signoff/opah_trk_eco.toml``, flat
+       timing before and after (run eco-1)
+   * - E2
+     - A second build of the top's testbench would take CI past 20 minutes.
+     - medium
+     - The patched copy's bench takes 1.1's place in CI, and ``make signoff`` still runs 1.1's top.
+     - CI's time in run eco-1
+   * - E3
+     - The decode taps sit beside the top's worst setup path (``cfg_addr[2]`` to ``response_rdata[6]``).
+     - high
+     - The clear is decoded from the error logic's index terms, the access-and-write term and index 5,
+       none of which the paths to ``response_rdata[6]`` or ``[3]`` use, and the added load of each tapped
+       net is stated.
+     - ``eco/tap_loads.tcl`` and both paths read before and after (run eco-1)
+   * - E4
+     - One build folder for 1.1 and the ECO would mix their sign-off, digests and views.
+     - medium
+     - The ECO has its own folder, ``build/opah_trk_eco``, and its own sign-off configuration. make holds
+       the rebuilt 1.1 to release 1.1's digests before the ECO starts.
+     - ``make eco-base-check``, shown stopping on a build that differs (run eco-1)
+   * - E5
+     - A saturated ``FRAMES_DROPPED`` needs 67 million cycles, beyond the bench's time.
+     - medium
+     - The clear at saturation is tested in a separate RTL run, and ``SLOT_ERRORS`` saturation (255
+       breaks) in the bench.
+     - ``make long-clear`` and ``+test=slot_clear``

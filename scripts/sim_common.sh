@@ -20,9 +20,9 @@ require() {
   done
 }
 
-# List the top's RTL in compile order
+# List the top's RTL in compile order, from CHECK_DESIGN (1.2's design file for the ECO)
 rtl_files() {
-  python3 -c 'import json; print("\n".join(json.load(open("designs/opah_trk.json"))["files"]))'
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "${CHECK_DESIGN:-designs/opah_trk.json}"
 }
 
 # List the kit's functional macro models
