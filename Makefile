@@ -291,16 +291,17 @@ handoff-readback:
 # Figures of the integration notes from the final top, the hand-off views and the top's sign-off run
 .PHONY: integration-figures
 integration-figures:
-	python3 scripts/integration_figures.py --def $$(dirname $$(readlink -f build/opah_trk/final.odb))/6_final.def \
-	  --handoff $(HANDOFF_DIR) --signoff build/signoff/opah_trk | tee build/integration_figures.txt; \
+	python3 scripts/integration_figures.py --def $$(dirname $$(readlink -f $(ECO_DIR)/final.odb))/6_final.def \
+	  --handoff $(HANDOFF_DIR) --signoff build/signoff/opah_trk_eco | tee build/integration_figures.txt; \
 	exit $${PIPESTATUS[0]}
 
 # Pictures of each level's final GDS with the kit's layer colours (build/pictures/BLOCK_routed.png)
 .PHONY: pictures
 pictures:
 	mkdir -p build/pictures
-	for block in $(BLOCKS); do \
-	  klayout -zz -r scripts/layout_picture.py -rd gds=build/$$block/final.gds \
+	for level in $(HANDOFF_LEVELS); do \
+	  block=$${level%%:*}; \
+	  klayout -zz -r scripts/layout_picture.py -rd gds=$${level#*:}/final.gds \
 	    -rd out=build/pictures/$${block}_routed.png -rd width=900 || exit 1; \
 	done
 
