@@ -14,6 +14,13 @@ levels), and most of those were printed by ``make integration-figures`` on its b
 release-5 did not record names its own earlier run, most often release 1.0's run release-3, which repeated
 the first release run, release-2, to the last figure.
 
+Release 1.2 changes 25 nets of 1.1's top in metal and nothing else: the outline, the pins, the placement,
+the base layers, the clock tree and the supply grid are 1.1's. In its sign-off (run eco-1) the top's
+setup slack is +0.088 ns against 1.1's +0.093 ns, the hold slack is +0.027 ns, and flat timing's hold is
++0.011 ns against +0.009 ns. The register clocks of its views move by 1 ps at most, and the memory
+clocks, the current density and the IR drop read as given below. For you, the difference is in the
+registers (``ID``, ``FRAMES_DROPPED`` and ``SLOT_ERRORS``, see the interface document).
+
 Outline
 -------
 

@@ -1,8 +1,8 @@
 release-2: release 1.0, make signoff from a clean checkout of 5369ae8 with the release bars
 ============================================================================================
 
-``make signoff SIGNOFF_ARGS="--release -j 8" CPUS=7-10`` ran in a fresh clone of commit 5369ae8 (tagged
-``v1.0``) with an empty build folder, from 17:47 to 20:02 (2 hours 15 minutes), beside other runs of the
+``make signoff SIGNOFF_ARGS="--release -j 8" CPUS=7-10`` ran in a fresh clone of commit 5369ae8 (release
+1.0) with an empty build folder, from 17:47 to 20:02 (2 hours 15 minutes), beside other runs of the
 day on other cores. It built both levels from synthesis to GDS with their ECO rounds and hand-off views,
 ran the sign-off command with ``--release`` at each level on those databases (the partition's beside the
 top's build, the top's after it), and then the project's checks. ``make`` ended with exit 0. After it,

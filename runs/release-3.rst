@@ -1,8 +1,8 @@
 release-3: release 1.0 again, on a new host
 ===========================================
 
-``make signoff SIGNOFF_ARGS="--release -j 8" CPUS=4-7`` ran in a fresh clone of commit 5369ae8 (tag
-``v1.0``) with an empty build folder, from 20:13 to 22:23 (2 hours 10 minutes), on a host set up anew
+``make signoff SIGNOFF_ARGS="--release -j 8" CPUS=4-7`` ran in a fresh clone of commit 5369ae8 (release
+1.0) with an empty build folder, from 20:13 to 22:23 (2 hours 10 minutes), on a host set up anew
 (Debian 13.6, 15 cores; OpenROAD 26Q2, Yosys 0.69+post, KLayout 0.30.8, sign-off command 1.6d; the
 versions of release-2's host were not recorded). Beside it, on other cores, ``make`` built commit
 183d939, whose flow, RTL and constraints are those of 5369ae8, in the development build folder, and CI

@@ -1,8 +1,8 @@
 release-5: release 1.1
 ======================
 
-``make signoff SIGNOFF_ARGS="--release -j 8" CPUS=4-7`` ran in a fresh clone of commit d82376e (tag
-``v1.1``) at ``/var/cache/opah-trk/rel11/main`` with an empty build folder, from 14:33 to 17:39 (3 hours
+``make signoff SIGNOFF_ARGS="--release -j 8" CPUS=4-7`` ran in a fresh clone of commit d82376e (release
+1.1) at ``/var/cache/opah-trk/rel11/main`` with an empty build folder, from 14:33 to 17:39 (3 hours
 6 minutes), on a 15-core host with OpenROAD 26Q2, Yosys 0.69+post, KLayout 0.30.8 and sign-off command
 1.6d. Beside it, on other cores, the development checkout built the same commit
 (``make signoff SIGNOFF_ARGS="-j 4" CPUS=8-11``), and a clone of d18fd59 began the record run rc-2.

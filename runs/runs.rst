@@ -261,6 +261,16 @@ included.
      - not run
      - not run
      - 59%
+   * - eco-1
+     - opah_trk (1.2)
+     - 1.1's routed top (d82376e) with the ECO of 1150355
+     - GDS, 25 nets rerouted
+     - +0.088
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 59%
 
 The flow scripts of the placement and clock-tree runs up to top-cts-3 are the ones committed in c869af1,
 those of te-route-1 the ones committed in ff8930c, those of te-route-2 and top-cts-4 the ones of ffea1af,
@@ -270,7 +280,7 @@ top-route-4 the ones of 10be975, those of top-route-5 the ones of 4d0c6c1, and t
 top-route-6 the ones of 4648985 (the ECO round of cf659a4), both built by ``make`` in new build folders,
 those of top-route-7 the ones of cce1eda (trial 1) and a working copy of it (trial 2), and those of
 top-route-8 the ones of 65cf196, from top-route-6's clock-tree database, and those of spares-1 the ones of 44f07f2. The figures of top-route-3 and later are the flow's after the last ECO
-round. The records below explain the runs
+round, except eco-1's, which are sign-off's (its setup, hold and DRC) and the ECO router's global overflow. The records below explain the runs
 that decided something: :doc:`te-place-1`, :doc:`te-place-2`, :doc:`te-place-3`, :doc:`te-route-1`,
 :doc:`signoff-te-1`, :doc:`signoff-te-2`, :doc:`te-route-2`, :doc:`signoff-te-4`, :doc:`top-place-1`,
 :doc:`top-cts-2`, :doc:`top-cts-3`, :doc:`top-cts-4`, :doc:`top-route-1`, :doc:`signoff-top-1` and
@@ -280,7 +290,7 @@ signoff-top-4, :doc:`top-route-5`, which also holds signoff-top-5, :doc:`grid-tr
 also holds signoff-te-6 and signoff-te-7, and :doc:`top-route-6`, which also holds signoff-top-6 and
 signoff-top-7, :doc:`top-route-7`, which also holds signoff-top-9, and :doc:`top-route-8`, which also holds
 signoff-top-10 and signoff-top-11. The release runs from a clean checkout are :doc:`release-1` (commit 0dafd28) and :doc:`release-2`, the
-release run of release 1.0 (commit 5369ae8, tag v1.0), and :doc:`release-3`, the same release run again on a new host, which gave
+release run of release 1.0 (commit 5369ae8), and :doc:`release-3`, the same release run again on a new host, which gave
 the same figures and showed the build repeating byte for byte, and :doc:`release-4`, a release run of df6705d with an antenna
 round on trial, which failed the top's antenna check, and :doc:`antenna-trial-1`, the repaired round on a copy of its build. The
 project's own checks are in :doc:`project-checks-1`, :doc:`project-checks-2`, :doc:`project-checks-3` and :doc:`project-checks-4`, and
@@ -288,5 +298,8 @@ the mutants in :doc:`mutants-1`, :doc:`mutants-2` and :doc:`mutants-3`. The RTL 
 frames is :doc:`long-drain-1`, and the spare cells at both levels are in :doc:`spares-1`. The cause of
 the top's two outcomes from one commit is in :doc:`repeat-1`, the candidate of release 1.1 in
 :doc:`rc-1`, the kit's extra DRC rules on 1.0's top in :doc:`full-deck-1`, the release run of release
-1.1 (commit d82376e, tag v1.1) in :doc:`release-5`, and the partition's memory diodes from 150 um in
-:doc:`antenna-trial-2`, whose whole build :doc:`rc-2` stopped at the top's first ECO round.
+1.1 (commit d82376e) in :doc:`release-5`, and the partition's memory diodes from 150 um in
+:doc:`antenna-trial-2`, whose whole build :doc:`rc-2` stopped at the top's first ECO round. Release
+1.2's metal-only change on 1.1's top, its trials and its sign-off are in :doc:`eco-1`, the clear of a
+saturated ``FRAMES_DROPPED`` on 1.2's RTL in :doc:`long-clear-1`, and the kit's extra DRC rules on the
+partition's layout in :doc:`full-deck-2`.

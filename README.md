@@ -14,13 +14,46 @@ the ports and registers are in [doc/interface.rst](doc/interface.rst), and the c
 
 The picture is the top of release 1.1 after routing, its two ECO rounds and its antenna round, drawn by
 `make pictures` (KLayout with the kit's layer colours) from the final GDS of the release run release-5
-([runs/release-5.rst](runs/release-5.rst)). Each memory shows as two yellow arrays beside its
+([runs/release-5.rst](runs/release-5.rst)). Release 1.2 changes only 25 short nets of it, in metal. Each memory shows as two yellow arrays beside its
 decoder: four in each partition of the west column, along its north and south edges, and the four
 frame-buffer memories in the east arm.
 
+## Release 1.2
+
+Release 1.2 is a metal-only change to 1.1 on 1.1's base layers: a write clears `FRAMES_DROPPED` and
+`SLOT_ERRORS`, and `ID` reads revision 0x02 ([doc/interface.rst](doc/interface.rst)). `rtl/`, `tb/`, the
+flow and the constraints are 1.1's, so `make` rebuilds 1.1's databases first and holds them to release
+1.1's digests (`make eco-base-check`). `eco/` holds 1.2's patch: the RTL and testbench changes
+(`eco/rtl.patch`, `eco/tb.patch`), which make applies to a copy in `build/opah_trk_eco/src`, and the ECO
+scripts, which reconnect eight spare cells and two tie nets on 1.1's routed top and route only the 25
+changed nets around every other wire. The ECO has its own build folder (`build/opah_trk_eco`) and
+sign-off configuration (`signoff/opah_trk_eco.toml`, with a `[frozen]` table and its own goals), and
+the project checks, the hand-off views and CI's top bench take 1.2's top. The record is
+[runs/eco-1.rst](runs/eco-1.rst).
+
+1.2 has not had its release run yet, so it is not signed off as a release. Its figures so far come
+from eco-1, in the development build of a4a8cff, whose digests equal release-5's:
+
+| Check | 1.2 | 1.1 (release-5) |
+|---|---|---|
+| Sign-off of 1.2's top (`signoff/opah_trk_eco.toml`, without the release bars) | SIGNOFF PASS, 31 checks, with `equiv` against 1.2's resynthesized RTL and the new bench run `clears` | |
+| `frozen`: ports, pins, pin order, outline, placement, base layers, clock tree, TopMetal2 and TopVia2 | no change | |
+| Cells added, removed, resized, moved; nets rerouted | 0, 0, 0, 0; 25, the nets that the patch changes | |
+| Top setup / hold | +0.088 / +0.027 ns | +0.093 / +0.026 ns |
+| Flat timing, setup / hold (hold on `frames_dropped[12]` to `[15]`) | +0.317 / +0.011 ns | +0.317 / +0.009 ns |
+| Memory clocks ahead of their capture registers | 29 to 230 ps | 29 to 230 ps |
+| Current density, top | 0.836 of the limit | 0.836 |
+| Four-state, BIST fault, scan shift, floorplan, clock tree paths of the views | pass on 1.2's netlist and layout | pass |
+| Stricter antenna deck | 203.5 (the same two gate shapes in the partition) | 203.5 |
+| `FRAMES_DROPPED` cleared after 65,535 real drops | pass (long-clear-1, on the RTL) | |
+| CI on a clean clone of 6435e4f | 13 passed, 0 failed, in 18 minutes | 12 passed, about 20 minutes |
+
+The kit's extra DRC rules passed on the partition's layout (full-deck-2, 862 rules). They have not run
+on 1.2's top, which takes about 4.4 hours (full-deck-1).
+
 ## Targets and results
 
-Release 1.1 is commit d82376e, tagged `v1.1`. Its release run (release-5) ran `make signoff` from a clean
+Release 1.1 is commit d82376e. Its release run (release-5) ran `make signoff` from a clean
 clone of that commit in an empty build folder, with the sign-off command's release bars (`--release`) at
 both levels. The partition `tone_engine` and the top `opah_trk` both give SIGNOFF PASS, and every project
 check passes on the same databases. The figures below come from release-5, the integration notes take
@@ -71,9 +104,18 @@ build agree (the partition's pins to the top logic sit in the lowest 150 um, and
 holds `u_engine1`'s pins under the notch; it fails on 1.0's top), the Liberty views carry `VDD` and `VSS`
 as supply pins and clock tree paths that span both levels' registers (each checked, and shown failing on
 1.0's views), both levels carry spare cells (below), and an antenna round runs in `make BLOCK-closed`.
+For release 1.2: the RTL and testbench patches, whose new tests fail on 1.1's RTL and pass on 1.2's RTL
+and final netlist, the ECO stage with its digest stop (shown stopping on a build that differs), and the
+ECO's sign-off and project checks in eco-1 (above).
 
 Open:
 
+- Release 1.2 has no release run yet: `make signoff` with `--release` from a clean clone, which now
+  builds and signs off the partition, 1.1's top and 1.2's top (about 4 hours), and the kit's extra DRC
+  rules on 1.2's top (`make full-deck`, about 4.4 hours).
+- The ECO's router stops after 12 passes with markers against the held nets' special wiring in its
+  scratch database (four in eco-1), which sign-off's routing and drc checks of the final database do
+  not find. A marker that the scratch database cannot tell from those would only show at sign-off.
 - The stricter antenna deck reads 203.5 in release 1.1, on Metal2 at two gate shapes inside
   `u_phase_memory` (the partition, and the top's GDS that holds it). Their net
   `u_phase_memory/u_sram/net12060`, on the memory's `A_REN` and `A_MEN`, runs 180 um on Metal2 from its
@@ -90,7 +132,8 @@ Open:
   the top's register tree (its latest clock 0.22 ns later than in 1.0), five hold buffers on the APB read
   path, and clock buffers' own supply pins as the densest items. The cause of the later tail is not found.
 - The kit's extra DRC rules passed on release 1.0's top (full-deck-1, [runs/full-deck-1.rst](runs/full-deck-1.rst)),
-  with the partitions as black boxes. They have not run on release 1.1's top or on a partition layout.
+  with the partitions as black boxes, and on the partition's layout of 1.1 and 1.2 (full-deck-2,
+  [runs/full-deck-2.rst](runs/full-deck-2.rst)). They have not run on release 1.1's or 1.2's top.
 - The views' `min_clock_tree_path` and `max_clock_tree_path` span the registers of both levels, but the
   memories, clocked earlier on purpose, lie below that span.
 - Mutants that no pin-level test can see are listed in [runs/mutants-1.rst](runs/mutants-1.rst),
@@ -100,16 +143,17 @@ Open:
 
 ## Releases
 
-| Release | Commit | Tag | Release run | Partition setup / hold | Top setup / hold |
-|---|---|---|---|---|---|
-| 1.0 | 5369ae8 | `v1.0` | release-2, repeated by release-3 | +0.034 / +0.063 ns | +0.180 / +0.058 ns |
-| 1.1 | d82376e | `v1.1` | release-5 | +0.184 / +0.056 ns | +0.093 / +0.026 ns |
+| Release | Commit | Release run | Partition setup / hold | Top setup / hold |
+|---|---|---|---|---|
+| 1.0 | 5369ae8 | release-2, repeated by release-3 | +0.034 / +0.063 ns | +0.180 / +0.058 ns |
+| 1.1 | d82376e | release-5 | +0.184 / +0.056 ns | +0.093 / +0.026 ns |
+| 1.2 | not yet released | none yet (eco-1 in the development build) | +0.184 / +0.056 ns, 1.1's partition | +0.088 / +0.027 ns |
 
 1.0's other figures: power 89.98 mW (partition) and 391.55 mW (top), current density 0.51 and 0.63 of the
 limit, flat timing +0.190 ns setup and +0.053 ns hold, and 214.4 as the worst gate on the stricter antenna
 deck ([runs/release-2.rst](runs/release-2.rst)).
 
-The tags are set in the repository; a clone that does not fetch tags shows none. The build repeats from
+A release is named by its commit. The build repeats from
 committed files alone since commit 6166058. Before it, the order in which the top's clock script removed
 buffers followed memory addresses, which the build path moves, so the top of 1.0's flow differs between
 build folders ([runs/repeat-1.rst](runs/repeat-1.rst)). rc-1 was built twice, at two paths on two sets of
@@ -149,29 +193,33 @@ You need the installed `signoff` command (the project's sign-off), OpenROAD with
 Python 3.11 with pytest and matplotlib.
 
 - `make ci` is the test command: the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
-  at both levels, the partition's flow through placement with its checks, early sign-off at both levels,
+  on the partition and on 1.2's top (the patched copy), the partition's flow through placement with its checks, early sign-off at both levels,
   and the floorplan check shown failing on a broken database. `goals` is left to the whole sign-off
   runs: its outline goal (`die_area_um2`) needs a built layout, so an `--only goals` run without one
   fails. The bench still prints and checks its own FIGURE lines in CI. `.ci/run` installs what it needs and
   calls it.
 - `make` builds both levels to GDS, the partition with one ECO round and the top with two, each round
   from sign-off's parasitics of the database before it
-  (`make BLOCK-closed`), and collects the hand-off views in `build/handoff/`.
+  (`make BLOCK-closed`), then 1.2's metal-only change on that top (`make opah_trk_eco`, after
+  `make eco-base-check`), and collects 1.2's hand-off views in `build/handoff/`.
 - `make BLOCK-antenna-eco` runs the antenna round on a closed block, as the last step of `make
   BLOCK-closed`: the stricter antenna deck reads the closed GDS, a diode goes beside each gate that it
   reads over 200, the kit's rule is repaired and checked, and the round is finished as the block's ECO
-  database. `make full-deck` runs sign-off's DRC with the kit's extra rules on the top (hours), and
+  database. `make full-deck` runs sign-off's DRC with the kit's extra rules on 1.2's top (hours), or on
+  the level that `FULL_DECK_LEVEL` names, and
   `make digests` lists the digest of every stage's database of both levels.
 - `make tone_engine-final` and `make opah_trk-final` stop at the routed GDS before the ECO rounds.
 - `make checks`, `make flat-timing`, `make macro-clocks`, `make current-density`,
   `make clock-tree-paths` and `make strict-antenna` run the project's own checks on the final databases
   and views; current density and the views' clock tree paths need a whole sign-off run first. The
   Liberty views are held to their supply pins as they are written. `make long-drain` runs 1,000
-  shortest frames on the RTL, outside CI.
-- `make signoff` is the release: both levels from a clean checkout to GDS with their ECO rounds and
-  hand-off views, the sign-off command at each level (the partition's beside the top's build), then the
-  project's own checks, those that read only the built files beside the top's sign-off, with their logs
-  in `build/logs/`. `SIGNOFF_ARGS` passes options to the sign-off command: release-5 ran
+  shortest frames on the RTL, and `make long-clear` saturates and clears `FRAMES_DROPPED` on 1.2's RTL,
+  both outside CI.
+- `make signoff` is the release: both levels from a clean checkout to GDS with their ECO rounds, 1.1's
+  top held to its digests, 1.2's change on it and the hand-off views, the sign-off command at the
+  partition, 1.1's top and 1.2's top (the partition's beside the tops' build), then the project's own
+  checks on 1.2's databases, those that read only the built files beside the tops' sign-off, with their
+  logs in `build/logs/`. `SIGNOFF_ARGS` passes options to the sign-off command: release-5 ran
   `make signoff SIGNOFF_ARGS="--release -j 8"`, which took 3 hours 6 minutes with four-thread tools
   beside two other builds.
 - `make handoff-readback` reads every hand-off view back in OpenROAD and lists what each session read.
