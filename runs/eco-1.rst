@@ -59,6 +59,39 @@ synchronous reset. 25 nets change. The reach of each spare to the pins it drives
    spare_6_inverter0 (sg13g2_inv_1) drives eco_write: spare_6_aoi/A1 16.0 um
    spare_1_nor (sg13g2_nor2_1) drives eco_write_not_index_5: spare_1_aoi/A2 4.8 um
 
+Tests
+-----
+
+``eco/tb.patch`` adds the bench run ``clears``, which runs ``register_errors``, ``counter_clear`` and
+``slot_clear`` in turn (each can also run alone), and expects revision 0x02 in every run's check of ``ID``.
+Each test was run on 1.1's RTL with the patched bench and on 1.2's RTL (Verilator 5.046, one thread,
+the bench as sign-off builds it). On 1.1's RTL each fails for its own reason:
+
+.. code-block:: text
+
+   register_errors  ERROR [cycle 10789] register 0x3800 reads 0x4f54010e, expected 0x4f54020e (mask 0xffffffff)
+                    ERROR [cycle 17115] write 0xffffffff to 0x380c answered PSLVERR 1
+                    ERROR [cycle 17132] write 0xffffffff to 0x3814 answered PSLVERR 1
+   counter_clear    ERROR [cycle 16995] register 0x380c reads 0x00000003, expected 0x00000000 (mask 0xffffffff)
+                    ERROR [cycle 20098] FRAMES_DROPPED reads 6, expected 3
+   slot_clear       ERROR [cycle 11490] register 0x3814 reads 0x28ff1105, expected 0x00000000 (mask 0xffffffff)
+
+and 1.1's eleven runs fail only on ``ID reads 0x4f54010e``. On 1.2's RTL every run passes:
+
+.. code-block:: text
+
+   counter_clear    [cycle 26676] 1 clears met a drop in its cycle and left 0, 3 tries, the latest clear before a drop started at -44.90 ns
+   slot_clear       [cycle 11991] SLOT_ERRORS write in pclk cycle 3 after the release: 4 wait states, PSLVERR 0
+                    [cycle 12073] write in pclk cycle 3 after the release cleared lane 1 after 7 of its 78 breaks
+
+The same-cycle case is found by moving the write's start across a dropped frame and proved from the pins.
+A build with the core's signals observed (``-DOBSERVE_CORE``, which sign-off's bench leaves out) saw the
+write and the dropped ``frame_start`` in one cycle, and the clear after the core reset reach the core 8
+cycles after ``core_ready`` rose. A copy of 1.2's RTL in which the count wins over the clear failed both
+same-cycle checks. Not seen failing: the launch-edge observation, the check that the first access after
+the reset is taken in its first ``pclk`` cycle, and the order checks of the sweep. The netlist simulation
+(``gatesim``) runs ``clears`` on 1.2's final netlist below.
+
 How it is built
 ---------------
 
