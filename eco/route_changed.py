@@ -22,6 +22,9 @@ design = openroad.Design(tech)
 design.readDef(env["ECO_PATCHED_DEF"])
 block = design.getBlock()
 design.evalTclString(f"set_thread_count {threads}")
+missing = sorted(name for name in changed if block.findNet(name) is None)
+if missing:
+    sys.exit(f"eco route: nets missing from the DEF: {missing}")
 
 # Free the neighbours that the changed nets cannot pass while they stand
 for name in sorted(released):
@@ -36,7 +39,7 @@ for name in sorted(released):
 # Keep clear of the long runs of the nets on the top's tightest setup paths
 # A new wire beside one of them adds coupling that the extraction counts to ground. One run of
 # 36 um of Metal4 beside a changed net took 43 ps from the read path to response_rdata[6], the
-# top's worst setup path (eco-route-1).
+# top's worst setup path (eco-1).
 guarded = set()
 if env.get("ECO_GUARDED_NETS"):
     guarded = {name.replace("\\", "") for name in open(env["ECO_GUARDED_NETS"]).read().split()}
@@ -110,9 +113,6 @@ for net in block.getNets():
 print(f"eco route: {held} nets held with {shapes} shapes, {len(changed)} nets to route", flush=True)
 
 # Route the changed nets alone
-missing = [name for name in changed if block.findNet(name) is None]
-if missing:
-    sys.exit(f"eco route: nets missing from the DEF: {missing}")
 design.evalTclString(f"source {env['FLOW_DIR']}/routing_layers.tcl")
 design.evalTclString("global_route -verbose")
 design.evalTclString(f"detailed_route -output_drc {env['ECO_DRC_REPORT']} -droute_end_iter {env.get('ECO_ROUTE_ITERATIONS', '64')} -verbose 1")
