@@ -25,7 +25,7 @@ Release 1.2 is a metal-only change to 1.1 on 1.1's base layers: a write clears `
 flow and the constraints are 1.1's, so `make` rebuilds 1.1's databases first and holds them to release
 1.1's digests (`make eco-base-check`). `eco/` holds 1.2's patch: the RTL and testbench changes
 (`eco/rtl.patch`, `eco/tb.patch`), which make applies to a copy in `build/opah_trk_eco/src`, and the ECO
-scripts, which reconnect eight spare cells and two tie nets on 1.1's routed top and route only the 25
+scripts, which connect eight spare cells on 1.1's routed top (five tie nets lose their pins) and route only the 25
 changed nets around every other wire. The ECO has its own build folder (`build/opah_trk_eco`) and
 sign-off configuration (`signoff/opah_trk_eco.toml`, with a `[frozen]` table and its own goals), and
 the project checks, the hand-off views and CI's top bench take 1.2's top. The record is
