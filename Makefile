@@ -255,6 +255,8 @@ endef
 $(foreach block,$(BLOCKS),$(eval $(call block_antenna,$(block))))
 
 TOP_VIEW = build/opah_trk/opah_trk_slow.lib
+# 1.2's top views; defined before the handoff rule, whose prerequisites make expands as it reads them
+ECO_VIEW = $(ECO_DIR)/opah_trk_slow.lib
 
 # Hand-off views of each finished block: layout, abstract, timing views one corner a session,
 # netlist with the diode cells that its SPEF names, parasitics, and the constraints of each
@@ -326,7 +328,6 @@ $(TOP_VIEW): build/opah_trk/final.odb
 	$(call top_views,build/opah_trk,opah_trk)
 
 # The same views of 1.2's top, from the ECO's database and its own sign-off configuration
-ECO_VIEW = $(ECO_DIR)/opah_trk_slow.lib
 $(ECO_VIEW): $(ECO_DIR)/final.odb
 	$(call top_views,$(ECO_DIR),opah_trk_eco)
 
