@@ -303,4 +303,5 @@ the top's two outcomes from one commit is in :doc:`repeat-1`, the candidate of r
 1.2's metal-only change on 1.1's top, its trials and its sign-off are in :doc:`eco-1`, the clear of a
 saturated ``FRAMES_DROPPED`` on 1.2's RTL in :doc:`long-clear-1`, and the kit's extra DRC rules on the
 partition's layout in :doc:`full-deck-2`. The first release run of 1.2 (commit fdd3c30), which
-stopped at the hand-off views on a fault in the Makefile, is :doc:`release-6`.
+stopped at the hand-off views on a fault in the Makefile, is :doc:`release-6`, and the kit's extra DRC
+rules on 1.2's top are in :doc:`full-deck-3`.
