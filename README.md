@@ -48,8 +48,9 @@ from eco-1, in the development build of a4a8cff, whose digests equal release-5's
 | `FRAMES_DROPPED` cleared after 65,535 real drops | pass (long-clear-1, on the RTL) | |
 | CI on a clean clone of 6435e4f | 13 passed, 0 failed, in 18 minutes | 12 passed, about 20 minutes |
 
-The kit's extra DRC rules passed on the partition's layout (full-deck-2, 862 rules). They have not run
-on 1.2's top, which takes about 4.4 hours (full-deck-1).
+The kit's extra DRC rules (862 rules) passed on the partition's layout (full-deck-2,
+[runs/full-deck-2.rst](runs/full-deck-2.rst)) and on 1.2's top, with the partitions as black boxes
+(full-deck-3, 12,515 s, [runs/full-deck-3.rst](runs/full-deck-3.rst)).
 
 ## Targets and results
 
@@ -110,9 +111,10 @@ ECO's sign-off and project checks in eco-1 (above).
 
 Open:
 
-- Release 1.2 has no release run yet: `make signoff` with `--release` from a clean clone, which now
-  builds and signs off the partition, 1.1's top and 1.2's top (about 4 hours), and the kit's extra DRC
-  rules on 1.2's top (`make full-deck`, about 4.4 hours).
+- Release 1.2 has no release run that finished yet. The first, of fdd3c30 (release-6,
+  [runs/release-6.rst](runs/release-6.rst)), rebuilt 1.1 with release-5's digests and gave the
+  partition SIGNOFF PASS with the release bars, then stopped at `make handoff`, which did not depend on
+  the ECO's views because the Makefile defined their name after the rule (fixed in a407636).
 - The ECO's router stops after 12 passes with markers against the held nets' special wiring in its
   scratch database (four in eco-1), which sign-off's routing and drc checks of the final database do
   not find. A marker that the scratch database cannot tell from those would only show at sign-off.
@@ -132,8 +134,9 @@ Open:
   the top's register tree (its latest clock 0.22 ns later than in 1.0), five hold buffers on the APB read
   path, and clock buffers' own supply pins as the densest items. The cause of the later tail is not found.
 - The kit's extra DRC rules passed on release 1.0's top (full-deck-1, [runs/full-deck-1.rst](runs/full-deck-1.rst)),
-  with the partitions as black boxes, and on the partition's layout of 1.1 and 1.2 (full-deck-2,
-  [runs/full-deck-2.rst](runs/full-deck-2.rst)). They have not run on release 1.1's or 1.2's top.
+  on the partition's layout of 1.1 and 1.2 (full-deck-2) and on 1.2's top (full-deck-3), each top with
+  the partitions as black boxes. They have not run on release 1.1's top, which differs from 1.2's in the
+  ECO's 25 nets, and no run checked density.
 - The views' `min_clock_tree_path` and `max_clock_tree_path` span the registers of both levels, but the
   memories, clocked earlier on purpose, lie below that span.
 - Mutants that no pin-level test can see are listed in [runs/mutants-1.rst](runs/mutants-1.rst),
