@@ -52,3 +52,24 @@ Not run
 Sign-off of 1.1's top and of 1.2's top, the project checks, current density and the views' clock
 tree paths: ``make signoff`` stops when ``make handoff`` fails. The partition's full report was not
 kept, since a later run in the same folder replaced it; its last lines are above.
+
+The rest of the chain in the same folder
+----------------------------------------
+
+To find any further fault before the release run of a407636 reached it, the same folder took a407636
+and ran ``make signoff SIGNOFF_ARGS="-j 4" CPUS=8-11`` from 04:20 to 05:45, without the release bars. make
+ran the ECO stage again, then built 1.2's top views, handed off, and ran the rest with exit 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS tone_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS opah_trk: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS opah_trk_eco: 32 passed; not applicable: rebuilt, faults
+   scan_shift: PASS (build/tone_engine/final.odb, build/opah_trk_eco/final.odb) in 704 s
+   flat_timing: PASS ... in 532 s
+   clock_tree_paths: PASS
+
+The project checks and the layout checks ended with exit 0, and current density read
+``current_density: PASS, worst ratio 0.8364, 0 items over, 0 problems``. Every sign-off figure of the three configurations equals eco-1's
+(1.2's top: setup +0.0877 ns, hold +0.0265 ns, 25 nets rerouted, no cell added, removed, resized or
+moved). This run is not a release run: its folder was not empty and it ran without ``--release``.
