@@ -15,7 +15,8 @@ release-5 did not record names its own earlier run, most often release 1.0's run
 the first release run, release-2, to the last figure.
 
 Release 1.2 changes 25 nets of 1.1's top in metal and nothing else: the outline, the pins, the placement,
-the base layers, the clock tree and the supply grid are 1.1's. In its sign-off (run eco-1) the top's
+the base layers, the clock tree and the supply grid are 1.1's. In its sign-off (run eco-1, and the same
+figures in its release run release-7) the top's
 setup slack is +0.088 ns against 1.1's +0.093 ns, the hold slack is +0.027 ns, and flat timing's hold is
 +0.011 ns against +0.009 ns. The register clocks of its views move by 1 ps at most, and the memory
 clocks, the current density and the IR drop read as given below. For you, the difference is in the

@@ -28,15 +28,17 @@ flow and the constraints are 1.1's, so `make` rebuilds 1.1's databases first and
 scripts, which connect eight spare cells on 1.1's routed top (five tie nets lose their pins) and route only the 25
 changed nets around every other wire. The ECO has its own build folder (`build/opah_trk_eco`) and
 sign-off configuration (`signoff/opah_trk_eco.toml`, with a `[frozen]` table and its own goals), and
-the project checks, the hand-off views and CI's top bench take 1.2's top. The record is
+the project checks, the hand-off views and CI's top bench take 1.2's top. The ECO's record is
 [runs/eco-1.rst](runs/eco-1.rst).
 
-1.2 has not had its release run yet, so it is not signed off as a release. Its figures so far come
-from eco-1, in the development build of a4a8cff, whose digests equal release-5's:
+Release 1.2 is commit a407636. Its release run, release-7 ([runs/release-7.rst](runs/release-7.rst)),
+ran `make signoff` with the release bars from a clean clone in an empty build folder: it rebuilt 1.1
+with release-5's digests, made the ECO, and gave SIGNOFF PASS for the partition, 1.1's top and 1.2's
+top, with every project check passing on 1.2's netlist and layout. Its figures equal eco-1's:
 
-| Check | 1.2 | 1.1 (release-5) |
+| Check | 1.2 (release-7) | 1.1 (release-5) |
 |---|---|---|
-| Sign-off of 1.2's top (`signoff/opah_trk_eco.toml`, without the release bars) | SIGNOFF PASS, 31 checks, with `equiv` against 1.2's resynthesized RTL and the new bench run `clears` | |
+| Sign-off of 1.2's top (`signoff/opah_trk_eco.toml`, with the release bars) | SIGNOFF PASS, 32 checks, with `equiv` against 1.2's resynthesized RTL and the new bench run `clears` on the RTL and on the final netlist | |
 | `frozen`: ports, pins, pin order, outline, placement, base layers, clock tree, TopMetal2 and TopVia2 | no change | |
 | Cells added, removed, resized, moved; nets rerouted | 0, 0, 0, 0; 25, the nets that the patch changes | |
 | Top setup / hold | +0.088 / +0.027 ns | +0.093 / +0.026 ns |
@@ -46,7 +48,7 @@ from eco-1, in the development build of a4a8cff, whose digests equal release-5's
 | Four-state, BIST fault, scan shift, floorplan, clock tree paths of the views | pass on 1.2's netlist and layout | pass |
 | Stricter antenna deck | 203.5 (the same two gate shapes in the partition) | 203.5 |
 | `FRAMES_DROPPED` cleared after 65,535 real drops | pass (long-clear-1, on the RTL) | |
-| CI on a clean clone of 6435e4f | 13 passed, 0 failed, in 18 minutes | 12 passed, about 20 minutes |
+| CI on a clean clone of a407636 (beside the release run) | 13 passed, 0 failed, in 21 minutes | 12 passed, about 20 minutes |
 
 The kit's extra DRC rules (862 rules) passed on the partition's layout (full-deck-2,
 [runs/full-deck-2.rst](runs/full-deck-2.rst)) and on 1.2's top, with the partitions as black boxes
@@ -54,35 +56,36 @@ The kit's extra DRC rules (862 rules) passed on the partition's layout (full-dec
 
 ## Targets and results
 
-Release 1.1 is commit d82376e. Its release run (release-5) ran `make signoff` from a clean
-clone of that commit in an empty build folder, with the sign-off command's release bars (`--release`) at
-both levels. The partition `tone_engine` and the top `opah_trk` both give SIGNOFF PASS, and every project
-check passes on the same databases. The figures below come from release-5, the integration notes take
-theirs from it too, and [runs/](runs/) holds a record of each run. Release 1.0's figures are kept in the
-release list below. Physical figures are sign-off's unless marked as the flow's.
+Release 1.2 is commit a407636 and release 1.1 is commit d82376e. Each release run (release-7 and
+release-5) ran `make signoff` from a clean clone of its commit in an empty build folder, with the
+sign-off command's release bars (`--release`) at every configuration, and every project check passed
+on the same databases. 1.2 keeps 1.1's partition and 1.1's top on its base layers, so most figures are
+the same in both. The integration notes take release-5's figures, with 1.2's where it differs, and
+[runs/](runs/) holds a record of each run. Release 1.0's figures are kept in the release list below.
+Physical figures are sign-off's unless marked as the flow's.
 
-| Target (specification) | Measured | Run |
-|---|---|---|
-| Throughput 4 samples a cycle | 4.0 | release-5 (sign-off goals, `+test=workload`) |
-| Retune latency at most 32 cycles | 26 cycles (R = 14) | release-5 (sign-off goals, `+test=workload`) |
-| Core clock 8.333 ns at slow 1.08 V 125 C with 5% OCV, partition | setup +0.184 ns in every mode | release-5 |
-| Core clock, top | setup +0.093 ns in every mode | release-5 |
-| Hold at every corner | partition +0.056 ns; top +0.026 ns | release-5 |
-| Flat timing across the hierarchy | setup +0.317 ns (slow corner), hold +0.009 ns (fast corner, inside the top), every mode | release-5 (`make flat-timing`) |
-| Memories clocked no later than their capture registers | 29 ps (partition memories) to 230 ps (frame buffers) ahead | release-5 (`make macro-clocks`) |
-| Partition start utilization 54% | core sized at 54%, 1802 x 862 um | release-5 (`make check-floorplan`) |
-| Channels between partitions at most 50 um | 40.88 um | release-5 (`make check-floorplan`) |
-| Notched outline, 40% of width by 45% of height, at most 12.30 mm2 | die 3298.3 x 3725.8 um, 12.289 mm2 | release-5 (`make check-floorplan`, sign-off goals) |
-| Five TopMetal2 taps a rail, west and south, none at the notch | 4 west (one a partition) and 1 south a rail | release-5 (`make check-floorplan`) |
-| Partition cells, estimate 17,000 | 33,112 at R = 14 | release-5 (synthesis) |
-| Top cells, estimate 11,000 | 5,472, partitions and macros counted as cells | release-5 (synthesis) |
-| Static IR drop, partition share 0.64% at the workload | 0.05% over the block pins at 89.8 mW | release-5 |
-| Static IR drop at the top's real taps, 0.96% at the workload | 0.34% (VDD and VSS) at 392.7 mW | release-5 |
-| Current density under 70% of the DC limit at 125 C, at 1.25 times the workload | partition 0.64 of it; top 0.84 of it | release-5 (`make current-density`) |
-| DRC and LVS clean | both levels clean | release-5 |
-| Antennas: no gate over 220 on the stricter deck, those over 200 listed | worst 203.5 at both levels (one partition gate, listed below) | release-5 (`make strict-antenna`) |
-| Scan and BIST shown on the final netlists | four-state, BIST fault and scan shift checks pass | release-5 (`make checks`) |
-| Spare cells, about 1.5% of each level's cell area | 52 groups a partition, 15 at the top | spares-1 |
+| Target (specification) | 1.2 (release-7) | 1.1 (release-5) | Run |
+|---|---|---|---|
+| Throughput 4 samples a cycle | 4.0 | 4.0 | release-7 and release-5 (sign-off goals, `+test=workload`) |
+| Retune latency at most 32 cycles | 26 cycles | 26 cycles (R = 14) | release-7 and release-5 (sign-off goals, `+test=workload`) |
+| Core clock 8.333 ns at slow 1.08 V 125 C with 5% OCV, partition | the same partition | setup +0.184 ns in every mode | release-7 and release-5 |
+| Core clock, top | setup +0.088 ns in every mode | setup +0.093 ns in every mode | release-7 and release-5 |
+| Hold at every corner | partition +0.056 ns; top +0.027 ns | partition +0.056 ns; top +0.026 ns | release-7 and release-5 |
+| Flat timing across the hierarchy | setup +0.317 ns, hold +0.011 ns (the same places) | setup +0.317 ns (slow corner), hold +0.009 ns (fast corner, inside the top), every mode | release-7 and release-5 (`make flat-timing`) |
+| Memories clocked no later than their capture registers | the same | 29 ps (partition memories) to 230 ps (frame buffers) ahead | release-7 and release-5 (`make macro-clocks`) |
+| Partition start utilization 54% | the same | core sized at 54%, 1802 x 862 um | release-7 and release-5 (`make check-floorplan`) |
+| Channels between partitions at most 50 um | the same | 40.88 um | release-7 and release-5 (`make check-floorplan`) |
+| Notched outline, 40% of width by 45% of height, at most 12.30 mm2 | the same | die 3298.3 x 3725.8 um, 12.289 mm2 | release-7 and release-5 (`make check-floorplan`, sign-off goals) |
+| Five TopMetal2 taps a rail, west and south, none at the notch | the same | 4 west (one a partition) and 1 south a rail | release-7 and release-5 (`make check-floorplan`) |
+| Partition cells, estimate 17,000 | the same | 33,112 at R = 14 | release-7 and release-5 (synthesis) |
+| Top cells, estimate 11,000 | 5,455 from 1.2's RTL; the layout keeps 1.1's cells | 5,472, partitions and macros counted as cells | release-7 and release-5 (synthesis) |
+| Static IR drop, partition share 0.64% at the workload | the same | 0.05% over the block pins at 89.8 mW | release-7 and release-5 |
+| Static IR drop at the top's real taps, 0.96% at the workload | 0.34% at 392.7 mW | 0.34% (VDD and VSS) at 392.7 mW | release-7 and release-5 |
+| Current density under 70% of the DC limit at 125 C, at 1.25 times the workload | partition 0.64; top 0.84 | partition 0.64 of it; top 0.84 of it | release-7 and release-5 (`make current-density`) |
+| DRC and LVS clean | both levels clean; the kit's extra rules too (full-deck-2, full-deck-3) | both levels clean | release-7 and release-5 |
+| Antennas: no gate over 220 on the stricter deck, those over 200 listed | the same 203.5 | worst 203.5 at both levels (one partition gate, listed below) | release-7 and release-5 (`make strict-antenna`) |
+| Scan and BIST shown on the final netlists | pass on 1.2's top | four-state, BIST fault and scan shift checks pass | release-7 and release-5 (`make checks`) |
+| Spare cells, about 1.5% of each level's cell area | 8 of the top's spare cells used by the ECO | 52 groups a partition, 15 at the top | spares-1; eco-1 |
 
 The current-density limit at 125 C is the process specification's 105 C figure derated by Black's
 equation (0.500, derived in the specification's power grid section), and `scripts/current_density.py`
@@ -95,7 +98,7 @@ Closed: the specification, the bit-exact reference model and its phase error bud
 (frozen from commit 2fca6d5, see the specification's last section), the self-checking testbench (coverage
 at both levels above 99% of lines and 98% of branches, in CI), the constraints of the three modes at both
 levels, both levels signed off with the release bars from a clean checkout (release 1.0 in release-2 and
-release-3, release 1.1 in release-5), the hand-off views with one SDC a mode and the top's notched LEF
+release-3, release 1.1 in release-5, release 1.2 in release-7), the hand-off views with one SDC a mode and the top's notched LEF
 (`make handoff`, read back by `make handoff-readback`), the integration notes with their figures from
 release-5, and the project's own checks: four-state, BIST fault, scan shift, flat timing, memory clocks,
 current density at 125 C, the stricter antenna deck, the views' supply pins and the views' clock tree
@@ -106,15 +109,16 @@ holds `u_engine1`'s pins under the notch; it fails on 1.0's top), the Liberty vi
 as supply pins and clock tree paths that span both levels' registers (each checked, and shown failing on
 1.0's views), both levels carry spare cells (below), and an antenna round runs in `make BLOCK-closed`.
 For release 1.2: the RTL and testbench patches, whose new tests fail on 1.1's RTL and pass on 1.2's RTL
-and final netlist, the ECO stage with its digest stop (shown stopping on a build that differs), and the
-ECO's sign-off and project checks in eco-1 (above).
+and final netlist, the ECO stage with its digest stop (shown stopping on a build that differs), the
+ECO's sign-off and project checks in eco-1 and in the release run release-7, and the kit's extra DRC
+rules on the partition's layout and 1.2's top (full-deck-2, full-deck-3).
 
 Open:
 
-- Release 1.2 has no release run that finished yet. The first, of fdd3c30 (release-6,
-  [runs/release-6.rst](runs/release-6.rst)), rebuilt 1.1 with release-5's digests and gave the
-  partition SIGNOFF PASS with the release bars, then stopped at `make handoff`, which did not depend on
-  the ECO's views because the Makefile defined their name after the rule (fixed in a407636).
+- 1.2's first release run, of fdd3c30 (release-6, [runs/release-6.rst](runs/release-6.rst)), stopped
+  at `make handoff`, which did not depend on the ECO's views because the Makefile defined their name
+  after the rule. a407636 fixes it, and its release run is release-7. `make handoff` also runs the ECO
+  stage again each time it is called (about 15 minutes), since that stage is phony.
 - The ECO's router stops after 12 passes with markers against the held nets' special wiring in its
   scratch database (four in eco-1), which sign-off's routing and drc checks of the final database do
   not find. A marker that the scratch database cannot tell from those would only show at sign-off.
@@ -150,7 +154,7 @@ Open:
 |---|---|---|---|---|
 | 1.0 | 5369ae8 | release-2, repeated by release-3 | +0.034 / +0.063 ns | +0.180 / +0.058 ns |
 | 1.1 | d82376e | release-5 | +0.184 / +0.056 ns | +0.093 / +0.026 ns |
-| 1.2 | not yet released | none yet (eco-1 in the development build) | +0.184 / +0.056 ns, 1.1's partition | +0.088 / +0.027 ns |
+| 1.2 | a407636 | release-7 | +0.184 / +0.056 ns, 1.1's partition | +0.088 / +0.027 ns |
 
 1.0's other figures: power 89.98 mW (partition) and 391.55 mW (top), current density 0.51 and 0.63 of the
 limit, flat timing +0.190 ns setup and +0.053 ns hold, and 214.4 as the worst gate on the stricter antenna
