@@ -18,12 +18,18 @@ if {$::env(ABSTRACT_SPEF) ne ""} {
 # has no modes, and the level above times its shift and BIST modes against the same view. The
 # functional constraints would drop the partition's setup and hold checks on the BIST bus,
 # scan_en and test_mode.
+# The port drivers are left out: write_timing_model counts a driving cell into every arc, the
+# clock's too, where the level above drives the port itself. The partition's sign-off constraints
+# drive every input from sg13g2_buf_2, which put the partition's registers 0.51 ns late at the slow
+# corner in its views (2.200 ns against 1.690 at one register). set_drive 0 does not take a driving
+# cell away (the arrival stayed at 2.200 ns), so set_driving_cell is a no-op while the file is read.
 set ::clock_tree_built 1
+rename set_driving_cell opah_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc $::env(SDC_FILE)
+rename set_driving_cell {}
+rename opah_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
-
-# Drop the port drivers, which write_timing_model would count into every arc
-set_drive 0 [all_inputs]
 
 # Write the timing view, and the layout view once
 set stem $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)
