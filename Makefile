@@ -403,11 +403,25 @@ signoff-checks:
 signoff-layout-checks:
 	status=0; \
 	$(MAKE) --no-print-directory strict-antenna || status=1; \
+	$(MAKE) --no-print-directory spare-cells || status=1; \
 	for check in macro-clocks flat-timing register-clocks; do \
 	  TOP_NETLIST=$(call final_netlist,build/opah_trk) TOP_SPEF=$(call final_spef,build/opah_trk) \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	echo "signoff-layout-checks: exit $$status"; exit $$status
+
+# Spare cells of each finished level at release 1.1's count (run spares-1), by the same method
+# (flow/spares.tcl at SPARE_SHARE 1.5): 52 groups in the partition and 15 in the top's own logic,
+# each group whole, its inputs tied and its outputs open
+SPARE_LEVELS ?= tone_engine:52 opah_trk:15
+.PHONY: spare-cells
+spare-cells:
+	status=0; for entry in $(SPARE_LEVELS); do \
+	  level=$${entry%%:*}; \
+	  SPARE_ODB=build/$$level/final.odb SPARE_GROUPS=$${entry#*:} taskset -c $(CPUS) \
+	    openroad -no_init -exit scripts/check_spares.tcl 2>&1 | grep -E "check_spares|Error" || status=1; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; exit $$status
 
 check-floorplan:
 	scripts/check_floorplan.sh tone_engine build/tone_engine/placed.odb
@@ -477,7 +491,8 @@ clock-tree-paths:
 	python3 scripts/check_clock_tree_paths.py --views build --signoff build/signoff
 
 # Antenna ratios of each level's final GDS on a stricter copy of the kit's deck, which credits a
-# diode only on its own metal; a gate over 220 fails, and gates from 200 to 220 are listed
+# diode only on its own metal; a gate over 200 fails (release 1.3's bar), and each gate is listed
+# with its grade: at most 200, from 200 to 220, or over 220
 STRICT_LEVELS ?= tone_engine:build/tone_engine/final.gds opah_trk:build/opah_trk/final.gds
 .PHONY: strict-antenna
 strict-antenna:

@@ -18,6 +18,10 @@ FLAT_CORNERS=${FLAT_CORNERS:-slow fast}
 FLAT_MODES=${FLAT_MODES:-func shift mbist}
 FLAT_SDC_DIR=${FLAT_SDC_DIR:-constraints/opah_trk}
 FLAT_THREADS=${FLAT_THREADS:-4}
+# Release 1.3's bars for flat timing: setup at least +0.18 ns and hold at least +0.04 ns in every
+# mode at both corners, on the worst path, across a partition boundary and inside a partition
+FLAT_SETUP_BAR=${FLAT_SETUP_BAR:-0.18}
+FLAT_HOLD_BAR=${FLAT_HOLD_BAR:-0.04}
 # Allow one net in a thousand without parasitics
 FLAT_MAX_UNANNOTATED=${FLAT_MAX_UNANNOTATED:-0.001}
 
@@ -38,7 +42,7 @@ liberty() {
 }
 
 # Check the inputs
-require sta awk scripts/flat_timing.tcl scripts/flat_timing.awk
+require sta awk scripts/flat_timing.tcl scripts/flat_timing.awk scripts/flat_timing_bars.awk
 require "$TOP_NETLIST" "$TOP_SPEF" "$PARTITION_NETLIST" "$PARTITION_SPEF"
 for corner in $FLAT_CORNERS; do
   require $(liberty $corner)
@@ -123,8 +127,9 @@ for corner in $FLAT_CORNERS; do
     crossings+=$(awk -v run="$mode $corner" '$1 ~ /_(boundary|inside)$/ && $2 != "none" {
       sub("_", " ", $1); printf "%-12s %-14s %7s ns  %s to %s: %s -> %s\n", run, $1, $2, $3, $4, $5, $6 }' \
       $work/logs/$run.result)$'\n'
-    if awk '$1 ~ /_(wns|boundary|inside)$/ && $2 + 0 < 0 { found = 1 } END { exit !found }' $work/logs/$run.result; then
-      echo "$check: FAIL: $mode $corner: negative slack"
+    if ! under=$(awk -v setup_bar=$FLAT_SETUP_BAR -v hold_bar=$FLAT_HOLD_BAR -v run="$mode $corner" \
+        -f scripts/flat_timing_bars.awk $work/logs/$run.result); then
+      echo "$under" | sed "s/^/$check: FAIL: /"
       status=1
     fi
   done

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Gates over the antenna limit on the stricter deck"""
+"""Gates over the antenna limit on the stricter deck
+
+Release 1.3's bar is no gate over the limit of 200 at either level, so a gate over 200 fails. The
+grade of 200 to 220 stays in the listing: the sign-off tool's notes let a ratio up to 220 stand on
+this deck, which release 1.2 and earlier took as their pass line.
+"""
 
 import argparse
 import sys
@@ -65,10 +70,10 @@ def main():
     over = [ratio for ratio, rule in gates.values() if ratio > STANDING]
     listed = [ratio for ratio, rule in gates.values() if LIMIT < ratio <= STANDING]
     worst = max((ratio for ratio, rule in gates.values()), default=0.0)
-    verdict = "FAIL" if over else "PASS"
+    verdict = "FAIL" if over or listed else "PASS"
     print(f"strict_antenna: {verdict}, worst {worst:.1f}, {len(over)} gate shapes over {STANDING:g}, "
-          f"{len(listed)} between {LIMIT:g} and {STANDING:g}")
-    return 1 if over else 0
+          f"{len(listed)} between {LIMIT:g} and {STANDING:g}, bar: none over {LIMIT:g}")
+    return 1 if over or listed else 0
 
 
 if __name__ == "__main__":
