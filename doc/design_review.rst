@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work against the requirements alone, by working concrete cases through
 it. Every fault that was shown with a failing case is listed below with its fix and the test or run that
 covers it. A second review of the fixed plan added cases R1 to R6, cases C1 and C2 came from the
-closure of the physical design, cases E1 to E5 from the review of release 1.2's plan, and cases F1 to F5
-from the review of release 1.3's plan. Bench runs are selected with ``+test=NAME`` on the top-level testbench,
+closure of the physical design, cases E1 to E5 from the review of release 1.2's plan, cases F1 to F5
+from the review of release 1.3's plan, and F6 and F7 from 1.3's development build. Bench runs are selected with ``+test=NAME`` on the top-level testbench,
 and model tests are in ``model/tests``. Every bench run passes on the RTL and the final netlists in the
 sign-off runs signoff-te-7 and signoff-top-8 and in the release run release-2, and every model test in CI. Cycle figures are at R = 14.
 
@@ -239,3 +239,21 @@ sign-off runs signoff-te-7 and signoff-top-8 and in the release run release-2, a
      - medium
      - ``make full-deck`` runs on the release build's GDS of the partition and of the top.
      - the full-deck runs beside the release run
+   * - F6
+     - The partition's sign-off constraints drive every input from ``sg13g2_buf_2``, the clock too, and
+       ``write_timing_model`` counts that driver into every arc of the views, where the top drives the
+       port itself. ``set_drive 0``, which the view script used to drop it, does not remove a driving cell.
+       The views put the partition's registers 0.487 ns late at the slow corner and 0.152 ns at the fast,
+       and the top's tree was balanced to them.
+     - high
+     - The view script reads the constraints with ``set_driving_cell`` made a no-op (commit a67dd22); the
+       top's tree target follows the views.
+     - top-route-11 (the trunk's target fell from 3.828 to 3.341 ns, no padding) and ``make flat-timing``
+       in the release run
+   * - F7
+     - F4's project checks did not hold two of the bars: ``make flat-timing`` failed only on negative
+       slack and ``make strict-antenna`` only over 220.
+     - medium
+     - Both now fail under 1.3's bars (+0.18 and +0.04 ns; over 200), each seen failing on a bad input,
+       and ``make spare-cells`` counts the spare cells against 1.1's (commit 581a798).
+     - ``make signoff-layout-checks`` on the release build

@@ -811,9 +811,11 @@ the three trunks stand 40 um apart and off each other's rails.
        partitions, ending in a buffer beside the partition's ``clk`` pin. Every pin is five stages from the
        centre over equal wire.
    * - Register trunk
-     - A second buffer at the centre starts the register trunk. The delay that brings the top's registers
-       level with the partitions' own registers stands ahead of it: a ``sg13g2_dlygate4sd3_1``, then
+     - A second buffer at the centre starts the register trunk. Any delay that brings the top's registers
+       level with the partitions' own registers stands ahead of it: ``sg13g2_dlygate4sd3_1`` cells, then
        ``sg13g2_buf_8`` stages of 0.11 ns, then the buffer's own size for the last tens of picoseconds.
+       With release 1.3's partition views the trunk needs none: its registers arrive within 20 ps of
+       the target without padding.
    * - Spine and ribs
      - The spine has a node at every row, each driving the wire to the next node and a branch buffer for its
        row. Ribs run east along the arm's rows with a node every 460 um, and west along the channels to the
@@ -839,7 +841,8 @@ the three trunks stand 40 um apart and off each other's rails.
 
 Every tap is padded to the latest one with delay cells (at least 0.6 ns each) and ``sg13g2_buf_8`` stages, and
 the tap buffer's size trims the rest. The register trunk's target is the partitions' mean pin arrival plus
-the mean register latency inside the partition, from its slow timing view, which carries the late derate. A delay
+the mean register latency inside the partition, from its slow timing view, which carries the late derate and
+is written without the partition port's driving cell, since the top drives that port itself. A delay
 cell is used rather than buffers because its slow-to-fast delay ratio (2.2) is close to that of the
 partition's own tree (2.34), while ``sg13g2_buf_16`` gives 1.9. The top's registers that exchange data with
 the partitions then stay level with them at the fast corner too.

@@ -77,5 +77,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 set libs $::env([string toupper $corner]_LIB_FILES)
 set partitions [expr {$::env(PARTITION) eq "" ? {} : [list $::env(PARTITION)_$corner.lib]}]
+# The check arcs take the block's own clock tree at its nominal delay, and the level above derates cell
+# delays but not checks: liberty_view.py adds the 5% on-chip variation of the specification's clocking
+# section to them. Without it the top's hold into a partition read +0.063 ns by the views and +0.031 ns
+# in the flat run (top-route-11, u_sample_ingress/lane_q[60] to u_engine3's slot_q[12], fast corner).
 exec python3 $::env(FLOW_DIR)/liberty_view.py $stem\_$corner.lib --cell-library [lindex $libs 0] {*}$supplies \
-  --clocks $stem\_$corner\_clocks.tsv --partitions {*}$partitions >@ stdout 2>@ stderr
+  --clocks $stem\_$corner\_clocks.tsv --partitions {*}$partitions --check-ocv 0.05 >@ stdout 2>@ stderr

@@ -218,6 +218,47 @@ def set_tree_paths(cell, port, values):
     pin.items = kept
 
 
+CHECK_TYPES = ("setup_rising", "hold_rising", "setup_falling", "hold_falling",
+               "recovery_rising", "removal_rising", "recovery_falling", "removal_falling")
+
+
+def add_check_ocv(cell, clocks, fraction):
+    """Add the on-chip variation of the block's own clock tree to every timing check arc
+
+    write_timing_model writes a check arc with the block's internal clock latency at its nominal
+    delay, and the level above derates cell delays but not check values. In a flat run the capture
+    clock inside the block is derated late for hold and early for setup, so each check needs
+    fraction times that latency more. The latency taken is the clock's latest register, the view's
+    max_clock_tree_path, which errs on the safe side for registers clocked earlier.
+    Returns {clock port: (latency, added ns, arcs)}."""
+    added = {port: (latency, fraction * latency, 0) for port, latency in clocks.items()}
+    pins = [pin for group in cell.children("pin", "bus", "bundle") for pin in [group] + group.children("pin")]
+    for pin in pins:
+        for timing in pin.children("timing"):
+            if timing.attribute("timing_type") not in CHECK_TYPES:
+                continue
+            related = timing.attribute("related_pin")
+            if related not in added:
+                raise Fault(f"pin {pin.name}: a check against {related}, which is not a clock of the view")
+            latency, delta, count = added[related]
+            tables = timing.children("rise_constraint", "fall_constraint")
+            if not tables:
+                raise Fault(f"pin {pin.name}: a check against {related} without a constraint table")
+            for table in tables:
+                rows = [i for i, item in enumerate(table.items) if isinstance(item, str) and
+                        re.match(r"^\s*values\(", item)]
+                if len(rows) != 1:
+                    raise Fault(f"pin {pin.name}: a {table.kind} table without a single values line")
+                line = table.items[rows[0]]
+                match = re.match(r'^(\s*values\(\s*")([-\d., ]+)("\s*\)\s*;)\s*$', line)
+                if not match:
+                    raise Fault(f"pin {pin.name}: cannot read {line.strip()!r}")
+                numbers = [float(value) + delta for value in match.group(2).split(",")]
+                table.items[rows[0]] = match.group(1) + ", ".join(f"{value:.5f}" for value in numbers) + match.group(3)
+            added[related] = (latency, delta, count + 1)
+    return added
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("view", help="the view that write_timing_model wrote, rewritten in place")
@@ -226,6 +267,8 @@ def main():
     parser.add_argument("--ground", action="append", default=[])
     parser.add_argument("--clocks", required=True, help="the session's table of clock pins")
     parser.add_argument("--partitions", nargs="*", default=[], help="views of the partitions placed in the block")
+    parser.add_argument("--check-ocv", type=float, required=True,
+                        help="on-chip variation of the block's clock tree to add to the check arcs (0.05 for 5%%)")
     args = parser.parse_args()
     name = Path(args.view).name
     try:
@@ -241,13 +284,23 @@ def main():
             view = the_cell(parse(path), path)
             partitions[view.name] = {pin.name: tree_paths(pin) for pin in view.children("pin")}
         summaries = []
+        latest = {}
         for clock, (port, values, summary) in read_clocks(args.clocks, partitions).items():
             set_tree_paths(cell, port, values)
             summaries.append(summary)
+            latest[port] = values["max_clock_tree_path", "rise"]
             print(f"liberty_view: {name}: {port}: min_clock_tree_path "
                   f"{values['min_clock_tree_path', 'rise']:.3f}, {values['min_clock_tree_path', 'fall']:.3f}; "
                   f"max_clock_tree_path {values['max_clock_tree_path', 'rise']:.3f}, "
                   f"{values['max_clock_tree_path', 'fall']:.3f} (rise, fall); {summary}")
+
+        # Give the check arcs the variation of the block's own clock tree
+        ocv = add_check_ocv(cell, latest, args.check_ocv)
+        for port, (latency, delta, count) in ocv.items():
+            print(f"liberty_view: {name}: {port}: {count} check arcs {delta * 1000:+.1f} ps, "
+                  f"{args.check_ocv:g} of the latest register clock at {latency:.3f} ns")
+            summaries.append(f"Each check arc against {port} carries {delta:.5f} ns more than written, {args.check_ocv:g} "
+                             f"of its latest register clock ({latency:.3f} ns), for the variation of the block's own tree.")
 
         # Say in the view what its clock tree paths mean
         text = (f"{' and '.join(args.power + args.ground)} are pg_pins, and every signal pin relates to them. "
