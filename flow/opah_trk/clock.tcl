@@ -4,6 +4,12 @@ source $::env(FLOW_DIR)/lib.tcl
 source $::env(FLOW_DIR)/opah_trk/clock_procs.tcl
 set block [ord::get_db_block]
 
+# Bring far leaf buffers back to their sinks
+# In release-8 a leaf of tap_east_3_2 stood 280 um from its five registers, across frame buffer
+# bank 0, and their clock pins saw 169 ps of slew at the typical corner (sign-off allows 150)
+move_far_leaves 200
+detailed_placement
+
 # Time the built tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

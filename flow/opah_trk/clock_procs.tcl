@@ -80,8 +80,10 @@ proc insert_ahead {buffer masters prefix} {
 # memory is clocked a margin ahead of the earliest of those registers at both corners
 proc hang_memories {pins margin} {
   set block [ord::get_db_block]
-  foreach inst [lsort -unique [lmap entry $pins {lindex $entry 0}]] {
-    set inst_pins [lmap entry $pins {expr {[lindex $entry 0] eq $inst ? [lindex $entry 1] : [continue]}}]
+  # Take the memories by name: their handles sort by memory address, which differs between runs
+  foreach memory [lsort -unique [lmap entry $pins {[lindex $entry 0] getName}]] {
+    set inst [$block findInst $memory]
+    set inst_pins [lmap entry $pins {expr {[[lindex $entry 0] getName] eq $memory ? [lindex $entry 1] : [continue]}}]
     set leaf [$block findInst [lindex [read_data_leaves $inst] 0]]
     set captures {}
     foreach name [read_data_leaves $inst] {
@@ -137,4 +139,54 @@ proc trim_buffer {buffer masters pins target} {
   }
   $buffer swapMaster [[ord::get_db] findMaster $best]
   return $best_arrival
+}
+
+# Move each leaf buffer that drives registers alone and stands more than a distance in microns
+# from them onto the register nearest their centre, for detailed placement to legalize.
+# A cluster in a channel between two memories can have its buffer legalized onto the rows past
+# the memory, and its wire then crosses the memory.
+proc move_far_leaves {distance} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $distance]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [$inst findITerm X] eq "NULL"} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set sink [$iterm getInst]
+      if {[$sink findITerm Q] eq "NULL" || [[$sink getMaster] isBlock]} { set sinks {}; break }
+      lappend sinks $sink
+    }
+    if {![llength $sinks]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      lassign [$sink getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $sinks]}]
+    set centre_y [expr {$sum_y / [llength $sinks]}]
+    lassign [$inst getLocation] x y
+    if {abs($x - $centre_x) + abs($y - $centre_y) <= $limit} continue
+    set nearest ""
+    foreach sink $sinks {
+      lassign [$sink getLocation] sink_x sink_y
+      set gap [expr {abs($sink_x - $centre_x) + abs($sink_y - $centre_y)}]
+      if {$nearest eq "" || $gap < $best} {
+        set nearest $sink
+        set best $gap
+      }
+    }
+    lassign [$nearest getLocation] to_x to_y
+    puts [format "clock leaves: %s moved %.0f um to %s, beside its %d sinks" [$inst getName] \
+      [ord::dbu_to_microns [expr {abs($x - $to_x) + abs($y - $to_y)}]] [$nearest getName] [llength $sinks]]
+    $inst setLocation $to_x $to_y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "clock leaves: $moved leaf buffers moved to their sinks"
 }
