@@ -10,13 +10,14 @@ registers and the memory BIST. The specification is [doc/specification.rst](doc/
 the ports and registers are in [doc/interface.rst](doc/interface.rst), and the chip team's notes are in
 [doc/integration.rst](doc/integration.rst).
 
-![opah_trk routed: four partitions in the west column, each with its four memories, the four frame-buffer memories in the east arm, notch at the northeast](runs/opah_trk_routed.png)
+![opah_trk routed: four partitions in the west column, each with its four memories, the four frame-buffer memories in the east arm, notch at the northeast](runs/release-8_opah_trk.png)
 
-The picture is the top of release 1.1 after routing, its two ECO rounds and its antenna round, drawn by
-`make pictures` (KLayout with the kit's layer colours) from the final GDS of the release run release-5
-([runs/release-5.rst](runs/release-5.rst)). Release 1.2 changes only 25 short nets of it, in metal. Each memory shows as two yellow arrays beside its
-decoder: four in each partition of the west column, along its north and south edges, and the four
-frame-buffer memories in the east arm.
+The picture is the top of release-8, the release run of d260c55 (1.3's candidate), after routing and its
+two ECO rounds, drawn by `make pictures` (KLayout with the kit's layer colours) from that run's final GDS
+([runs/release-8.rst](runs/release-8.rst)). Each memory shows as two yellow arrays beside its decoder: four
+in each partition of the west column, along its north and south edges, and the four frame-buffer
+memories in the east arm. Release 1.1's top, which 1.2 keeps, is drawn in
+[runs/opah_trk_routed.png](runs/opah_trk_routed.png).
 
 ## Release 1.3, in progress
 
@@ -28,31 +29,36 @@ partition's stricter antenna reading with memory-pin diodes from 150 um. Its tim
 sign-off goals in `signoff/tone_engine.toml` and `signoff/opah_trk.toml`, the rest are held by the
 project's checks, and what is not met yet is listed in `tb/pending`.
 
-1.3 is not released yet: its release run from a clean clone has not run. A development build gave
-SIGNOFF PASS at the partition (te-route-4, [runs/te-route-4.rst](runs/te-route-4.rst)) and at the top
-(top-route-9, [runs/top-route-9.rst](runs/top-route-9.rst), whose `--record` run wrote 1.3's figures to
-`runs/signoff.csv`). The top was then built again with the tree target's single derate (top-route-10,
-[runs/top-route-10.rst](runs/top-route-10.rst)), which met the flat hold bar; the table gives that
-build's top, which ended SIGNOFF PASS with 31 checks, `record` among them. The
-top's clock tree is now a designed trunk with local trees below its taps (the specification's clocking
-section, [runs/top-tree-1.rst](runs/top-tree-1.rst)).
+1.3 is not released yet. The release run of its candidate d260c55 (release-8,
+[runs/release-8.rst](runs/release-8.rst)) gave SIGNOFF PASS at the partition and met every bar below,
+but the top's sign-off failed its clock-pin slew at the typical corner (168.92 ps against 150 ps, on nine
+frame-buffer registers whose leaf buffer the tree builder left 280 um away across a memory),
+`make clock-tree-paths` failed, and a second build folder gave another top from the clock tree on. e5d1a8b
+fixes the causes of the slew and of the repeat, the check is still to be reworked, and 1.3 needs another
+release run.
+The partition's views had counted the partition's port driver into every arc and held its own tree
+without its on-chip variation in the check arcs; a67dd22 and d260c55 write them without either fault
+(top-route-11 and top-route-12, [runs/top-route-12.rst](runs/top-route-12.rst)). The top's clock tree
+is a designed trunk with local trees below its taps (the specification's clocking section,
+[runs/top-tree-1.rst](runs/top-tree-1.rst)).
 
-| 1.3's bar | 1.2 (release-7) | 1.3 development build | Met |
+| 1.3's bar | 1.2 (release-7) | 1.3 candidate d260c55 (release-8) | Met |
 |---|---|---|---|
-| Top setup at least +0.18 ns, every mode, slow | +0.088 ns | +0.324 ns | yes |
-| Top hold at least +0.05 ns, every corner | +0.027 ns | +0.062 ns | yes |
+| Top setup at least +0.18 ns, every mode, slow | +0.088 ns | +0.392 ns | yes |
+| Top hold at least +0.05 ns, every corner | +0.027 ns | +0.057 ns | yes |
 | Partition setup / hold at least +0.174 / +0.046 ns | +0.184 / +0.056 ns | +0.249 / +0.062 ns | yes |
-| Flat timing setup / hold at least +0.18 / +0.04 ns | +0.317 / +0.011 ns | +0.364 / +0.070 ns (+0.037 in top-route-9) | yes |
-| Top register clock skew at most 0.40 ns, slow (`make register-clocks`) | 0.798 ns | 0.296 ns | yes |
-| Current density at most 0.70 of the limit, top / partition | 0.836 / 0.640 | 0.616 / 0.638 | yes |
-| Stricter antenna deck, no gate over 200 | 203.5 | none over 200 at either level | yes |
-| Power no more than 1% over 1.2's, top / partition | 392.7 / 89.8 mW | 390.26 / 89.80 mW | yes |
-| `FRAMES_DROPPED` cleared after 65,535 real drops, on `rtl/` | pass (long-clear-1) | pass (long-clear-2) | yes |
-| CI on a clean clone | 13 passed | 12 passed, 0 failed (on 331a259 and 978f9e1); a deliberately failing bench item fails it (ci-fail-1) | yes |
-
-The development build's figures come from the flow of commit 978f9e1, whose partition flow and
-constraints equal those of 8291020 (te-route-4). The kit's extra DRC rules, the hand-off views' read-back,
-the spare-cell count and the release bars have not run on 1.3's layouts.
+| Flat timing setup / hold at least +0.18 / +0.04 ns (`make flat-timing`) | +0.317 / +0.011 ns | +0.421 / +0.058 ns | yes |
+| Top register clock skew at most 0.40 ns, slow (`make register-clocks`) | 0.798 ns | 0.309 ns | yes |
+| Current density at most 0.70 of the limit, top / partition | 0.836 / 0.640 | 0.608 / 0.638 | yes |
+| Stricter antenna deck, no gate over 200 (`make strict-antenna`) | 203.5 | none over 200 at either level | yes |
+| Power no more than 1% over 1.2's, top / partition | 392.7 / 89.8 mW | 389.39 / 89.80 mW | yes |
+| Spare cells at 1.1's count (`make spare-cells`) | 52 and 15 groups | 52 and 15 groups, whole and tied | yes |
+| Sign-off with the release bars, top / partition | PASS / PASS | FAIL (`clocks`: slew at typical) / PASS | no |
+| Views' clock tree paths against sign-off (`make clock-tree-paths`) | pass | fail: the views leave out the ports' driving cells, sign-off keeps them | no |
+| The build repeats in a second folder | yes (release-5, release-7) | partition and top placement yes, top from the clock tree no | no |
+| Kit's extra DRC rules, partition / top | pass (full-deck-2, full-deck-3) | pass in 2,056 s / running | |
+| `FRAMES_DROPPED` cleared after 65,535 real drops, on `rtl/` | pass (long-clear-1) | pass (long-clear-2, the same RTL) | yes |
+| CI on a clean clone | 13 passed | 12 passed, 0 failed, on a67dd22 | yes |
 
 Releases 1.1 and 1.2 are rebuilt from their commits (d82376e and a407636) with `make signoff` in a
 clean clone. Release 1.2 was a metal-only change to 1.1: a write clears `FRAMES_DROPPED` and
@@ -141,13 +147,18 @@ rules on the partition's layout and 1.2's top (full-deck-2, full-deck-3).
 
 Open:
 
-- Release 1.3 has no release run yet, and the kit's extra DRC rules have not run on its layouts. Its
-  open items go in `tb/pending`, a row each, which the sign-off command reads (empty now);
-  `signoff/pending` is gone, since the command refuses two lists.
-- The flat run puts the partitions' registers 0.4 ns earlier at the slow corner than their views do,
-  because the partition's locked constraints drive its clock port from `sg13g2_buf_2` where the top has a
-  `sg13g2_buf_16`, and the top's tree is balanced to the views. Flat hold meets its bar (+0.070 ns,
-  top-route-10), but the top's own sign-off, which reads the views, does not see this difference.
+- Release 1.3 is not released: release-8 (d260c55) failed the top's clock slew at the typical corner,
+  `make clock-tree-paths`, and the repeat of the top from its clock tree (see above). e5d1a8b moves far
+  leaf buffers back to their registers and hangs the frame buffers in name order; its trial on
+  release-8's placement (top-route-13) had not finished sign-off, and no release run or second build
+  folder has run on it. `tb/pending`, which the sign-off command reads, is empty; `signoff/pending`
+  is gone, since the command refuses two lists.
+- `make clock-tree-paths` compares the views' clock tree paths with sign-off's register clocks. The
+  views now leave out the ports' driving cells (a67dd22), which sign-off's constraints keep, so the
+  check fails by those drivers (0.486 ns on the partition's clock at the slow corner) and must be
+  reworked to compare like with like. The integration notes' register clocks and port budgets are
+  sign-off's, with the drivers, and still give release 1.1's figures.
+- The kit's extra DRC rules on release-8's top started at 20:03 and had not ended.
 - 1.2's first release run, of fdd3c30 (release-6, [runs/release-6.rst](runs/release-6.rst)), stopped
   at `make handoff`, which did not depend on the ECO's views because the Makefile defined their name
   after the rule. a407636 fixes it, and its release run is release-7. `make handoff` also runs the ECO
@@ -196,7 +207,9 @@ limit, flat timing +0.190 ns setup and +0.053 ns hold, and 214.4 as the worst ga
 deck ([runs/release-2.rst](runs/release-2.rst)).
 
 A release is named by its commit. The build repeats from
-committed files alone since commit 6166058. Before it, the order in which the top's clock script removed
+committed files alone since commit 6166058, up to the designed top tree of release 1.3's candidates: at
+d260c55 the top differed between two build folders from its clock tree on (release-8), and e5d1a8b
+removes the cause. Before it, the order in which the top's clock script removed
 buffers followed memory addresses, which the build path moves, so the top of 1.0's flow differs between
 build folders ([runs/repeat-1.rst](runs/repeat-1.rst)). rc-1 was built twice, at two paths on two sets of
 cores, and release-5 once more on another host, each with the same digest for every stage of both
@@ -240,7 +253,7 @@ Python 3.11 with pytest and matplotlib.
   runs: its outline goal (`die_area_um2`) needs a built layout, so an `--only goals` run without one
   fails. The bench still prints and checks its own FIGURE lines in CI. `.ci/run` installs what it needs and
   calls it.
-- `make` builds both levels to GDS, the partition with one ECO round and the top with two, each round
+- `make` builds both levels to GDS, each with two ECO rounds, each round
   from sign-off's parasitics of the database before it
   (`make BLOCK-closed`), and collects the hand-off views in `build/handoff/`.
 - `make BLOCK-antenna-eco` runs the antenna round on a closed block, as the last step of `make
@@ -251,7 +264,7 @@ Python 3.11 with pytest and matplotlib.
   `make digests` lists the digest of every stage's database of both levels.
 - `make tone_engine-final` and `make opah_trk-final` stop at the routed GDS before the ECO rounds.
 - `make checks`, `make flat-timing`, `make macro-clocks`, `make register-clocks`, `make current-density`,
-  `make clock-tree-paths` and `make strict-antenna` run the project's own checks on the final databases
+  `make clock-tree-paths`, `make strict-antenna` and `make spare-cells` run the project's own checks on the final databases
   and views; current density and the views' clock tree paths need a whole sign-off run first. The
   Liberty views are held to their supply pins as they are written. `make long-drain` runs 1,000
   shortest frames on the RTL, and `make long-clear` saturates and clears `FRAMES_DROPPED` on the RTL,
