@@ -23,8 +23,13 @@ clocks, the current density and the IR drop read as given below. For you, the di
 registers (``ID``, ``FRAMES_DROPPED`` and ``SLOT_ERRORS``, see the interface document).
 
 Release 1.3, which the project's main line now builds, has 1.2's ports and registers on new base layers at
-both levels. Until its release run gives its figures, the figures below are 1.1's and 1.2's. What 1.3 has not
-met yet is listed in the project's open list, ``tb/pending``, a row an item with its reason.
+both levels. Until its release run gives its figures, the figures below are 1.1's and 1.2's. Its first
+release run (release-8, of commit d260c55) signed off the partition, and its top failed sign-off on clock
+slew, so it is not a release. What 1.3 has not met yet is listed in the project's open list,
+``tb/pending``, a row an item with its reason, and in the README.
+
+The block is delivered without metal fill at either level. Metal and active density are checked on the
+filled chip, where you fill the block's area with the rest of the die.
 
 Outline
 -------
