@@ -5,7 +5,7 @@ The plan was reviewed before design work against the requirements alone, by work
 it. Every fault that was shown with a failing case is listed below with its fix and the test or run that
 covers it. A second review of the fixed plan added cases R1 to R6, cases C1 and C2 came from the
 closure of the physical design, cases E1 to E5 from the review of release 1.2's plan, cases F1 to F5
-from the review of release 1.3's plan, and F6 and F7 from 1.3's development build. Bench runs are selected with ``+test=NAME`` on the top-level testbench,
+from the review of release 1.3's plan, and F6 to F10 from 1.3's development build and its first release run. Bench runs are selected with ``+test=NAME`` on the top-level testbench,
 and model tests are in ``model/tests``. Every bench run passes on the RTL and the final netlists in the
 sign-off runs signoff-te-7 and signoff-top-8 and in the release run release-2, and every model test in CI. Cycle figures are at R = 14.
 
@@ -257,3 +257,23 @@ sign-off runs signoff-te-7 and signoff-top-8 and in the release run release-2, a
      - Both now fail under 1.3's bars (+0.18 and +0.04 ns; over 200), each seen failing on a bad input,
        and ``make spare-cells`` counts the spare cells against 1.1's (commit 581a798).
      - ``make signoff-layout-checks`` on the release build
+   * - F8
+     - The views' check arcs hold the partition's own clock tree at its nominal delay, and the top derates
+       cell delays but not checks, so the top's repair read hold into a partition 0.032 ns better than
+       the flat run (+0.063 against +0.031 ns, top-route-11).
+     - high
+     - The view script adds 5% of the latest register clock to every check arc (d260c55).
+     - top-route-12 and release-8: flat hold +0.068 and +0.058 ns
+   * - F9
+     - The tree builder can legalize a local tree's leaf buffers onto rows past a memory, away from
+       registers in the channel below it (release-8: 280 um, 168.92 ps of clock slew at typical).
+     - high
+     - A leaf that drives registers alone and stands over 200 um from them is moved onto them before
+       the tree is timed (e5d1a8b).
+     - top-route-13 and the next release run's sign-off ``clocks`` check
+   * - F10
+     - ``hang_memories`` took the frame buffers in the order of their handles, which follows memory
+       addresses, so the top differed between two build folders from its tree on (release-8).
+     - high
+     - The memories are taken by name (e5d1a8b).
+     - two build folders' ``make digests`` at the next release
