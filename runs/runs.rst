@@ -352,4 +352,5 @@ should with the project's empty open list, is :doc:`ci-fail-1`. The top's design
 1.2's worst setup path is :doc:`hold-trace-1`. The first whole build of release 1.3's top, on the designed tree, is :doc:`top-route-9`. The top built again with the tree target's single derate, which met the flat hold bar, is
 :doc:`top-route-10`. The same top on partition views written without the port's driving cell, whose flat
 run missed the hold bar into a partition by the variation of the partition's own tree, is :doc:`top-route-11`. The same top on views whose check arcs carry the partition tree's on-chip variation, which met every bar, is :doc:`top-route-12`. The release run of 1.3's candidate d260c55, whose top failed sign-off's clock slew at the typical corner and
-did not repeat in a second build folder, is :doc:`release-8`.
+did not repeat in a second build folder, is :doc:`release-8`. The trials that move the tree's far leaf buffers back beside their registers, and the repeat of the
+tree stage in two folders, are :doc:`top-route-13`.
