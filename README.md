@@ -58,7 +58,7 @@ is a designed trunk with local trees below its taps (the specification's clockin
 | The build repeats in a second folder | yes (release-5, release-7) | partition and top placement yes, top from the clock tree no | no |
 | Kit's extra DRC rules, partition / top | pass (full-deck-2, full-deck-3) | pass in 2,056 s / running | |
 | `FRAMES_DROPPED` cleared after 65,535 real drops, on `rtl/` | pass (long-clear-1) | pass (long-clear-2, the same RTL) | yes |
-| CI on a clean clone | 13 passed | 12 passed, 0 failed, on a67dd22 | yes |
+| CI on a clean clone | 13 passed | 12 passed, 0 failed, on a67dd22 and on 2dc5549 (e5d1a8b's flow) | yes |
 
 Releases 1.1 and 1.2 are rebuilt from their commits (d82376e and a407636) with `make signoff` in a
 clean clone. Release 1.2 was a metal-only change to 1.1: a write clears `FRAMES_DROPPED` and
