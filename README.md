@@ -30,12 +30,12 @@ sign-off goals in `signoff/tone_engine.toml` and `signoff/opah_trk.toml`, the re
 project's checks, and what is not met yet is listed in `tb/pending`.
 
 1.3 is not released yet. The release run of its candidate d260c55 (release-8,
-[runs/release-8.rst](runs/release-8.rst)) gave SIGNOFF PASS at the partition and met every bar below,
-but the top's sign-off failed its clock-pin slew at the typical corner (168.92 ps against 150 ps, on nine
+[runs/release-8.rst](runs/release-8.rst)) gave SIGNOFF PASS at the partition and met 1.3's timing, skew,
+power, current-density and antenna bars, but the top's sign-off failed its clock-pin slew at the typical corner (168.92 ps against 150 ps, on nine
 frame-buffer registers whose leaf buffer the tree builder left 280 um away across a memory),
 `make clock-tree-paths` failed, and a second build folder gave another top from the clock tree on. e5d1a8b
-fixes the causes of the slew and of the repeat, the check is still to be reworked, and 1.3 needs another
-release run.
+changes the tree stage at the causes of the slew and of the repeat (top-route-13, whose sign-off had not
+run when this was written), the check is still to be reworked, and 1.3 needs another release run.
 The partition's views had counted the partition's port driver into every arc and held its own tree
 without its on-chip variation in the check arcs; a67dd22 and d260c55 write them without either fault
 (top-route-11 and top-route-12, [runs/top-route-12.rst](runs/top-route-12.rst)). The top's clock tree
