@@ -6,7 +6,8 @@ frame buffer registers), because the tree builder had put every leaf buffer of `
 rows above frame buffer bank 0 while some of their registers sit in the channel below it. These trials
 rebuild the top from release-8's placement in the development build (the partition's final database has
 release-8's digest, and the placement, rebuilt by ``make opah_trk-closed CPUS=3-6``, came out with
-release-8's digest too), with ``move_far_leaves`` in ``flow/opah_trk/clock.tcl``.
+release-8's digest too), with ``move_far_leaves`` in ``flow/opah_trk/clock.tcl``. Trial c, e5d1a8b's
+tree stage, meets the clock slew, and its top fails one capacitance limit.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +31,23 @@ release-8's digest too), with ``move_far_leaves`` in ``flow/opah_trk/clock.tcl``
    clock leaves: clkbuf_4_2_0_clknet_tap_east_3_2 moved 436 um to u_frame_buffers/read_data\[45\]$_DFFE_PP_, beside its 5 sinks
    clock leaves: 9 leaf buffers moved to their sinks
 
-Trial c went on through detailed routing and the ECO rounds. Its sign-off had not run when this record
-was written, so whether the slew now meets 150 ps is not known yet.
+Trial c went on through detailed routing, both ECO rounds and the antenna round (no gate over 200),
+from 20:54 to 22:02, and ``signoff run signoff/opah_trk.toml -j 8`` read it from 22:02 to 22:35:
+
+.. code-block:: text
+
+   PASS  clocks       24 of 24 items passed, 392 s
+   FAIL  electrical   25 of 28 items passed, 337 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_frame_buffers/read_data[23]$_DFFE_PP_/Q 319.3 fF (at most 300)
+   SIGNOFF FAIL opah_trk (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, faults
+
+The clock slew now passes at every corner, with setup +0.388 ns, hold +0.057 ns and 389.40 mW, but one
+frame buffer read-data register drives 319.3 fF at the slow corner. The first ECO round split one net
+over its limits (``u_frame_buffers/net6343``) and the second found none, so this net went over the limit
+in the second round's reroute, which no later step checks. Release-8's top had no such pin. The ECO
+rounds' split must keep a margin under the limits, or the last round must check the rerouted nets
+again; neither is made yet, and the flat run, the register clocks and current density were not run on
+this top.
 
 Repeat of the tree stage
 ------------------------

@@ -34,8 +34,11 @@ project's checks, and what is not met yet is listed in `tb/pending`.
 power, current-density and antenna bars, but the top's sign-off failed its clock-pin slew at the typical corner (168.92 ps against 150 ps, on nine
 frame-buffer registers whose leaf buffer the tree builder left 280 um away across a memory),
 `make clock-tree-paths` failed, and a second build folder gave another top from the clock tree on. e5d1a8b
-changes the tree stage at the causes of the slew and of the repeat (top-route-13, whose sign-off had not
-run when this was written), the check is still to be reworked, and 1.3 needs another release run.
+changes the tree stage at the causes of the slew and of the repeat. On release-8's placement its top
+passed the clock checks but failed one capacitance limit (319.3 fF against 300 fF on a frame buffer
+read-data register, after the last ECO round's reroute; top-route-13,
+[runs/top-route-13.rst](runs/top-route-13.rst)). That and the check are still to be fixed, and 1.3 needs
+another release run.
 The partition's views had counted the partition's port driver into every arc and held its own tree
 without its on-chip variation in the check arcs; a67dd22 and d260c55 write them without either fault
 (top-route-11 and top-route-12, [runs/top-route-12.rst](runs/top-route-12.rst)). The top's clock tree
@@ -150,8 +153,10 @@ Open:
 - Release 1.3 is not released: release-8 (d260c55) failed the top's clock slew at the typical corner,
   `make clock-tree-paths`, and the repeat of the top from its clock tree (see above). e5d1a8b moves far
   leaf buffers back to their registers and hangs the frame buffers in name order; its trial on
-  release-8's placement (top-route-13) had not finished sign-off, and no release run or second build
-  folder has run on it. `tb/pending`, which the sign-off command reads, is empty; `signoff/pending`
+  release-8's placement (top-route-13) passed the clock checks and failed sign-off's capacitance limit
+  on `u_frame_buffers/read_data[23]` (319.3 fF against 300 fF), which the last ECO round's reroute
+  left unchecked. Two folders gave the same tree stage, and no release run or whole second build has
+  run on it. `tb/pending`, which the sign-off command reads, is empty; `signoff/pending`
   is gone, since the command refuses two lists.
 - `make clock-tree-paths` compares the views' clock tree paths with sign-off's register clocks. The
   views now leave out the ports' driving cells (a67dd22), which sign-off's constraints keep, so the
