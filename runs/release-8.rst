@@ -124,4 +124,18 @@ The kit's extra DRC rules
 
 ``make full-deck FULL_DECK_LEVEL=tone_engine SIGNOFF_ARGS="-j 4"`` on this run's partition GDS passed in
 2,056 s (``PASS drc 3 of 3 items passed``; density not checked). The same on the top's GDS started at
-20:03 and had not ended when this record was written.
+20:03 and had not ended at 22:40, when this record was last written: five of its six extra rule sets had
+finished, and one of them failed.
+
+.. code-block:: text
+
+   extra0 to extra3: Number of DRC errors for maximum rule set: 0
+   extra5: Number of DRC errors for maximum rule set: 8 (M3.d, Min. Metal3 area 0.144 um2)
+   extra4: still running
+
+The eight markers are Metal3 pieces of 0.29 x 0.20 um at x 1855.535 to 1855.825 um, two in each
+partition at the same place (at y 141.44 and 186.80 um in ``u_engine3``, and 922.32 um higher for each
+partition above it), 3.0 um inside the partition's east edge. The partition's own run of the same rules
+passed (0 errors in extra5), and the top's run reads the partitions as black boxes. Whether these pieces
+are what is left of partition wiring where the black box is cut out, or shapes of the top's own routing,
+was not traced. full-deck-3 on 1.2's top, with 1.1's partition, passed these rules.

@@ -59,7 +59,7 @@ is a designed trunk with local trees below its taps (the specification's clockin
 | Sign-off with the release bars, top / partition | PASS / PASS | FAIL (`clocks`: slew at typical) / PASS | no |
 | Views' clock tree paths against sign-off (`make clock-tree-paths`) | pass | fail: the views leave out the ports' driving cells, sign-off keeps them | no |
 | The build repeats in a second folder | yes (release-5, release-7) | partition and top placement yes, top from the clock tree no | no |
-| Kit's extra DRC rules, partition / top | pass (full-deck-2, full-deck-3) | pass in 2,056 s / running | |
+| Kit's extra DRC rules, partition / top | pass (full-deck-2, full-deck-3) | pass in 2,056 s / eight M3.d markers at the partitions' east edges, one rule set still running | no |
 | `FRAMES_DROPPED` cleared after 65,535 real drops, on `rtl/` | pass (long-clear-1) | pass (long-clear-2, the same RTL) | yes |
 | CI on a clean clone | 13 passed | 12 passed, 0 failed, on a67dd22 and on 2dc5549 (e5d1a8b's flow) | yes |
 
@@ -163,7 +163,9 @@ Open:
   check fails by those drivers (0.486 ns on the partition's clock at the slow corner) and must be
   reworked to compare like with like. The integration notes' register clocks and port budgets are
   sign-off's, with the drivers, and still give release 1.1's figures.
-- The kit's extra DRC rules on release-8's top started at 20:03 and had not ended.
+- The kit's extra DRC rules on release-8's top had not ended at 22:40, and one rule set read eight
+  Metal3 minimum-area markers 3 um inside each partition's east edge, which the partition's own run of
+  the rules does not show (release-8). They are not traced yet.
 - 1.2's first release run, of fdd3c30 (release-6, [runs/release-6.rst](runs/release-6.rst)), stopped
   at `make handoff`, which did not depend on the ECO's views because the Makefile defined their name
   after the rule. a407636 fixes it, and its release run is release-7. `make handoff` also runs the ECO
