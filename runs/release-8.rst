@@ -136,6 +136,8 @@ finished, and one of them failed.
 The eight markers are Metal3 pieces of 0.29 x 0.20 um at x 1855.535 to 1855.825 um, two in each
 partition at the same place (at y 141.44 and 186.80 um in ``u_engine3``, and 922.32 um higher for each
 partition above it), 3.0 um inside the partition's east edge. The partition's own run of the same rules
-passed (0 errors in extra5), and the top's run reads the partitions as black boxes. Whether these pieces
-are what is left of partition wiring where the black box is cut out, or shapes of the top's own routing,
-was not traced. full-deck-3 on 1.2's top, with 1.1's partition, passed these rules.
+passed (0 errors in extra5), and the top's run reads the partitions as black boxes. In the partition's own
+database the piece in ``u_engine3`` lies at (1815.84, 99.96) um, between the Metal3 pins ``cfg_rdata[5]``
+and ``cfg_rdata[6]`` on its east edge (x 1818.275 to 1818.995 um) and over no cell, so it is likely a
+piece of the partition's wiring at that pin left where the black box is cut out. That was not traced
+further, and the top's own routing there was not read. full-deck-3 on 1.2's top, with 1.1's partition, passed these rules.
