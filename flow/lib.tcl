@@ -594,20 +594,38 @@ proc iterm_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Split each signal net whose extracted load or slew is over its Liberty limit with a buffer
-# halfway to its far loads, which then drives them
+# Split each signal net whose extracted load or slew reaches the given share of its Liberty
+# limit with a buffer halfway to its far loads, which then drives them
 # repair_design judges a routed net by its own estimate, and left long nets across the notch
 # strip and the arm over the kit's limits. Halving the wire leaves such a net well under them.
-# The memories' pins are left to their own procedures.
-proc split_loaded_nets {} {
+# The share leaves room for the reroute that follows in the same round: with the limit itself,
+# u_frame_buffers/read_data[23]'s register drove 319.3 fF against 300 after the last round's
+# reroute (top-route-13). The memories' pins are left to their own procedures.
+proc split_loaded_nets {{share 0.9}} {
   set block [ord::get_db_block]
-  with_output_to_variable report {
-    report_check_types -max_capacitance -max_slew -violators
-  }
+  set rows 2000
+  # with_output_to_variable runs its body in a scope of its own and hides its errors: pass the
+  # command whole, and count the checks read below
+  with_output_to_variable report [list report_check_types -max_capacitance -max_slew -max_count $rows -digits 4]
+  # Each check lists its pins by slack: the last row of a check must be clear of the share, or
+  # rows beyond it were not read
   set nets {}
-  foreach line [split $report "\n"] {
-    if {[llength $line] < 4 || ![string match *VIOLATED* $line]} continue
-    set name [lindex $line 0]
+  set sections 0
+  set listed 0
+  set last_near 0
+  foreach line [concat [split $report "\n"] [list "max end"]] {
+    if {[string trim $line] in {"max slew" "max capacitance" "max end"}} {
+      if {$last_near && $listed >= $rows} { error "eco: more than $rows pins near their limits, raise the row count" }
+      set listed 0
+      set last_near 0
+      incr sections
+      continue
+    }
+    if {[llength $line] != 5 || ![regexp {^\((MET|VIOLATED)\)$} [lindex $line 4]]} continue
+    lassign $line name limit value
+    incr listed
+    set last_near [expr {$value >= $share * $limit}]
+    if {!$last_near} continue
     if {[string first / $name] < 0} continue
     set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
     if {$inst eq "NULL"} { set inst [$block findInst [file dirname $name]] }
@@ -616,6 +634,7 @@ proc split_loaded_nets {} {
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
     dict set nets [$net getName] $net
   }
+  if {$sections != 3} { error "eco: the limit report has [expr {$sections - 1}] of its 2 checks" }
   set count 0
   dict for {name net} $nets {
     set driver ""
@@ -651,7 +670,7 @@ proc split_loaded_nets {} {
     puts "eco: split [$net getName] at ($x, $y) um, [llength $far] of [llength $loads] loads beyond it"
     incr count
   }
-  puts "eco: split $count nets over their capacitance or slew limits"
+  puts "eco: split $count nets at [expr {round($share * 100)}]% of their capacitance or slew limits or more"
 }
 
 proc repair_round {spef_dir {design_margin ""}} {
