@@ -5,7 +5,7 @@ The plan was reviewed before design work against the requirements alone, by work
 it. Every fault that was shown with a failing case is listed below with its fix and the test or run that
 covers it. A second review of the fixed plan added cases R1 to R6, cases C1 and C2 came from the
 closure of the physical design, cases E1 to E5 from the review of release 1.2's plan, cases F1 to F5
-from the review of release 1.3's plan, and F6 to F10 from 1.3's development build and its first release run. Bench runs are selected with ``+test=NAME`` on the top-level testbench,
+from the review of release 1.3's plan, and F6 to F11 from 1.3's development build and its first release run. Bench runs are selected with ``+test=NAME`` on the top-level testbench,
 and model tests are in ``model/tests``. Every bench run passes on the RTL and the final netlists in the
 sign-off runs signoff-te-7 and signoff-top-8 and in the release run release-2, and every model test in CI. Cycle figures are at R = 14.
 
@@ -277,3 +277,10 @@ sign-off runs signoff-te-7 and signoff-top-8 and in the release run release-2, a
      - high
      - The memories are taken by name (e5d1a8b).
      - two build folders' ``make digests`` at the next release
+   * - F11
+     - The top's ECO rounds split only nets over their capacitance or slew limit in the parasitics from
+       before the round, and the round's own reroute can lengthen a net past its limit with no round
+       after it (top-route-13: a frame buffer read-data register drove 319.3 fF against 300 fF).
+     - high
+     - The rounds split nets at 90% of their limit or more (commit 76f7db2).
+     - sign-off's ``electrical`` check in the next release run
