@@ -484,8 +484,11 @@ current-density:
 	  python3 scripts/current_density.py $$level --run "$(CURRENT_RUN)" || status=1; \
 	done; exit $$status
 
-# Clock tree paths of the timing views against the register clocks of both levels' sign-off runs,
-# each partition register at its clock pin's arrival in the top's view session plus its own clock
+# Clock tree paths of the timing views against the register clocks that they stand for, under one
+# set of port drivers in each comparison: each view against its session's registers without the
+# drivers (a partition register at its clock pin's arrival in the top's session plus its own
+# clock), and the session's registers with the constraints' drivers against both levels'
+# sign-off runs, register by register (scripts/check_clock_tree_paths.py)
 .PHONY: clock-tree-paths
 clock-tree-paths:
 	python3 scripts/check_clock_tree_paths.py --views build --signoff build/signoff

@@ -23,9 +23,12 @@ if {$::env(ABSTRACT_SPEF) ne ""} {
 # drive every input from sg13g2_buf_2, which put the partition's registers 0.51 ns late at the slow
 # corner in its views (2.200 ns against 1.690 at one register). set_drive 0 does not take a driving
 # cell away (the arrival stayed at 2.200 ns), so set_driving_cell is a no-op while the file is read.
+# Each call is kept, and applied once the view is written, for the table of register clocks
+# with the drivers that sign-off reads (below).
 set ::clock_tree_built 1
+set ::port_drivers {}
 rename set_driving_cell opah_set_driving_cell
-proc set_driving_cell {args} {}
+proc set_driving_cell {args} { lappend ::port_drivers $args }
 read_sdc $::env(SDC_FILE)
 rename set_driving_cell {}
 rename opah_set_driving_cell set_driving_cell
@@ -45,29 +48,32 @@ puts "abstract: $stem\_$corner.lib"
 # from these arrivals. A memory or partition clock pin is listed under its cell, and
 # liberty_view.py adds a partition's own tree from its view and leaves memories out, as the
 # mean register clock that the port budgets count from does.
-set table [open $stem\_$corner\_clocks.tsv w]
-foreach clock [all_clocks] {
-  set source [get_full_name [lindex [get_property $clock sources] 0]]
-  puts $table [join [list clock [get_name $clock] $source [expr {[$clock time fall] * 1e9}]] "\t"]
-}
-set sinks 0
-foreach pin [all_registers -clock_pins] {
-  set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
-  set kind [expr {[$master isBlock] ? [$master getName] : "register"}]
-  set clocks [get_property $pin clocks]
-  if {[llength $clocks] != 1} {
-    puts "abstract: [get_full_name $pin] is reached by [llength $clocks] clocks, left out"
-    continue
+proc write_clock_table {path} {
+  set table [open $path w]
+  foreach clock [all_clocks] {
+    set source [get_full_name [lindex [get_property $clock sources] 0]]
+    puts $table [join [list clock [get_name $clock] $source [expr {[$clock time fall] * 1e9}]] "\t"]
   }
-  set arrivals {}
-  foreach edge {rise fall} {
-    lappend arrivals [expr {([get_property $pin arrival_min_$edge] + [get_property $pin arrival_max_$edge]) / 2}]
+  set sinks 0
+  foreach pin [all_registers -clock_pins] {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    set kind [expr {[$master isBlock] ? [$master getName] : "register"}]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      puts "abstract: [get_full_name $pin] is reached by [llength $clocks] clocks, left out"
+      continue
+    }
+    set arrivals {}
+    foreach edge {rise fall} {
+      lappend arrivals [expr {([get_property $pin arrival_min_$edge] + [get_property $pin arrival_max_$edge]) / 2}]
+    }
+    puts $table [join [list sink [get_name $clocks] [get_full_name $pin] $kind {*}$arrivals] "\t"]
+    incr sinks
   }
-  puts $table [join [list sink [get_name $clocks] [get_full_name $pin] $kind {*}$arrivals] "\t"]
-  incr sinks
+  close $table
+  puts "abstract: $sinks clock pins measured in $path"
 }
-close $table
-puts "abstract: $sinks clock pins measured"
+write_clock_table $stem\_$corner\_clocks.tsv
 
 # Give the view its supply pins and its clock tree paths
 set supplies {}
@@ -83,3 +89,10 @@ set partitions [expr {$::env(PARTITION) eq "" ? {} : [list $::env(PARTITION)_$co
 # in the flat run (top-route-11, u_sample_ingress/lane_q[60] to u_engine3's slot_q[12], fast corner).
 exec python3 $::env(FLOW_DIR)/liberty_view.py $stem\_$corner.lib --cell-library [lindex $libs 0] {*}$supplies \
   --clocks $stem\_$corner\_clocks.tsv --partitions {*}$partitions --check-ocv 0.05 >@ stdout 2>@ stderr
+
+# The same table with the constraints' port drivers applied, as sign-off reads them: make
+# clock-tree-paths holds it to sign-off's register clocks, and the view to the table above, so that
+# each comparison is made under one set of drivers. The view is written before this.
+foreach call $::port_drivers { set_driving_cell {*}$call }
+puts "abstract: [llength $::port_drivers] set_driving_cell calls applied"
+write_clock_table $stem\_$corner\_clocks_driven.tsv
