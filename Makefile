@@ -392,6 +392,20 @@ full-deck:
 	signoff validate $(FULL_DECK)
 	signoff run $(FULL_DECK) --only drc --out build/full_deck/$(FULL_DECK_LEVEL) $(SIGNOFF_ARGS)
 
+# Minimum-area markers of the kit's extra rules against the whole final GDS of the level. The top's
+# run reads each partition as a black box, and its checked layout can keep a partition via's
+# landing without the wire that it ends (release-8, M3.d): each marker's polygon is measured with
+# every cell's shapes merged (scripts/min_area_markers.py)
+MIN_AREA_RULES ?= M3.d:30/0:0.144
+.PHONY: full-deck-markers
+full-deck-markers:
+	reports=$$(ls build/full_deck/$(FULL_DECK_LEVEL)/drc/extra*.lyrdb) || { echo "full-deck-markers: no report of the extra rules"; exit 1; }; \
+	status=0; for entry in $(MIN_AREA_RULES); do \
+	  rule=$${entry%%:*}; rest=$${entry#*:}; \
+	  python3 scripts/min_area_markers.py build/$(FULL_DECK_LEVEL)/final.gds $$reports --rule $$rule \
+	    --layer $${rest%%:*} --min-area $${rest#*:} || status=1; \
+	done; exit $$status
+
 # The project's checks on the final netlists and databases, each run even if one before failed
 signoff-checks:
 	status=0; \

@@ -9,7 +9,8 @@ top's) around the marker, and prints the area of each polygon that the marker to
 whose polygons all reach the minimum area stands on a cut-out piece of a larger shape; one that
 touches a polygon under it, or no polygon, fails.
 
-Usage: min_area_markers.py GDS REPORT.lyrdb --rule M3.d --layer 30/0 --min-area 0.144
+Usage: min_area_markers.py GDS REPORT.lyrdb... --rule M3.d --layer 30/0 --min-area 0.144
+The rule must be a category of at least one of the reports.
 """
 
 import argparse
@@ -45,19 +46,24 @@ def markers(path, rule):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("gds")
-    parser.add_argument("report", help="the DRC run's .lyrdb")
+    parser.add_argument("reports", nargs="+", help="the DRC run's .lyrdb files")
     parser.add_argument("--rule", required=True, help="the rule's category name, e.g. M3.d")
     parser.add_argument("--layer", required=True, help="LAYER/DATATYPE of the metal")
     parser.add_argument("--min-area", type=float, required=True, help="um2")
     parser.add_argument("--halo", type=float, default=20.0, help="um merged around each marker (20)")
     args = parser.parse_args()
 
-    boxes = markers(args.report, args.rule)
+    boxes = None
+    for report in args.reports:
+        found = markers(report, args.rule)
+        if found is not None:
+            print(f"min_area_markers: {report} has {len(found)} {args.rule} markers")
+            boxes = (boxes or []) + found
     if boxes is None:
-        print(f"min_area_markers: FAIL, {args.report} has no category {args.rule}")
+        print(f"min_area_markers: FAIL, no report has a category {args.rule}")
         return 1
     if not boxes:
-        print(f"min_area_markers: PASS, {args.rule} has no markers in {args.report}")
+        print(f"min_area_markers: PASS, no {args.rule} markers")
         return 0
     layout = db.Layout()
     layout.read(args.gds)
