@@ -10,58 +10,62 @@ registers and the memory BIST. The specification is [doc/specification.rst](doc/
 the ports and registers are in [doc/interface.rst](doc/interface.rst), and the chip team's notes are in
 [doc/integration.rst](doc/integration.rst).
 
-![opah_trk routed: four partitions in the west column, each with its four memories, the four frame-buffer memories in the east arm, notch at the northeast](runs/release-8_opah_trk.png)
+![opah_trk routed: four partitions in the west column, each with its four memories, the four frame-buffer memories in the east arm, notch at the northeast](runs/release-9_opah_trk.png)
 
-The picture is the top of release-8, the release run of d260c55 (1.3's candidate), after routing and its
-two ECO rounds, drawn by `make pictures` (KLayout with the kit's layer colours) from that run's final GDS
-([runs/release-8.rst](runs/release-8.rst)). Each memory shows as two yellow arrays beside its decoder: four
-in each partition of the west column, along its north and south edges, and the four frame-buffer
-memories in the east arm. Release 1.1's top, which 1.2 keeps, is drawn in
-[runs/opah_trk_routed.png](runs/opah_trk_routed.png).
+The picture is the top of release 1.3 after routing and its two ECO rounds, drawn by `make pictures`
+(KLayout with the kit's layer colours) from release-9's final GDS, which release-10 rebuilt to the same
+digest. Each memory shows as two yellow arrays beside its decoder: four in each partition of the west
+column, along its north and south edges, and the four frame-buffer memories in the east arm. Release
+1.1's top, which 1.2 keeps, is drawn in [runs/opah_trk_routed.png](runs/opah_trk_routed.png).
 
-## Release 1.3, in progress
+## Release 1.3
 
-Main builds release 1.3: both levels from synthesis on new base layers, with 1.2's RTL change in `rtl/`
-and 1.2's testbench in `tb/`, so its ports and registers behave exactly as 1.2's and `ID` keeps
-revision 0x02. 1.3 is to recover what 1.1 lost against 1.0 at the top (setup, hold, the register
-clocks' spread and current density) at its causes, with a designed top clock tree, and to clear the
-partition's stricter antenna reading with memory-pin diodes from 150 um. Its timing and power bars are
-sign-off goals in `signoff/tone_engine.toml` and `signoff/opah_trk.toml`, the rest are held by the
-project's checks, and what is not met yet is listed in `tb/pending`.
+Release 1.3 is commit b8973d4. It rebuilds both levels from synthesis on new base layers, with 1.2's RTL
+change in `rtl/` and 1.2's testbench in `tb/`, so its ports and registers behave exactly as 1.2's and `ID`
+keeps revision 0x02. It recovers what 1.1 lost against 1.0 at the top (setup, hold, the register
+clocks' spread and current density) at its causes, with a designed top clock tree (the specification's
+clocking section, [runs/top-tree-1.rst](runs/top-tree-1.rst)), and clears the partition's stricter
+antenna reading with memory-pin diodes from 150 um. Its timing and power bars are sign-off goals in
+`signoff/tone_engine.toml` and `signoff/opah_trk.toml`, and the rest are held by the project's checks.
+The project's open list, which the sign-off command reads, is `tb/pending`.
 
-1.3 is not released yet. The release run of its candidate d260c55 (release-8,
-[runs/release-8.rst](runs/release-8.rst)) gave SIGNOFF PASS at the partition and met 1.3's timing, skew,
-power, current-density and antenna bars, but the top's sign-off failed its clock-pin slew at the typical corner (168.92 ps against 150 ps, on nine
-frame-buffer registers whose leaf buffer the tree builder left 280 um away across a memory),
-`make clock-tree-paths` failed, and a second build folder gave another top from the clock tree on. e5d1a8b
-changes the tree stage at the causes of the slew and of the repeat. On release-8's placement its top
-passed the clock checks but failed one capacitance limit (319.3 fF against 300 fF on a frame buffer
-read-data register, after the last ECO round's reroute; top-route-13,
-[runs/top-route-13.rst](runs/top-route-13.rst)). That and the check are still to be fixed, and 1.3 needs
-another release run.
-The partition's views had counted the partition's port driver into every arc and held its own tree
-without its on-chip variation in the check arcs; a67dd22 and d260c55 write them without either fault
-(top-route-11 and top-route-12, [runs/top-route-12.rst](runs/top-route-12.rst)). The top's clock tree
-is a designed trunk with local trees below its taps (the specification's clocking section,
-[runs/top-tree-1.rst](runs/top-tree-1.rst)).
+Its release run is release-10 ([runs/release-10.rst](runs/release-10.rst)): `make signoff` with the
+release bars from a clean clone of b8973d4, which gave SIGNOFF PASS at both levels with every project
+check passing. release-9 ([runs/release-9.rst](runs/release-9.rst)), the release run of 76f7db2 in
+another folder, built the same databases, views and GDS, digest for digest
+([runs/release-10_digests.txt](runs/release-10_digests.txt)). The candidates before it failed on the
+top's clock slew (release-8, d260c55) and on one capacitance limit after the last ECO round
+(top-route-13, [runs/top-route-13.rst](runs/top-route-13.rst)). 76f7db2 splits nets from 90% of their
+limit in the ECO rounds, and b8973d4 makes `make clock-tree-paths` compare like with like: the views leave
+out the ports' driving cells, and each view session now writes its register clocks both without them,
+for the views, and with them, for sign-off.
 
-| 1.3's bar | 1.2 (release-7) | 1.3 candidate d260c55 (release-8) | Met |
+| 1.3's bar | 1.2 (release-7) | 1.3 (release-10) | Met |
 |---|---|---|---|
-| Top setup at least +0.18 ns, every mode, slow | +0.088 ns | +0.392 ns | yes |
+| Top setup at least +0.18 ns, every mode, slow | +0.088 ns | +0.402 ns | yes |
 | Top hold at least +0.05 ns, every corner | +0.027 ns | +0.057 ns | yes |
 | Partition setup / hold at least +0.174 / +0.046 ns | +0.184 / +0.056 ns | +0.249 / +0.062 ns | yes |
-| Flat timing setup / hold at least +0.18 / +0.04 ns (`make flat-timing`) | +0.317 / +0.011 ns | +0.421 / +0.058 ns | yes |
-| Top register clock skew at most 0.40 ns, slow (`make register-clocks`) | 0.798 ns | 0.309 ns | yes |
+| Flat timing setup / hold at least +0.18 / +0.04 ns (`make flat-timing`) | +0.317 / +0.011 ns | +0.421 / +0.061 ns | yes |
+| Top register clock skew at most 0.40 ns, slow (`make register-clocks`) | 0.798 ns | 0.366 ns | yes |
 | Current density at most 0.70 of the limit, top / partition | 0.836 / 0.640 | 0.608 / 0.638 | yes |
 | Stricter antenna deck, no gate over 200 (`make strict-antenna`) | 203.5 | none over 200 at either level | yes |
 | Power no more than 1% over 1.2's, top / partition | 392.7 / 89.8 mW | 389.39 / 89.80 mW | yes |
+| IR drop within the locked limits, top / partition | 0.34% / 0.05% | 0.34% / 0.05% | yes |
 | Spare cells at 1.1's count (`make spare-cells`) | 52 and 15 groups | 52 and 15 groups, whole and tied | yes |
-| Sign-off with the release bars, top / partition | PASS / PASS | FAIL (`clocks`: slew at typical) / PASS | no |
-| Views' clock tree paths against sign-off (`make clock-tree-paths`) | pass | fail: the views leave out the ports' driving cells, sign-off keeps them | no |
-| The build repeats in a second folder | yes (release-5, release-7) | partition and top placement yes, top from the clock tree no | no |
-| Kit's extra DRC rules, partition / top | pass (full-deck-2, full-deck-3) | pass in 2,056 s / eight M3.d markers at the partitions' east edges, one rule set still running | no |
+| Sign-off with the release bars, top / partition | PASS / PASS | PASS / PASS | yes |
+| Views' clock tree paths (`make clock-tree-paths`) | pass | pass, within 5 ps at both levels and three corners | yes |
+| The build repeats in a second folder | yes (release-5, release-7) | yes, release-9 and release-10 give the same digests | yes |
+| Kit's extra DRC rules, partition / top | pass (full-deck-2, full-deck-3) | see below | partition yes, top open |
 | `FRAMES_DROPPED` cleared after 65,535 real drops, on `rtl/` | pass (long-clear-1) | pass (long-clear-2, the same RTL) | yes |
-| CI on a clean clone | 13 passed | 12 passed, 0 failed, on a67dd22 and on 2dc5549 (e5d1a8b's flow) | yes |
+| CI on a clean clone | 13 passed | see below | |
+
+The kit's extra DRC rules (`make full-deck`) passed on the partition's release GDS, and on the top's
+they read eight M3.d (Metal3 minimum area) markers, which are open in `tb/pending` as a fault of the
+sign-off command's reading. The top's run reads each partition as a black box, and its checked layout
+keeps the Metal3 landing of a partition via (0.29 x 0.20 um) without the 7.9 um Metal3 wire that it ends,
+at the same two places in each partition. In the final GDS, landing and wire are one polygon of 1.594 or
+3.514 um2, over the rule's 0.144 um2, which `make full-deck-markers` measures for every M3.d marker
+(release-9). The partition's own run of the same rules reads no marker there.
 
 Releases 1.1 and 1.2 are rebuilt from their commits (d82376e and a407636) with `make signoff` in a
 clean clone. Release 1.2 was a metal-only change to 1.1: a write clears `FRAMES_DROPPED` and
