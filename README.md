@@ -13,8 +13,7 @@ the ports and registers are in [doc/interface.rst](doc/interface.rst), and the c
 ![opah_trk routed: four partitions in the west column, each with its four memories, the four frame-buffer memories in the east arm, notch at the northeast](runs/release-9_opah_trk.png)
 
 The picture is the top of release 1.3 after routing and its two ECO rounds, drawn by `make pictures`
-(KLayout with the kit's layer colours) from release-9's final GDS, which release-10 rebuilt to the same
-digest. Each memory shows as two yellow arrays beside its decoder: four in each partition of the west
+(KLayout with the kit's layer colours) from release-9's final GDS. Each memory shows as two yellow arrays beside its decoder: four in each partition of the west
 column, along its north and south edges, and the four frame-buffer memories in the east arm. Release
 1.1's top, which 1.2 keeps, is drawn in [runs/opah_trk_routed.png](runs/opah_trk_routed.png).
 
@@ -29,18 +28,18 @@ antenna reading with memory-pin diodes from 150 um. Its timing and power bars ar
 `signoff/tone_engine.toml` and `signoff/opah_trk.toml`, and the rest are held by the project's checks.
 The project's open list, which the sign-off command reads, is `tb/pending`.
 
-Its release run is release-10 ([runs/release-10.rst](runs/release-10.rst)): `make signoff` with the
-release bars from a clean clone of b8973d4, which gave SIGNOFF PASS at both levels with every project
-check passing. release-9 ([runs/release-9.rst](runs/release-9.rst)), the release run of 76f7db2 in
-another folder, built the same databases, views and GDS, digest for digest
-([runs/release-10_digests.txt](runs/release-10_digests.txt)). The candidates before it failed on the
+Its release run is release-10: `make signoff` with the release bars from a clean clone of b8973d4,
+which had not ended when this README was last written. Until it ends, the 1.3 column below gives
+release-9's figures. release-9 ([runs/release-9.rst](runs/release-9.rst)), the release run of 76f7db2 in
+another folder, gave SIGNOFF PASS at both levels with the same layouts
+([runs/release-9_digests.txt](runs/release-9_digests.txt)). The candidates before it failed on the
 top's clock slew (release-8, d260c55) and on one capacitance limit after the last ECO round
 (top-route-13, [runs/top-route-13.rst](runs/top-route-13.rst)). 76f7db2 splits nets from 90% of their
 limit in the ECO rounds, and b8973d4 makes `make clock-tree-paths` compare like with like: the views leave
 out the ports' driving cells, and each view session now writes its register clocks both without them,
 for the views, and with them, for sign-off.
 
-| 1.3's bar | 1.2 (release-7) | 1.3 (release-10) | Met |
+| 1.3's bar | 1.2 (release-7) | 1.3 (release-9) | Met |
 |---|---|---|---|
 | Top setup at least +0.18 ns, every mode, slow | +0.088 ns | +0.402 ns | yes |
 | Top hold at least +0.05 ns, every corner | +0.027 ns | +0.057 ns | yes |
@@ -54,7 +53,7 @@ for the views, and with them, for sign-off.
 | Spare cells at 1.1's count (`make spare-cells`) | 52 and 15 groups | 52 and 15 groups, whole and tied | yes |
 | Sign-off with the release bars, top / partition | PASS / PASS | PASS / PASS | yes |
 | Views' clock tree paths (`make clock-tree-paths`) | pass | pass, within 5 ps at both levels and three corners | yes |
-| The build repeats in a second folder | yes (release-5, release-7) | yes, release-9 and release-10 give the same digests | yes |
+| The build repeats in a second folder | yes (release-5, release-7) | release-10 running, the same digests through the top's routing so far | open |
 | Kit's extra DRC rules, partition / top | pass (full-deck-2, full-deck-3) | see below | partition yes, top open |
 | `FRAMES_DROPPED` cleared after 65,535 real drops, on `rtl/` | pass (long-clear-1) | pass (long-clear-2, the same RTL) | yes |
 | CI on a clean clone | 13 passed | see below | |
