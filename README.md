@@ -19,7 +19,7 @@ column, along its north and south edges, and the four frame-buffer memories in t
 
 ## Release 1.3
 
-Release 1.3 is commit b8973d4. It rebuilds both levels from synthesis on new base layers, with 1.2's RTL
+Release 1.3 is to be commit b8973d4, once its release run ends. It rebuilds both levels from synthesis on new base layers, with 1.2's RTL
 change in `rtl/` and 1.2's testbench in `tb/`, so its ports and registers behave exactly as 1.2's and `ID`
 keeps revision 0x02. It recovers what 1.1 lost against 1.0 at the top (setup, hold, the register
 clocks' spread and current density) at its causes, with a designed top clock tree (the specification's
