@@ -153,22 +153,16 @@ rules on the partition's layout and 1.2's top (full-deck-2, full-deck-3).
 
 Open:
 
-- Release 1.3 is not released: release-8 (d260c55) failed the top's clock slew at the typical corner,
-  `make clock-tree-paths`, and the repeat of the top from its clock tree (see above). e5d1a8b moves far
-  leaf buffers back to their registers and hangs the frame buffers in name order; its trial on
-  release-8's placement (top-route-13) passed the clock checks and failed sign-off's capacitance limit
-  on `u_frame_buffers/read_data[23]` (319.3 fF against 300 fF), which the last ECO round's reroute
-  left unchecked. Two folders gave the same tree stage, and no release run or whole second build has
-  run on it. `tb/pending`, which the sign-off command reads, is empty; `signoff/pending`
-  is gone, since the command refuses two lists.
-- `make clock-tree-paths` compares the views' clock tree paths with sign-off's register clocks. The
-  views now leave out the ports' driving cells (a67dd22), which sign-off's constraints keep, so the
-  check fails by those drivers (0.486 ns on the partition's clock at the slow corner) and must be
-  reworked to compare like with like. The integration notes' register clocks and port budgets are
-  sign-off's, with the drivers, and still give release 1.1's figures.
-- The kit's extra DRC rules on release-8's top had not ended at 22:40, and one rule set read eight
-  Metal3 minimum-area markers 3 um inside each partition's east edge, which the partition's own run of
-  the rules does not show (release-8). They are not traced yet.
+- The top's run of the kit's extra DRC rules reads eight M3.d markers that stand on a partition wire
+  which the sign-off command's black box cuts away (above). The item is open in `tb/pending` with a
+  `tool:` reason, and `make full-deck-markers` stands in for it.
+- `make full-deck` on release 1.3's top took about 3.5 hours beside the release run, and its last rule
+  set (extra4) is the slowest. No run checked density, since the block is delivered without fill.
+- The ECO rounds split nets from 90% of their limit in the parasitics from before the round, and
+  nothing measures the nets after the last round's reroute except sign-off. In release-9 the second
+  round found no net near a limit and rerouted 26 nets, and sign-off's `electrical` check passed.
+- The top's register clocks at the slow corner spread 0.366 ns (bar 0.40), 0.057 ns wider than
+  release-8's, since the tree stage now moves far leaf buffers back onto their registers.
 - 1.2's first release run, of fdd3c30 (release-6, [runs/release-6.rst](runs/release-6.rst)), stopped
   at `make handoff`, which did not depend on the ECO's views because the Makefile defined their name
   after the rule. a407636 fixes it, and its release run is release-7. `make handoff` also runs the ECO
@@ -176,23 +170,11 @@ Open:
 - The ECO's router stops after 12 passes with markers against the held nets' special wiring in its
   scratch database (four in eco-1), which sign-off's routing and drc checks of the final database do
   not find. A marker that the scratch database cannot tell from those would only show at sign-off.
-- The stricter antenna deck reads 203.5 in release 1.1, on Metal2 at two gate shapes inside
-  `u_phase_memory` (the partition, and the top's GDS that holds it). Their net
-  `u_phase_memory/u_sram/net12060`, on the memory's `A_REN` and `A_MEN`, runs 180 um on Metal2 from its
-  driver, under the 300 um from which 1.1's flow puts a diode at a memory pin before global routing, and
-  the antenna round's diodes landed too far away to be joined on Metal2. With that distance at 150 um
-  the partition reads no gate over 200 (antenna-trial-2,
-  [runs/antenna-trial-2.rst](runs/antenna-trial-2.rst)), but the whole build of that change (rc-2,
-  [runs/rc-2.rst](runs/rc-2.rst)) stopped in the top's first ECO round on routing congestion, after the
-  new partition view left the top with -0.17 ns setup and -0.24 ns hold after global routing. rc-2's
-  round had 78 hold buffers (its last endpoint a partition input, `u_engine1/smp_q[0]`) and 141 diodes at
-  the partitions' pins to place, for hold misses under 1.2's tree. 1.3 takes the 150 um distance again with the designed tree, and its first ECO round
-  rerouted 54 nets without congestion (top-route-9).
-- Against 1.0 the top lost setup (+0.093 against +0.180 ns) and hold (+0.026 against +0.058 ns), the flat
-  run's hold at the fast corner is +0.009 ns inside the top, and current density rose to 0.84 of the limit
-  at the top (0.64 in the partition). [runs/release-5.rst](runs/release-5.rst) shows where: a late tail of
-  the top's register tree (its latest clock 0.22 ns later than in 1.0), five hold buffers on the APB read
-  path, and clock buffers' own supply pins as the densest items. The cause of the later tail is not found.
+- Releases 1.1 and 1.2 keep their stricter antenna reading of 203.5 (two gate shapes on
+  `u_phase_memory/u_sram/net12060`, 180 um of Metal2 to the memory's `A_REN` and `A_MEN`) and the top's
+  losses against 1.0 (setup +0.093 against +0.180 ns, hold +0.026 against +0.058 ns, current density
+  0.84 of the limit), which [runs/release-5.rst](runs/release-5.rst) traces. Release 1.3 clears both
+  (memory-pin diodes from 150 um, antenna-trial-2, and the designed top tree), as the table above shows.
 - The kit's extra DRC rules passed on release 1.0's top (full-deck-1, [runs/full-deck-1.rst](runs/full-deck-1.rst)),
   on the partition's layout of 1.1 and 1.2 (full-deck-2) and on 1.2's top (full-deck-3), each top with
   the partitions as black boxes. They have not run on release 1.1's top, which differs from 1.2's in the
