@@ -5,7 +5,7 @@ The plan was reviewed before design work against the requirements alone, by work
 it. Every fault that was shown with a failing case is listed below with its fix and the test or run that
 covers it. A second review of the fixed plan added cases R1 to R6, cases C1 and C2 came from the
 closure of the physical design, cases E1 to E5 from the review of release 1.2's plan, cases F1 to F5
-from the review of release 1.3's plan, and F6 to F11 from 1.3's development build and its first release run. Bench runs are selected with ``+test=NAME`` on the top-level testbench,
+from the review of release 1.3's plan, and F6 to F13 from 1.3's development build and its first release run. Bench runs are selected with ``+test=NAME`` on the top-level testbench,
 and model tests are in ``model/tests``. Every bench run passes on the RTL and the final netlists in the
 sign-off runs signoff-te-7 and signoff-top-8 and in the release run release-2, and every model test in CI. Cycle figures are at R = 14.
 
@@ -284,3 +284,20 @@ sign-off runs signoff-te-7 and signoff-top-8 and in the release run release-2, a
      - high
      - The rounds split nets at 90% of their limit or more (commit 76f7db2).
      - sign-off's ``electrical`` check in the next release run
+   * - F12
+     - ``make clock-tree-paths`` held the views, written without the port drivers since a67dd22, to
+       sign-off's register clocks, which keep them, so it failed by the drivers' share (0.486 ns at the
+       partition, slow) on views that were right.
+     - medium
+     - Each view session also writes its register clocks with the drivers applied, and the check holds
+       each view to its session's undriven registers and the driven ones to sign-off's, register by
+       register (commit b8973d4).
+     - ``make clock-tree-paths`` in release-10, and seen failing on five bad inputs
+   * - F13
+     - The top's run of the kit's extra rules reads each partition as a black box and keeps a
+       partition via's Metal3 landing without the wire that it ends, which reads as eight M3.d markers
+       (release-8, release-9).
+     - low
+     - Listed in ``tb/pending`` with a ``tool:`` reason; ``make full-deck-markers`` measures each
+       marker's polygon in the merged final GDS (commits fb7fd5d, caadc7d).
+     - ``make full-deck-markers`` on release-9's top: eight polygons of 1.594 and 3.514 um2
