@@ -252,8 +252,9 @@ Python 3.11 with pytest and matplotlib.
   BLOCK-closed`: the stricter antenna deck reads the closed GDS, a diode goes beside each gate that it
   reads over 200, the kit's rule is repaired and checked, and the round is finished as the block's ECO
   database. `make full-deck` runs sign-off's DRC with the kit's extra rules on the top (hours), or on
-  the level that `FULL_DECK_LEVEL` names, and
-  `make digests` lists the digest of every stage's database of both levels.
+  the level that `FULL_DECK_LEVEL` names, `make full-deck-markers` then measures each minimum-area
+  marker of that run in the merged final GDS, and `make digests` lists the digest of every stage's
+  database of both levels.
 - `make tone_engine-final` and `make opah_trk-final` stop at the routed GDS before the ECO rounds.
 - `make checks`, `make flat-timing`, `make macro-clocks`, `make register-clocks`, `make current-density`,
   `make clock-tree-paths`, `make strict-antenna` and `make spare-cells` run the project's own checks on the final databases
