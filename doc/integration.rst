@@ -8,25 +8,26 @@ feeds it through supply taps on TopMetal2 on the west and south edges. This note
 needs from the chip around it. The ports, registers and cycle numbers are specified in the interface
 document, and the function in the specification.
 
-Every figure below names the run that made it. Most come from release 1.1's run release-5 (``make
-signoff`` from a clean checkout of the release commit, with the sign-off command's release bars at both
+Every figure below names the run that made it. Unless a figure names another run, it is release 1.3's,
+from run release-9 (``make signoff`` from a clean clone, with the sign-off command's release bars at both
 levels), and most of those were printed by ``make integration-figures`` on its build. A figure that
-release-5 did not record names its own earlier run, most often release 1.0's run release-3, which repeated
-the first release run, release-2, to the last figure.
+release-9 did not measure keeps the earlier run that did, most often release 1.1's release run release-5
+or release 1.0's release-3, which repeated the first release run, release-2, to the last figure.
 
-Release 1.2 changes 25 nets of 1.1's top in metal and nothing else: the outline, the pins, the placement,
-the base layers, the clock tree and the supply grid are 1.1's. In its sign-off (run eco-1, and the same
-figures in its release run release-7) the top's
-setup slack is +0.088 ns against 1.1's +0.093 ns, the hold slack is +0.027 ns, and flat timing's hold is
-+0.011 ns against +0.009 ns. The register clocks of its views move by 1 ps at most, and the memory
-clocks, the current density and the IR drop read as given below. For you, the difference is in the
-registers (``ID``, ``FRAMES_DROPPED`` and ``SLOT_ERRORS``, see the interface document).
+Release 1.3 keeps 1.2's ports and registers (``ID`` reads revision 0x02) and rebuilds both levels on new
+base layers. The outline, the pins and the supply taps are 1.1's. In release-9 both levels gave SIGNOFF
+PASS. The top's setup slack is +0.402 ns and its hold slack +0.057 ns, the partition's are +0.249 ns and
++0.062 ns, and flat timing across both levels gives +0.421 ns and +0.061 ns. What 1.3 has not met is
+listed in the project's open list, ``tb/pending``, a row an item with its reason, and in the README (see
+Open items).
 
-Release 1.3, which the project's main line now builds, has 1.2's ports and registers on new base layers at
-both levels. Until its release run gives its figures, the figures below are 1.1's and 1.2's. Its first
-release run (release-8, of commit d260c55) signed off the partition, and its top failed sign-off on clock
-slew, so it is not a release. What 1.3 has not met yet is listed in the project's open list,
-``tb/pending``, a row an item with its reason, and in the README.
+Release 1.2 changed 25 nets of 1.1's top in metal and nothing else. The outline, the pins, the placement,
+the base layers, the clock tree and the supply grid were 1.1's. In its sign-off (run eco-1, and the same
+figures in its release run release-7) the top's setup slack was +0.088 ns against 1.1's +0.093 ns, the
+hold slack +0.027 ns, and flat timing's hold +0.011 ns against +0.009 ns. The register clocks of its
+views moved by 1 ps at most, and the memory clocks, the current density and the IR drop read as 1.1's in
+release-5. For you, the difference from 1.1 is in the registers (``ID``, ``FRAMES_DROPPED`` and
+``SLOT_ERRORS``, see the interface document), and 1.3 keeps it.
 
 The block is delivered without metal fill at either level. Metal and active density are checked on the
 filled chip, where you fill the block's area with the rest of the die.
@@ -35,17 +36,17 @@ Outline
 -------
 
 The block is a rectangle of 3298.32 x 3725.76 um with a notch of 1319.33 x 1676.59 um cut from its
-northeast corner, 40% of the width by 45% of the height (release-5). The notch's inner corner lies at
+northeast corner, 40% of the width by 45% of the height (release-9). The notch's inner corner lies at
 (1978.99, 2049.17) um from the block's lower left corner, so the outline runs through these corners:
 
 .. code-block:: text
 
    (0, 0)  (3298.32, 0)  (3298.32, 2049.17)  (1978.99, 2049.17)  (1978.99, 3725.76)  (0, 3725.76)
 
-The floorplan scripts derive the outline from the partition's die (1819.0 x 881.4 um, release-3). The four
+The floorplan scripts derive the outline from the partition's die (1819.0 x 881.4 um, release-9). The four
 partitions stand in one column at the west side, ``u_engine0`` at the top, with 40 um channels between them
 and 40 um strips to the west, below and above. Placed on the site grid, the channels come out at 40.88 um
-(release-3, ``make check-floorplan``). The notch's west edge lies 120 um east of the column and sets the
+(release-9, ``make check-floorplan``). The notch's west edge lies 120 um east of the column and sets the
 width at 60% of it. The four frame buffers stand at the east side of the arm below the notch.
 
 Pins
@@ -53,11 +54,11 @@ Pins
 
 Every signal pin is a rectangle 0.3 um wide and 0.6 um deep, on Metal3 on the vertical edges and on Metal2
 on the horizontal edges. The flow places each pin with its outer side on the edge, so every pin's metal lies
-inside the outline, on the notch's edges too. In release-5, for example, ``smp_valid[0]`` is the Metal3
+inside the outline, on the notch's edges too. In release-9, for example, ``smp_valid[0]`` is the Metal3
 box from x 0 to 0.6 um and y 3197.31 to 3197.61 um, so its outer side lies on the west die edge (x 0), and
 ``tone_valid[0]`` spans x 1978.39 to 1978.99 um, ending on the notch's west edge (x 1978.99).
 
-.. list-table:: Pins (positions are pin centres along the edge, release-5)
+.. list-table:: Pins (positions are pin centres along the edge, release-9)
    :header-rows: 1
 
    * - Group
@@ -165,7 +166,7 @@ the middle of the arm. There are none at the notch. Each tap is a pin 20 um deep
 a TopMetal2 supply strap. A west tap is as wide as its strap (24 um) and a south tap is 10 um wide. Connect
 your ring to every tap on TopMetal2. The taps stand where they stood in top-route-5.
 
-.. list-table:: Supply taps (centres, release-5)
+.. list-table:: Supply taps (centres, release-9)
    :header-rows: 1
 
    * - Tap
@@ -206,11 +207,11 @@ your ring to every tap on TopMetal2. The taps stand where they stood in top-rout
      - 10 x 20
 
 Peak power is drawn with all 1,024 tones tracking full-scale uncorrelated input while 1,024-cycle frames
-drain at full rate. Sign-off measured 392.7 mW on that workload at the typical corner on release 1.1's top
-(release-5). The table gives the current of each rail at 1.25 times that power and the share that each tap
-carries, as ``scripts/current_density.py`` reads them from release-5's current map.
+drain at full rate. Sign-off measured 389.4 mW on that workload at the typical corner on release 1.3's top
+(release-9). The table gives the current of each rail at 1.25 times that power and the share that each tap
+carries, as ``scripts/current_density.py`` reads them from release-9's current maps.
 
-.. list-table:: Tap currents at 1.25 x peak (release-5)
+.. list-table:: Tap currents at 1.25 x peak (release-9)
    :header-rows: 1
 
    * - Rail
@@ -221,28 +222,28 @@ carries, as ``scripts/current_density.py`` reads them from release-5's current m
      - W3 (mA)
      - S (mA)
    * - ``VDD``
-     - 409.1
-     - 96.7
-     - 99.3
-     - 101.5
-     - 95.3
-     - 16.3
+     - 405.6
+     - 96.4
+     - 98.0
+     - 99.7
+     - 94.9
+     - 16.6
    * - ``VSS``
-     - 409.1
-     - 96.8
-     - 99.3
-     - 102.5
-     - 97.7
-     - 12.8
+     - 405.6
+     - 96.7
+     - 98.1
+     - 100.5
+     - 97.3
+     - 13.1
 
 Static IR drop is limited to 2% of the 1.2 V supply per rail at 1.25 times peak power, and the drops in
-your ring, the top's grid and a partition's grid add. At that power the top's grid of release 1.1 drops
-0.428% (``VDD``) and 0.430% (``VSS``) from the taps and a partition's own grid 0.052% and 0.062% (release-5),
-so 1.520% of ``VDD`` (18.2 mV) and 1.508% of ``VSS`` (18.1 mV) are left to your ring and its connection to the
+your ring, the top's grid and a partition's grid add. At that power the top's grid of release 1.3 drops
+0.425% (``VDD``) and 0.380% (``VSS``) from the taps and a partition's own grid 0.052% and 0.062% (release-9),
+so 1.523% of ``VDD`` (18.3 mV) and 1.558% of ``VSS`` (18.7 mV) are left to your ring and its connection to the
 taps.
 At the same power every supply wire and via carries under 70% of its DC limit at 125 C, the worst at
-0.836 of that figure in the top and 0.640 in a partition (``scripts/current_density.py`` on the maps of
-release-5).
+0.608 of that figure in the top and 0.638 in a partition (``scripts/current_density.py`` on the maps of
+release-9).
 
 Treat TopMetal2 over the whole block as blocked for chip signals, because it carries the block's own grid.
 
@@ -254,11 +255,15 @@ both run at 25 MHz (40 ns). Every crossing between the two clocks goes through a
 block, so your trees need not relate them.
 
 The top's timing views carry the clock tree paths of both clock pins. Their ``min_clock_tree_path`` and
-``max_clock_tree_path`` give the earliest and latest register clock of both levels as sign-off measures it,
-so you can balance your tree against them directly (see Views and modes). The table's view columns are
-those of release-5's views. The register clocks are sign-off's in mode ``func`` on the same database
-(release-5), with 5% OCV. Sign-off lists the top's own registers only. At each corner the views' earliest
-``clk`` is a partition register's, and their latest is one of the top's.
+``max_clock_tree_path`` give the earliest and latest register clock of both levels, measured from an ideal
+edge at the block's clock pin. The views are written without the SDC's driving cells on the ports, so your
+own clock driver adds its delay on top of these paths, and you can balance your tree against them
+directly (see Views and modes). Sign-off's register clocks start at the input of the driving cell that the
+SDC puts on each clock port (``sg13g2_buf_2``), so they come later than the views' by that cell's delay,
+which the last column gives. Sign-off lists the top's own registers only, in mode ``func`` with 5% OCV.
+All the figures in the table are release-9's, the driving cell's delay from ``make clock-tree-paths`` on
+its build. At the slow corner both ends of the views' ``clk`` range are registers of the top. At the
+typical and fast corners the earliest is one of the top's and the latest a partition register.
 
 .. list-table:: Clock insertion delay (ns)
    :header-rows: 1
@@ -267,60 +272,75 @@ those of release-5's views. The register clocks are sign-off's in mode ``func`` 
      - Corner
      - ``min_clock_tree_path``, rise and fall (views)
      - ``max_clock_tree_path``, rise and fall (views)
-     - Register clocks (release-5)
-     - Mean register clock (release-5)
+     - Register clocks (sign-off)
+     - Mean register clock (sign-off)
+     - Driving cell's delay
    * - ``clk``
      - slow
-     - 3.650, 3.614
-     - 4.570, 4.685
-     - 3.786 to 4.570
-     - 4.082
+     - 2.709, 2.836
+     - 3.070, 3.213
+     - 2.837 to 3.198
+     - 3.040
+     - 0.1286
    * - ``clk``
      - typical
-     - 2.345, 2.317
-     - 2.951, 3.055
-     - 2.429 to 2.951
-     - 2.599
+     - 1.741, 1.851
+     - 1.985, 2.116
+     - 1.817 to 2.058
+     - 1.938
+     - 0.0765
    * - ``clk``
      - fast
-     - 1.609, 1.592
-     - 2.064, 2.117
-     - 1.675 to 2.064
-     - 1.792
+     - 1.217, 1.275
+     - 1.404, 1.471
+     - 1.261 to 1.428
+     - 1.337
+     - 0.0439
    * - ``pclk``
      - slow
-     - 0.975, 0.966
-     - 1.047, 0.988
-     - 0.975 to 1.047
-     - 1.013
+     - 0.820, 0.873
+     - 0.883, 0.914
+     - 1.090 to 1.151
+     - 1.124
+     - 0.2682 to 0.2702
    * - ``pclk``
      - typical
-     - 0.610, 0.601
-     - 0.661, 0.622
-     - 0.610 to 0.661
-     - 0.637
+     - 0.529, 0.568
+     - 0.572, 0.598
+     - 0.690 to 0.732
+     - 0.713
+     - 0.1598 to 0.1613
    * - ``pclk``
      - fast
-     - 0.405, 0.399
-     - 0.435, 0.417
-     - 0.405 to 0.435
-     - 0.422
+     - 0.376, 0.391
+     - 0.398, 0.412
+     - 0.470 to 0.492
+     - 0.483
+     - 0.0940 to 0.0946
 
-Each partition's own tree takes 1.989 to 2.147 ns of a rising ``clk`` at the slow corner (1.253 to 1.357 ns
-typical, 0.846 to 0.921 ns fast), as the partition's views of release-5 give it. The arrival at the four
-partitions' clock pins is 1.091 to 1.415 ns at the typical corner (0.762 to 0.954 ns fast), so the
-partitions' registers see ``clk`` at 2.345 to 2.772 ns typical and 1.609 to 1.875 ns fast, and the top's
-own 1,441 registers at 2.429 to 2.951 ns and 1.675 to 2.064 ns. At the slow corner the registers of both
-levels see ``clk`` from 3.650 to 4.570 ns. These figures are release-5's, from ``make clock-tree-paths``.
-The top's tree reaches the partitions' clock pins earlier and delays the top's own registers to match
-them, so the registers of both levels see the clock together, although the top's latest registers come
-0.18 to 0.19 ns after the partitions' latest at the typical and fast corners. The ``pclk`` paths equal the
-register clocks in the table. The port budgets count from the mean register clock, through the register
-nearest it, which ``-reference_pin`` names in each mode's SDC file. Balance your tree so that the registers
-that exchange data with the block see ``clk`` at the block's mean register clock, 4.08 ns after the ``clk``
-pin at the slow corner, and ``pclk`` likewise at 1.01 ns. Any difference comes out of the budgets or adds
-to them. The top keeps every port register within 0.30 ns of the mean on ``clk`` and within 0.04 ns on
-``pclk`` at the slow corner (release-5), where sign-off allows 0.5 ns and 0.6 ns.
+Each partition's own tree takes 1.495 to 1.664 ns of a rising ``clk`` at the slow corner (0.973 to 1.085 ns
+typical, 0.690 to 0.771 ns fast), as the partition's views of release-9 give it. In the top's view session
+``clk`` reaches the four partitions' clock pins at 1.383 to 1.395 ns (0.893 to 0.900 ns typical, 0.626 to
+0.633 ns fast), so the partitions' registers see it at 2.878 to 3.059 ns (1.866 to 1.985 ns typical, 1.316
+to 1.404 ns fast), and the top's own 1,441 registers at 2.709 to 3.070 ns (1.741 to 1.981 ns typical, 1.217
+to 1.384 ns fast). These figures are release-9's, from ``make clock-tree-paths``, and all of them are
+measured without a driver at the clock pin. The top's tree reaches the partitions' clock pins early and
+delays the top's own registers to match them, so the latest registers of the two levels come within
+0.02 ns of each other at every corner. The top's earliest registers, in ``u_sample_ingress``, see ``clk``
+0.10 to 0.17 ns before the partitions' earliest. The partition's own views leave out the driving cell on
+its ``clk`` port in the same way, and the partition's sign-off, with that cell, sees its registers 0.486 to
+0.495 ns later at the slow corner (0.274 to 0.280 ns typical, 0.152 to 0.155 ns fast). The ``pclk`` paths
+of the views span the top's 92 ``pclk`` registers.
+
+The port budgets count from sign-off's mean register clock, driving cell included, through the register
+nearest it, which ``-reference_pin`` names in each mode's SDC file. At the slow corner that mean is 3.04 ns
+on ``clk``, of which the driving cell takes 0.13 ns, so it lies 2.91 ns behind the block's ``clk`` pin. On
+``pclk`` it is 1.12 ns, of which the driving cell takes 0.27 ns, so it lies 0.85 ns behind the ``pclk`` pin.
+Balance your tree so that the registers that exchange data with the block see ``clk`` 2.91 ns after your
+tree, with its own driver, delivers the edge to the block's ``clk`` pin at the slow corner, and ``pclk``
+likewise 0.85 ns after the ``pclk`` pin. Any difference comes out of the budgets or adds to them. The top
+keeps every port register within 0.202 ns of the mean on ``clk`` and within 0.034 ns on ``pclk`` at the
+slow corner (release-9), where sign-off allows 0.5 ns and 0.6 ns.
 
 Resets
 ------
@@ -350,9 +370,9 @@ since the updates have no handshake. It must apply the tone word from the start 
 interval, as seen at the channelizer's output. The block's NCOs assume this timing, so a synthesizer that
 applies words at another point makes the demodulated phase drift after every retune. ``tone_index`` of lane
 k is {k, tone}, and ``tone_word`` is in turns per sample interval x 2^32. A slot presented at the sample pins
-in cycle c gives its tone update on the ``tone_*`` pins in cycle c + 12 + R, 26 cycles at R = 14 (bench run
-of release-3). The retune bound of 32 cycles runs from the sample pins to the synthesizer's port, so at
-most 6 register stages may stand between the ``tone_*`` pins and that port.
+in cycle c gives its tone update on the ``tone_*`` pins in cycle c + 12 + R, 26 cycles at R = 14 (the
+testbench's run in sign-off, release-9). The retune bound of 32 cycles runs from the sample pins to the
+synthesizer's port, so at most 6 register stages may stand between the ``tone_*`` pins and that port.
 
 The channelizer must present each lane's tones 0 to 255 in ascending cyclic order, one tone every cycle,
 whether or not the cycle carries a valid sample. A broken order counts in ``SLOT_ERRORS``. It can drop slots,
@@ -375,8 +395,8 @@ Start-up
      - Use
    * - ``ID``
      - 0x3800
-     - 0x4F54_020E at R = 14 on release 1.2 (0x4F54_010E on 1.1), read without ``apb_pslverr`` once the core
-       is out of reset
+     - 0x4F54_020E at R = 14 on releases 1.2 and 1.3 (0x4F54_010E on 1.1), read without ``apb_pslverr``
+       once the core is out of reset
    * - ``CTRL``
      - 0x3804
      - bit 0 ``FRAME_ENABLE``
@@ -427,7 +447,7 @@ east edges in the lowest 150 um, and each partition chain covers one horizontal 
 Chain 4 holds the top's ``pclk`` flops. Every chain and segment ends on a flop that reset clears, so
 ``scan_out`` is known from the end of a reset in functional mode too.
 
-.. list-table:: Scan chains (release-3, from ``make check-floorplan``, the same in release-5)
+.. list-table:: Scan chains (release-9, from ``make check-floorplan``)
    :header-rows: 1
 
    * - Chain
@@ -461,22 +481,21 @@ Chain 4 holds the top's ``pclk`` flops. Every chain and segment ends on a flop t
      - 92
      - 92
 
-Release-5 stitches its chains from the same synthesized netlists at both levels and adds the spare flops
-only after stitching, so its chains have the lengths in the table. One load of the longest chain takes
-4,153 shift cycles, 166 us at 25 MHz. The scan shift check (``scripts/scan_shift.sh``, run by ``make
-checks``) shifted 256 bits through every chain of release-5's final databases of both levels in 811 s,
-with none wrong or unknown. A capture cycle (``test_mode`` high, ``scan_en`` low) is not a timing mode of
-its own, and only shift is signed off.
+The spare flops are added after stitching and stay off the chains, so the final databases of release-9
+trace the same lengths. One load of the longest chain takes 4,153 shift cycles, 166 us at 25 MHz. The scan
+shift check (``scripts/scan_shift.sh``, run by ``make checks``) shifted 256 bits through every chain of
+release-9's final databases of both levels in 908 s, with none wrong or unknown. A capture cycle
+(``test_mode`` high, ``scan_en`` low) is not a timing mode of its own, and only shift is signed off.
 
 Spare cells
 -----------
 
 Each partition holds 52 groups of spare cells and the top's own logic holds 15, 223 groups in the block
-(run spares-1), so that a late fix can be made in metal alone. A group has two ``sg13g2_inv_1``, an
-``sg13g2_nand2_1``, an ``sg13g2_nor2_1``, an ``sg13g2_a21oi_1``, an ``sg13g2_mux2_1``, an ``sg13g2_buf_1``
-and an ``sg13g2_sdfrbp_1`` scan flop. The partition's groups cover 1.49% of its cell area and the top's
-1.48% of its own. Their instances are named ``spare_N_ROLE`` (``spare_4_nand``, ``spare_4_flop``), inside
-the ``tone_engine`` netlist for the partitions' groups.
+(release-9, ``make spare-cells``), so that a late fix can be made in metal alone. A group has two
+``sg13g2_inv_1``, an ``sg13g2_nand2_1``, an ``sg13g2_nor2_1``, an ``sg13g2_a21oi_1``, an ``sg13g2_mux2_1``,
+an ``sg13g2_buf_1`` and an ``sg13g2_sdfrbp_1`` scan flop. The partition's groups cover 1.49% of its cell
+area and the top's 1.48% of its own (run spares-1). Their instances are named ``spare_N_ROLE``
+(``spare_4_nand``, ``spare_4_flop``), inside the ``tone_engine`` netlist for the partitions' groups.
 
 The inputs are tied through the kit's tie cells, ``spare_N_tie_low0`` to ``spare_N_tie_low2`` and
 ``spare_N_tie_high``, none of which drives more than six pins. The ``sg13g2_tielo`` cells hold every gate
@@ -497,8 +516,9 @@ The controller tests all 20 macros at once, at speed on ``clk``, with March C- (
 down r0 w1, down r1 w0, up r0). That is 10 operations an address, one a cycle, over the 512 addresses of
 the frame buffers (the partitions' 256-word macros skip the upper half) for each of two backgrounds, or
 10,240 operations. With the start synchronizer and the guard cycles around the broadcast, ``mbist_done``
-rises 10,252 ``clk`` edges after ``mbist_en`` rises, 85.4 us at 120 MHz. The bench's ``+test=bist`` run of
-release-3 measured 10,252 cycles for each of its two BIST runs.
+rises 10,252 ``clk`` edges after ``mbist_en`` rises, 85.4 us at 120 MHz. The BIST fault check
+(``scripts/bist_fault.sh``, run by ``make checks``) measured 10,252 cycles in release-9, on the RTL and on
+the final netlists, both for clean memories and with a stuck cell in one macro.
 
 ``mbist_done``, ``mbist_fail`` and ``MBIST_STATUS`` hold until the next rising edge of ``mbist_en`` or a core
 reset. ``mbist_fail`` high means that at least one macro failed, and ``MBIST_STATUS`` names each failing
@@ -550,35 +570,50 @@ netlist and SPEF.
 Each Liberty view declares ``VDD`` and ``VSS`` as supply pins (``pg_pin``, primary power and primary ground)
 with a ``voltage_map`` at the corner's voltage, 1.08 V, 1.20 V or 1.32 V, and relates every signal pin and bus
 to them, so your flow need not time or tie the supplies. The flow checks the supply pins of every view
-that it writes. Each view is timed with sign-off's extraction of its own corner. Its clock tree paths span
-every register of the level that the view stands for, and of the partitions inside it, with each
-register's clock taken midway between its early and late arrival. A partition register counts as the
-arrival at the partition's clock pin plus the partition's own tree, and the memories are left out, as they
-are from the mean register clock. The view's ``comment`` gives the same split for each clock. ``make
-clock-tree-paths`` holds the views to sign-off's register clocks within 5 ps, and it takes the arrival at
-the partitions' clock pins from the session that wrote the view, since sign-off does not report it.
-Release-5's views passed both checks.
+that it writes. Each view is timed with sign-off's extraction of its own corner, and without the SDC's
+driving cells on the ports, because your own drivers take their place. Its clock tree paths span every
+register of the level that the view stands for, and of the partitions inside it, each register's clock
+measured from an ideal edge at the clock pin and taken midway between its early and late arrival. A
+partition register counts as the arrival at the partition's clock pin in the top's view session plus the
+partition's own tree, and the memories are left out, as they are from the mean register clock. The
+view's ``comment`` gives the same split for each clock. ``make clock-tree-paths`` checks each view against
+its own session's register clocks without the drivers, and the same session's register clocks with the
+drivers applied against sign-off's, register by register, within 5 ps. It takes the arrival at the
+partitions' clock pins from the session that wrote the view, since sign-off does not report it.
+Release-9's views passed both checks at both levels and all three corners (see Open items for the run of
+the check).
 
 The Liberty views are written with ``test_mode``, ``scan_en`` and the BIST enable left
 free, so that one view holds the arcs of all three modes, and you set each mode's case analysis in your own
 constraints.
 
 The top's LEF gives the notched outline on the OVERLAP layer, with obstructions over the L-shaped area only,
-so the notch is free. In the GDS the boundary layer (prBoundary, 189/4) holds the same notched outline
-(release-3). Every pin's metal lies inside the outline, with its outer side on the edge, so keep the
+so the notch is free (release-9). In the GDS the boundary layer (prBoundary, 189/4) holds the same notched
+outline (release-3). Every pin's metal lies inside the outline, with its outer side on the edge, so keep the
 synthesizer's metal at least the layer's minimum spacing from the notch's edges.
 
 Open items
 ----------
 
-* Both levels passed sign-off with the release bars in release-5, from a clean checkout of release 1.1,
-  with every project check passing on the same databases. Release 1.0 passed the same way in release-2
-  and again in release-3.
+* Both levels passed sign-off with the release bars in release-9, from a clean clone, and so did the
+  project's scan shift, four-state, BIST fault, floorplan, flat timing, memory clock, register clock,
+  spare cell and stricter antenna checks on the same databases. ``make signoff`` still ended with an error,
+  on two project steps that did not judge the design. ``make current-density`` stopped before its verdict
+  because the host lacked the plotting module for its drop maps, and once that was installed the same
+  target on the same build passed with the figures given above. The run's own ``make clock-tree-paths``
+  compared the views, which leave out the port drivers, directly with sign-off's register clocks, which
+  keep them, and failed by the drivers' share. The check as corrected after the run compares like with
+  like, and on release-9's build it passed at both levels and all three corners. Release 1.2 passed in
+  release-7, release 1.1 in release-5, and release 1.0 in release-2 and again in release-3.
+* The open list, ``tb/pending``, holds one item. The kit's extra DRC rules, run on the top's GDS with each
+  partition as a black box, read eight Metal3 minimum-area markers (M3.d) inside the partitions' east
+  edges. Each marks the Metal3 landing of a partition via whose 7.9 um Metal3 wire the black box cuts
+  away. In the final GDS, landing and wire are one polygon of 1.594 or 3.514 um2, over the rule's
+  0.144 um2 (``make full-deck-markers``, release-9), so a DRC run on your merged layout should not find
+  them. The partition's own run of the same rules reads no marker there.
 * A stricter copy of the kit's antenna deck, which counts a diode or driver only where the metal up to the
-  gate's own layer joins it, reads no gate over the 220 that may stand, but one place over 200 in
-  release-5. It reads 203.5 on Metal2 at two gate shapes inside the partition's ``u_phase_memory`` (one
-  cell for all four instances, and the top's GDS holds the same gates). Their net joins the memory's
-  ``A_REN`` and ``A_MEN`` pins and runs 180 um on Metal2 from its driver, under the 300 um from which
-  release 1.1's flow puts a diode beside a memory pin. Sign-off's own antenna check passes at both
-  levels. A diode from 150 um clears these gates in the partition (antenna-trial-2), but the top did not
-  build with that partition (rc-2), so no release carries it yet.
+  gate's own layer joins it, reads no gate over 200 at either level of release-9. Releases 1.1 and 1.2
+  read 203.5 on Metal2 at two gate shapes inside the partition's ``u_phase_memory`` (release-5), on a net
+  that joins the memory's ``A_REN`` and ``A_MEN`` pins and runs 180 um on Metal2 from its driver. Release
+  1.3 puts a diode beside a memory pin from 150 um of wire, where 1.1 did from 300 um. Sign-off's own
+  antenna check passes at both levels.
