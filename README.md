@@ -54,9 +54,9 @@ for the views, and with them, for sign-off.
 | Sign-off with the release bars, top / partition | PASS / PASS | PASS / PASS | yes |
 | Views' clock tree paths (`make clock-tree-paths`) | pass | pass, within 5 ps at both levels and three corners | yes |
 | The build repeats in a second folder | yes (release-5, release-7) | release-10 running, the same digests through the top's routing so far | open |
-| Kit's extra DRC rules, partition / top | pass (full-deck-2, full-deck-3) | see below | partition yes, top open |
+| Kit's extra DRC rules, partition / top | pass (full-deck-2, full-deck-3) | pass in 1,864 s / eight M3.d markers, see below | partition yes, top open |
 | `FRAMES_DROPPED` cleared after 65,535 real drops, on `rtl/` | pass (long-clear-1) | pass (long-clear-2, the same RTL) | yes |
-| CI on a clean clone | 13 passed | see below | |
+| CI on a clean clone | 13 passed | 12 passed, 0 failed, on b67a88a, in 32 minutes beside the release run | yes |
 
 The kit's extra DRC rules (`make full-deck`) passed on the partition's release GDS, and on the top's
 they read eight M3.d (Metal3 minimum area) markers, which are open in `tb/pending` as a fault of the
