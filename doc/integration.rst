@@ -14,9 +14,11 @@ levels), and most of those were printed by ``make integration-figures`` on its b
 release-9 did not measure keeps the earlier run that did, most often release 1.1's release run release-5
 or release 1.0's release-3, which repeated the first release run, release-2, to the last figure.
 
-Release 1.3 keeps 1.2's ports and registers (``ID`` reads revision 0x02) and rebuilds both levels on new
-base layers. The outline, the pins and the supply taps are 1.1's. In release-9 both levels gave SIGNOFF
-PASS. The top's setup slack is +0.402 ns and its hold slack +0.057 ns, the partition's are +0.249 ns and
+Release 1.3 is commit b8973d4. It keeps 1.2's ports and registers (``ID`` reads revision 0x02) and
+rebuilds both levels on new base layers. The outline, the pins and the supply taps are 1.1's. Its release
+run, release-10, gave SIGNOFF PASS at both levels with every project check passing, and built the same
+databases, views and GDS as release-9 (of 76f7db2, in another folder) to the digest, so release-9's
+figures are 1.3's. The top's setup slack is +0.402 ns and its hold slack +0.057 ns, the partition's are +0.249 ns and
 +0.062 ns, and flat timing across both levels gives +0.421 ns and +0.061 ns. What 1.3 has not met is
 listed in the project's open list, ``tb/pending``, a row an item with its reason, and in the README (see
 Open items).
@@ -595,16 +597,11 @@ synthesizer's metal at least the layer's minimum spacing from the notch's edges.
 Open items
 ----------
 
-* Both levels passed sign-off with the release bars in release-9, from a clean clone, and so did the
-  project's scan shift, four-state, BIST fault, floorplan, flat timing, memory clock, register clock,
-  spare cell and stricter antenna checks on the same databases. ``make signoff`` still ended with an error,
-  on two project steps that did not judge the design. ``make current-density`` stopped before its verdict
-  because the host lacked the plotting module for its drop maps, and once that was installed the same
-  target on the same build passed with the figures given above. The run's own ``make clock-tree-paths``
-  compared the views, which leave out the port drivers, directly with sign-off's register clocks, which
-  keep them, and failed by the drivers' share. The check as corrected after the run compares like with
-  like, and on release-9's build it passed at both levels and all three corners. Release 1.2 passed in
-  release-7, release 1.1 in release-5, and release 1.0 in release-2 and again in release-3.
+* Both levels passed sign-off with the release bars in release-10, from a clean clone of b8973d4, and so
+  did every project check on the same databases: scan shift, four-state, BIST fault, floorplan, flat
+  timing, memory clocks, register clocks, current density, the views' clock tree paths, spare cells and
+  the stricter antenna deck. Release 1.2 passed in release-7, release 1.1 in release-5, and release 1.0
+  in release-2 and again in release-3.
 * The open list, ``tb/pending``, holds one item. The kit's extra DRC rules, run on the top's GDS with each
   partition as a black box, read eight Metal3 minimum-area markers (M3.d) inside the partitions' east
   edges. Each marks the Metal3 landing of a partition via whose 7.9 um Metal3 wire the black box cuts

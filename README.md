@@ -13,13 +13,13 @@ the ports and registers are in [doc/interface.rst](doc/interface.rst), and the c
 ![opah_trk routed: four partitions in the west column, each with its four memories, the four frame-buffer memories in the east arm, notch at the northeast](runs/release-9_opah_trk.png)
 
 The picture is the top of release 1.3 after routing and its two ECO rounds, drawn by `make pictures`
-(KLayout with the kit's layer colours) from release-9's final GDS. Each memory shows as two yellow arrays beside its decoder: four in each partition of the west
+(KLayout with the kit's layer colours) from release-9's final GDS, which release-10 rebuilt to the same digest. Each memory shows as two yellow arrays beside its decoder: four in each partition of the west
 column, along its north and south edges, and the four frame-buffer memories in the east arm. Release
 1.1's top, which 1.2 keeps, is drawn in [runs/opah_trk_routed.png](runs/opah_trk_routed.png).
 
 ## Release 1.3
 
-Release 1.3 is to be commit b8973d4, once its release run ends. It rebuilds both levels from synthesis on new base layers, with 1.2's RTL
+Release 1.3 is commit b8973d4. It rebuilds both levels from synthesis on new base layers, with 1.2's RTL
 change in `rtl/` and 1.2's testbench in `tb/`, so its ports and registers behave exactly as 1.2's and `ID`
 keeps revision 0x02. It recovers what 1.1 lost against 1.0 at the top (setup, hold, the register
 clocks' spread and current density) at its causes, with a designed top clock tree (the specification's
@@ -28,18 +28,18 @@ antenna reading with memory-pin diodes from 150 um. Its timing and power bars ar
 `signoff/tone_engine.toml` and `signoff/opah_trk.toml`, and the rest are held by the project's checks.
 The project's open list, which the sign-off command reads, is `tb/pending`.
 
-Its release run is release-10: `make signoff` with the release bars from a clean clone of b8973d4,
-which had not ended when this README was last written. Until it ends, the 1.3 column below gives
-release-9's figures. release-9 ([runs/release-9.rst](runs/release-9.rst)), the release run of 76f7db2 in
-another folder, gave SIGNOFF PASS at both levels with the same layouts
-([runs/release-9_digests.txt](runs/release-9_digests.txt)). The candidates before it failed on the
+Its release run is release-10 ([runs/release-10.rst](runs/release-10.rst)): `make signoff` with the
+release bars from a clean clone of b8973d4, which gave SIGNOFF PASS at both levels with every project
+check passing, and ended with exit 0. release-9 ([runs/release-9.rst](runs/release-9.rst)), the release run of 76f7db2 in
+another folder, built the same databases, views and GDS, digest for digest
+([runs/release-10_digests.txt](runs/release-10_digests.txt)), so its figures are 1.3's too. The candidates before it failed on the
 top's clock slew (release-8, d260c55) and on one capacitance limit after the last ECO round
 (top-route-13, [runs/top-route-13.rst](runs/top-route-13.rst)). 76f7db2 splits nets from 90% of their
 limit in the ECO rounds, and b8973d4 makes `make clock-tree-paths` compare like with like: the views leave
 out the ports' driving cells, and each view session now writes its register clocks both without them,
 for the views, and with them, for sign-off.
 
-| 1.3's bar | 1.2 (release-7) | 1.3 (release-9) | Met |
+| 1.3's bar | 1.2 (release-7) | 1.3 (release-10) | Met |
 |---|---|---|---|
 | Top setup at least +0.18 ns, every mode, slow | +0.088 ns | +0.402 ns | yes |
 | Top hold at least +0.05 ns, every corner | +0.027 ns | +0.057 ns | yes |
@@ -53,7 +53,7 @@ for the views, and with them, for sign-off.
 | Spare cells at 1.1's count (`make spare-cells`) | 52 and 15 groups | 52 and 15 groups, whole and tied | yes |
 | Sign-off with the release bars, top / partition | PASS / PASS | PASS / PASS | yes |
 | Views' clock tree paths (`make clock-tree-paths`) | pass | pass, within 5 ps at both levels and three corners | yes |
-| The build repeats in a second folder | yes (release-5, release-7) | release-10 running, the same digests through the top's routing so far | open |
+| The build repeats in a second folder | yes (release-5, release-7) | yes, release-9 and release-10 give the same digests | yes |
 | Kit's extra DRC rules, partition / top | pass (full-deck-2, full-deck-3) | pass in 1,864 s / eight M3.d markers, see below | partition yes, top open |
 | `FRAMES_DROPPED` cleared after 65,535 real drops, on `rtl/` | pass (long-clear-1) | pass (long-clear-2, the same RTL) | yes |
 | CI on a clean clone | 13 passed | 12 passed, 0 failed, on b67a88a, in 32 minutes beside the release run | yes |
@@ -136,9 +136,9 @@ Closed: the specification, the bit-exact reference model and its phase error bud
 (frozen from commit 2fca6d5, see the specification's last section), the self-checking testbench (coverage
 at both levels above 99% of lines and 98% of branches, in CI), the constraints of the three modes at both
 levels, both levels signed off with the release bars from a clean checkout (release 1.0 in release-2 and
-release-3, release 1.1 in release-5, release 1.2 in release-7), the hand-off views with one SDC a mode and the top's notched LEF
+release-3, release 1.1 in release-5, release 1.2 in release-7, release 1.3 in release-10), the hand-off views with one SDC a mode and the top's notched LEF
 (`make handoff`, read back by `make handoff-readback`), the integration notes with their figures from
-release-5, and the project's own checks: four-state, BIST fault, scan shift, flat timing, memory clocks,
+release 1.3's run release-9, and the project's own checks: four-state, BIST fault, scan shift, flat timing, memory clocks,
 current density at 125 C, the stricter antenna deck, the views' supply pins and the views' clock tree
 paths, each shown failing on a bad input. Release 1.1 adds to 1.0: the build
 repeats in any folder and on any host (repeat-1, rc-1, release-5), the specification's notch rule and the
@@ -149,7 +149,9 @@ as supply pins and clock tree paths that span both levels' registers (each check
 For release 1.2: the RTL and testbench patches, whose new tests fail on 1.1's RTL and pass on 1.2's RTL
 and final netlist, the ECO stage with its digest stop (shown stopping on a build that differs), the
 ECO's sign-off and project checks in eco-1 and in the release run release-7, and the kit's extra DRC
-rules on the partition's layout and 1.2's top (full-deck-2, full-deck-3).
+rules on the partition's layout and 1.2's top (full-deck-2, full-deck-3). For release 1.3: every bar of
+the table above, from both levels' release runs (release-9 and release-10, the same digests), the kit's
+extra DRC rules on the partition's release GDS, and the views' clock tree paths compared like with like.
 
 Open:
 
@@ -193,22 +195,22 @@ Open:
 | 1.0 | 5369ae8 | release-2, repeated by release-3 | +0.034 / +0.063 ns | +0.180 / +0.058 ns |
 | 1.1 | d82376e | release-5 | +0.184 / +0.056 ns | +0.093 / +0.026 ns |
 | 1.2 | a407636 | release-7 | +0.184 / +0.056 ns, 1.1's partition | +0.088 / +0.027 ns |
+| 1.3 | b8973d4 | release-10, repeated by release-9 | +0.249 / +0.062 ns | +0.402 / +0.057 ns |
 
 1.0's other figures: power 89.98 mW (partition) and 391.55 mW (top), current density 0.51 and 0.63 of the
 limit, flat timing +0.190 ns setup and +0.053 ns hold, and 214.4 as the worst gate on the stricter antenna
 deck ([runs/release-2.rst](runs/release-2.rst)).
 
-A release is named by its commit. The build repeats from
-committed files alone since commit 6166058, up to the designed top tree of release 1.3's candidates: at
-d260c55 the top differed between two build folders from its clock tree on (release-8), and e5d1a8b
-removes the cause. Before it, the order in which the top's clock script removed
-buffers followed memory addresses, which the build path moves, so the top of 1.0's flow differs between
-build folders ([runs/repeat-1.rst](runs/repeat-1.rst)). rc-1 was built twice, at two paths on two sets of
-cores, and release-5 once more on another host, each with the same digest for every stage of both
-levels. The databases are not committed. A release is kept as its commit, and `make digests` on a
-rebuild is compared with the release's list in `runs/` (`runs/release-3_digests.txt` for 1.0, whose top
-a rebuild gives only in some folders, and `runs/release-5_digests.txt` for 1.1). A metal-only change
-starts from a rebuild that matches the list.
+A release is named by its commit. The build repeats from committed files alone since commit 6166058,
+except the designed top tree of d260c55, whose top differed between two build folders from its clock
+tree on (release-8), because the memories were hung on the tree in the order of their handles. e5d1a8b
+takes them by name, and release-9 and release-10 then gave the same digest for every stage of both
+levels, at two paths on two sets of cores. 1.0's flow has a similar fault in its clock script, so 1.0's
+top differs between build folders ([runs/repeat-1.rst](runs/repeat-1.rst)), and rc-1 and release-5 (on
+another host) repeated 1.1. The databases are not committed. A release is kept as its commit, and `make
+digests` on a rebuild is compared with the release's list in `runs/` (`runs/release-3_digests.txt` for
+1.0, `runs/release-5_digests.txt` for 1.1 and `runs/release-10_digests.txt` for 1.3). A metal-only
+change starts from a rebuild that matches the list, and `make eco-base-check` holds the build to 1.3's.
 
 ## Spare cells
 
