@@ -94,36 +94,37 @@ The kit's extra DRC rules (862 rules) passed on the partition's layout (full-dec
 
 ## Targets and results
 
-Release 1.2 is commit a407636 and release 1.1 is commit d82376e. Each release run (release-7 and
-release-5) ran `make signoff` from a clean clone of its commit in an empty build folder, with the
+Release 1.3 is commit b8973d4, release 1.2 is commit a407636 and release 1.1 is commit d82376e. Each
+release run (release-10, release-7 and release-5) ran `make signoff` from a clean clone of its commit in an empty build folder, with the
 sign-off command's release bars (`--release`) at every configuration, and every project check passed
 on the same databases. 1.2 keeps 1.1's partition and 1.1's top on its base layers, so most figures are
-the same in both. The integration notes take release-5's figures, with 1.2's where it differs, and
+the same in both. 1.3 rebuilds both levels. The integration notes take 1.3's figures (from release-9,
+whose digests release-10 repeated), and
 [runs/](runs/) holds a record of each run. Release 1.0's figures are kept in the release list below.
 Physical figures are sign-off's unless marked as the flow's.
 
-| Target (specification) | 1.2 (release-7) | 1.1 (release-5) | Run |
-|---|---|---|---|
-| Throughput 4 samples a cycle | 4.0 | 4.0 | release-7 and release-5 (sign-off goals, `+test=workload`) |
-| Retune latency at most 32 cycles | 26 cycles | 26 cycles (R = 14) | release-7 and release-5 (sign-off goals, `+test=workload`) |
-| Core clock 8.333 ns at slow 1.08 V 125 C with 5% OCV, partition | the same partition | setup +0.184 ns in every mode | release-7 and release-5 |
-| Core clock, top | setup +0.088 ns in every mode | setup +0.093 ns in every mode | release-7 and release-5 |
-| Hold at every corner | partition +0.056 ns; top +0.027 ns | partition +0.056 ns; top +0.026 ns | release-7 and release-5 |
-| Flat timing across the hierarchy | setup +0.317 ns, hold +0.011 ns (the same places) | setup +0.317 ns (slow corner), hold +0.009 ns (fast corner, inside the top), every mode | release-7 and release-5 (`make flat-timing`) |
-| Memories clocked no later than their capture registers | the same | 29 ps (partition memories) to 230 ps (frame buffers) ahead | release-7 and release-5 (`make macro-clocks`) |
-| Partition start utilization 54% | the same | core sized at 54%, 1802 x 862 um | release-7 and release-5 (`make check-floorplan`) |
-| Channels between partitions at most 50 um | the same | 40.88 um | release-7 and release-5 (`make check-floorplan`) |
-| Notched outline, 40% of width by 45% of height, at most 12.30 mm2 | the same | die 3298.3 x 3725.8 um, 12.289 mm2 | release-7 and release-5 (`make check-floorplan`, sign-off goals) |
-| Five TopMetal2 taps a rail, west and south, none at the notch | the same | 4 west (one a partition) and 1 south a rail | release-7 and release-5 (`make check-floorplan`) |
-| Partition cells, estimate 17,000 | the same | 33,112 at R = 14 | release-7 and release-5 (synthesis) |
-| Top cells, estimate 11,000 | 5,455 from 1.2's RTL; the layout keeps 1.1's cells | 5,472, partitions and macros counted as cells | release-7 and release-5 (synthesis) |
-| Static IR drop, partition share 0.64% at the workload | the same | 0.05% over the block pins at 89.8 mW | release-7 and release-5 |
-| Static IR drop at the top's real taps, 0.96% at the workload | 0.34% at 392.7 mW | 0.34% (VDD and VSS) at 392.7 mW | release-7 and release-5 |
-| Current density under 70% of the DC limit at 125 C, at 1.25 times the workload | partition 0.64; top 0.84 | partition 0.64 of it; top 0.84 of it | release-7 and release-5 (`make current-density`) |
-| DRC and LVS clean | both levels clean; the kit's extra rules too (full-deck-2, full-deck-3) | both levels clean | release-7 and release-5 |
-| Antennas: no gate over 220 on the stricter deck, those over 200 listed | the same 203.5 | worst 203.5 at both levels (one partition gate, listed below) | release-7 and release-5 (`make strict-antenna`) |
-| Scan and BIST shown on the final netlists | pass on 1.2's top | four-state, BIST fault and scan shift checks pass | release-7 and release-5 (`make checks`) |
-| Spare cells, about 1.5% of each level's cell area | 8 of the top's spare cells used by the ECO | 52 groups a partition, 15 at the top | spares-1; eco-1 |
+| Target (specification) | 1.3 (release-10) | 1.2 (release-7) | 1.1 (release-5) | Run |
+|---|---|---|---|---|
+| Throughput 4 samples a cycle | 4.0 | 4.0 | 4.0 | release-10, release-7 and release-5 (sign-off goals, `+test=workload`) |
+| Retune latency at most 32 cycles | 26 cycles | 26 cycles | 26 cycles (R = 14) | release-10, release-7 and release-5 (sign-off goals, `+test=workload`) |
+| Core clock 8.333 ns at slow 1.08 V 125 C with 5% OCV, partition | setup +0.249 ns in every mode | the same partition | setup +0.184 ns in every mode | release-10, release-7 and release-5 |
+| Core clock, top | setup +0.402 ns in every mode | setup +0.088 ns in every mode | setup +0.093 ns in every mode | release-10, release-7 and release-5 |
+| Hold at every corner | partition +0.062 ns; top +0.057 ns | partition +0.056 ns; top +0.027 ns | partition +0.056 ns; top +0.026 ns | release-10, release-7 and release-5 |
+| Flat timing across the hierarchy | setup +0.421 ns (slow corner), hold +0.061 ns (fast corner), every mode | setup +0.317 ns, hold +0.011 ns (the same places) | setup +0.317 ns (slow corner), hold +0.009 ns (fast corner, inside the top), every mode | release-10, release-7 and release-5 (`make flat-timing`) |
+| Memories clocked no later than their capture registers | 31 ps (partition memories) to 1,362 ps (frame buffer bank 1) ahead | the same | 29 ps (partition memories) to 230 ps (frame buffers) ahead | release-10, release-7 and release-5 (`make macro-clocks`) |
+| Partition start utilization 54% | the same | the same | core sized at 54%, 1802 x 862 um | release-10, release-7 and release-5 (`make check-floorplan`) |
+| Channels between partitions at most 50 um | the same | the same | 40.88 um | release-10, release-7 and release-5 (`make check-floorplan`) |
+| Notched outline, 40% of width by 45% of height, at most 12.30 mm2 | the same | the same | die 3298.3 x 3725.8 um, 12.289 mm2 | release-10, release-7 and release-5 (`make check-floorplan`, sign-off goals) |
+| Five TopMetal2 taps a rail, west and south, none at the notch | the same | the same | 4 west (one a partition) and 1 south a rail | release-10, release-7 and release-5 (`make check-floorplan`) |
+| Partition cells, estimate 17,000 | 33,112 at R = 14 | the same | 33,112 at R = 14 | release-10, release-7 and release-5 (synthesis) |
+| Top cells, estimate 11,000 | 5,455, partitions and macros counted as cells | 5,455 from 1.2's RTL; the layout keeps 1.1's cells | 5,472, partitions and macros counted as cells | release-10, release-7 and release-5 (synthesis) |
+| Static IR drop, partition share 0.64% at the workload | 0.05% at 89.8 mW | the same | 0.05% over the block pins at 89.8 mW | release-10, release-7 and release-5 |
+| Static IR drop at the top's real taps, 0.96% at the workload | 0.34% at 389.4 mW | 0.34% at 392.7 mW | 0.34% (VDD and VSS) at 392.7 mW | release-10, release-7 and release-5 |
+| Current density under 70% of the DC limit at 125 C, at 1.25 times the workload | partition 0.64; top 0.61 | partition 0.64; top 0.84 | partition 0.64 of it; top 0.84 of it | release-10, release-7 and release-5 (`make current-density`) |
+| DRC and LVS clean | both levels clean; the kit's extra rules on the partition, and on the top but for eight M3.d markers that the sign-off command's black box makes (open) | both levels clean; the kit's extra rules too (full-deck-2, full-deck-3) | both levels clean | release-10, release-7 and release-5 |
+| Antennas: no gate over 220 on the stricter deck, those over 200 listed | none over 200 at either level | the same 203.5 | worst 203.5 at both levels (one partition gate, listed below) | release-10, release-7 and release-5 (`make strict-antenna`) |
+| Scan and BIST shown on the final netlists | four-state, BIST fault and scan shift checks pass | pass on 1.2's top | four-state, BIST fault and scan shift checks pass | release-10, release-7 and release-5 (`make checks`) |
+| Spare cells, about 1.5% of each level's cell area | 52 groups a partition, 15 at the top | 8 of the top's spare cells used by the ECO | 52 groups a partition, 15 at the top | release-10 (`make spare-cells`); spares-1; eco-1 |
 
 The current-density limit at 125 C is the process specification's 105 C figure derated by Black's
 equation (0.500, derived in the specification's power grid section), and `scripts/current_density.py`
@@ -163,6 +164,10 @@ Open:
 - The ECO rounds split nets from 90% of their limit in the parasitics from before the round, and
   nothing measures the nets after the last round's reroute except sign-off. In release-9 the second
   round found no net near a limit and rerouted 26 nets, and sign-off's `electrical` check passed.
+- The designed tree hangs frame buffer banks 0 and 1 on trunk ribs that clock them 1.20 and 1.36 ns
+  ahead of their capture registers at the slow corner (banks 2 and 3 0.18 and 0.22 ns, the partitions'
+  memories 0.04 to 0.16 ns), which `make macro-clocks` allows. Their write paths lose that time, and
+  the top still meets setup with +0.402 ns, but the spread between banks has not been traced.
 - The top's register clocks at the slow corner spread 0.366 ns (bar 0.40), 0.057 ns wider than
   release-8's, since the tree stage now moves far leaf buffers back onto their registers.
 - 1.2's first release run, of fdd3c30 (release-6, [runs/release-6.rst](runs/release-6.rst)), stopped
