@@ -270,20 +270,20 @@ sign-off runs signoff-te-7 and signoff-top-8 and in the release run release-2, a
      - high
      - A leaf that drives registers alone and stands over 200 um from them is moved onto them before
        the tree is timed (e5d1a8b).
-     - top-route-13 and the next release run's sign-off ``clocks`` check
+     - top-route-13, and sign-off's ``clocks`` check in release-9 and release-10 (pass)
    * - F10
      - ``hang_memories`` took the frame buffers in the order of their handles, which follows memory
        addresses, so the top differed between two build folders from its tree on (release-8).
      - high
      - The memories are taken by name (e5d1a8b).
-     - two build folders' ``make digests`` at the next release
+     - ``make digests`` of release-9 and release-10, two build folders: the same list
    * - F11
      - The top's ECO rounds split only nets over their capacitance or slew limit in the parasitics from
        before the round, and the round's own reroute can lengthen a net past its limit with no round
        after it (top-route-13: a frame buffer read-data register drove 319.3 fF against 300 fF).
      - high
      - The rounds split nets at 90% of their limit or more (commit 76f7db2).
-     - sign-off's ``electrical`` check in the next release run
+     - sign-off's ``electrical`` check in release-9 and release-10 (pass)
    * - F12
      - ``make clock-tree-paths`` held the views, written without the port drivers since a67dd22, to
        sign-off's register clocks, which keep them, so it failed by the drivers' share (0.486 ns at the
@@ -292,7 +292,7 @@ sign-off runs signoff-te-7 and signoff-top-8 and in the release run release-2, a
      - Each view session also writes its register clocks with the drivers applied, and the check holds
        each view to its session's undriven registers and the driven ones to sign-off's, register by
        register (commit b8973d4).
-     - ``make clock-tree-paths`` in release-10, and seen failing on five bad inputs
+     - ``make clock-tree-paths`` in release-10 (pass), and seen failing on five bad inputs
    * - F13
      - The top's run of the kit's extra rules reads each partition as a black box and keeps a
        partition via's Metal3 landing without the wire that it ends, which reads as eight M3.d markers
