@@ -81,6 +81,7 @@ Both runs of ``make full-deck`` read release-9's GDS, which has this run's diges
    tone_engine: PASS  drc          3 of 3 items passed, 1864 s
    opah_trk: extra0 to extra3: Number of DRC errors for maximum rule set: 0
    opah_trk: extra5: Number of DRC errors for maximum rule set: 8 (M3.d)
+   opah_trk: extra4: running since 01:18, not ended at 04:35
 
 The eight M3.d markers stand on partition wires that the sign-off command's black box cuts away
 (release-9), and each measures 1.594 or 3.514 um2 in the merged GDS (``make full-deck-markers``). The item

@@ -54,7 +54,7 @@ for the views, and with them, for sign-off.
 | Sign-off with the release bars, top / partition | PASS / PASS | PASS / PASS | yes |
 | Views' clock tree paths (`make clock-tree-paths`) | pass | pass, within 5 ps at both levels and three corners | yes |
 | The build repeats in a second folder | yes (release-5, release-7) | yes, release-9 and release-10 give the same digests | yes |
-| Kit's extra DRC rules, partition / top | pass (full-deck-2, full-deck-3) | pass in 1,864 s / eight M3.d markers, see below | partition yes, top open |
+| Kit's extra DRC rules, partition / top | pass (full-deck-2, full-deck-3) | pass in 1,864 s / eight M3.d markers (see below), extra4 still running | partition yes, top open |
 | `FRAMES_DROPPED` cleared after 65,535 real drops, on `rtl/` | pass (long-clear-1) | pass (long-clear-2, the same RTL) | yes |
 | CI on a clean clone | 13 passed | 12 passed, 0 failed, on b67a88a, in 32 minutes beside the release run | yes |
 
@@ -159,8 +159,10 @@ Open:
 - The top's run of the kit's extra DRC rules reads eight M3.d markers that stand on a partition wire
   which the sign-off command's black box cuts away (above). The item is open in `tb/pending` with a
   `tool:` reason, and `make full-deck-markers` stands in for it.
-- `make full-deck` on release 1.3's top took about 3.5 hours beside the release run, and its last rule
-  set (extra4) is the slowest. No run checked density, since the block is delivered without fill.
+- `make full-deck` on release 1.3's top started at 01:10 beside the release runs, and its rule set
+  extra4 had not ended at 04:35, when this README was last written. The other five rule sets read no
+  marker but the eight M3.d markers above. No run checked density, since the block is delivered without
+  fill.
 - The ECO rounds split nets from 90% of their limit in the parasitics from before the round, and
   nothing measures the nets after the last round's reroute except sign-off. In release-9 the second
   round found no net near a limit and rerouted 26 nets, and sign-off's `electrical` check passed.
