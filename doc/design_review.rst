@@ -298,6 +298,7 @@ sign-off runs signoff-te-7 and signoff-top-8 and in the release run release-2, a
        partition via's Metal3 landing without the wire that it ends, which reads as eight M3.d markers
        (release-8, release-9).
      - low
-     - Listed in ``tb/pending`` with a ``tool:`` reason; ``make full-deck-markers`` measures each
-       marker's polygon in the merged final GDS (commits fb7fd5d, caadc7d).
+     - The sign-off command counts no marker inside a partition, and its drc passes; ``make
+       full-deck-markers`` measures each marker's polygon in the merged final GDS (commits fb7fd5d,
+       caadc7d).
      - ``make full-deck-markers`` on release-9's top: eight polygons of 1.594 and 3.514 um2

@@ -602,12 +602,13 @@ Open items
   timing, memory clocks, register clocks, current density, the views' clock tree paths, spare cells and
   the stricter antenna deck. Release 1.2 passed in release-7, release 1.1 in release-5, and release 1.0
   in release-2 and again in release-3.
-* The open list, ``tb/pending``, holds one item. The kit's extra DRC rules, run on the top's GDS with each
-  partition as a black box, read eight Metal3 minimum-area markers (M3.d) inside the partitions' east
-  edges. Each marks the Metal3 landing of a partition via whose 7.9 um Metal3 wire the black box cuts
-  away. In the final GDS, landing and wire are one polygon of 1.594 or 3.514 um2, over the rule's
-  0.144 um2 (``make full-deck-markers``, release-9), so a DRC run on your merged layout should not find
-  them. The partition's own run of the same rules reads no marker there.
+* The open list, ``tb/pending``, is empty. The kit's extra DRC rules passed on both levels' GDS of
+  release-9, which release-10 rebuilt to the digest. On the top, where each partition is read as a black
+  box, one rule set prints eight Metal3 minimum-area markers (M3.d) inside the partitions' east edges,
+  which sign-off does not count. Each marks the Metal3 landing of a partition via whose 7.9 um Metal3
+  wire the black box cuts away. In the final GDS, landing and wire are one polygon of 1.594 or 3.514 um2,
+  over the rule's 0.144 um2 (``make full-deck-markers``, release-9), so a DRC run on your merged layout
+  should not find them. The partition's own run of the same rules reads no marker there.
 * A stricter copy of the kit's antenna deck, which counts a diode or driver only where the metal up to the
   gate's own layer joins it, reads no gate over 200 at either level of release-9. Releases 1.1 and 1.2
   read 203.5 on Metal2 at two gate shapes inside the partition's ``u_phase_memory`` (release-5), on a net

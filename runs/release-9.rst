@@ -121,4 +121,5 @@ merged:
    min_area_markers: M3.d at (1855.535,186.8;1855.825,187): 1 polygon(s) of 3.514 um2 in the whole layout: PASS
    min_area_markers: 8 markers, PASS (minimum 0.144 um2 on 30/0)
 
-The full-deck record of the top, with the other rule sets, is in ``runs/release-10.rst``.
+The run ended at 05:01 with ``PASS drc 3 of 3 items passed, 13844 s``: the sign-off command does not count
+markers inside a partition, which it reads as a black box that passed on its own (``runs/release-10.rst``).

@@ -54,17 +54,17 @@ for the views, and with them, for sign-off.
 | Sign-off with the release bars, top / partition | PASS / PASS | PASS / PASS | yes |
 | Views' clock tree paths (`make clock-tree-paths`) | pass | pass, within 5 ps at both levels and three corners | yes |
 | The build repeats in a second folder | yes (release-5, release-7) | yes, release-9 and release-10 give the same digests | yes |
-| Kit's extra DRC rules, partition / top | pass (full-deck-2, full-deck-3) | pass in 1,864 s / eight M3.d markers (see below), extra4 still running | partition yes, top open |
+| Kit's extra DRC rules, partition / top | pass (full-deck-2, full-deck-3) | pass in 1,864 s / pass in 13,844 s | yes |
 | `FRAMES_DROPPED` cleared after 65,535 real drops, on `rtl/` | pass (long-clear-1) | pass (long-clear-2, the same RTL) | yes |
 | CI on a clean clone | 13 passed | 12 passed, 0 failed, on b67a88a, in 32 minutes beside the release run | yes |
 
-The kit's extra DRC rules (`make full-deck`) passed on the partition's release GDS, and on the top's
-they read eight M3.d (Metal3 minimum area) markers, which are open in `tb/pending` as a fault of the
-sign-off command's reading. The top's run reads each partition as a black box, and its checked layout
-keeps the Metal3 landing of a partition via (0.29 x 0.20 um) without the 7.9 um Metal3 wire that it ends,
-at the same two places in each partition. In the final GDS, landing and wire are one polygon of 1.594 or
-3.514 um2, over the rule's 0.144 um2, which `make full-deck-markers` measures for every M3.d marker
-(release-9). The partition's own run of the same rules reads no marker there.
+The kit's extra DRC rules (`make full-deck`, 862 rules) passed on both levels' release GDS (``PASS drc``,
+1,864 s on the partition and 13,844 s on the top). On the top, the rule set extra5 prints eight M3.d
+(Metal3 minimum area) markers inside the partitions' east edges, which the sign-off command does not
+count, since it reads each partition as a black box that passed on its own. Its checked layout keeps the
+Metal3 landing of a partition via (0.29 x 0.20 um) without the 7.9 um Metal3 wire that the landing ends.
+In the final GDS, landing and wire are one polygon of 1.594 or 3.514 um2, over the rule's 0.144 um2,
+which `make full-deck-markers` measures for every M3.d marker (release-9).
 
 Releases 1.1 and 1.2 are rebuilt from their commits (d82376e and a407636) with `make signoff` in a
 clean clone. Release 1.2 was a metal-only change to 1.1: a write clears `FRAMES_DROPPED` and
@@ -121,7 +121,7 @@ Physical figures are sign-off's unless marked as the flow's.
 | Static IR drop, partition share 0.64% at the workload | 0.05% at 89.8 mW | the same | 0.05% over the block pins at 89.8 mW | release-10, release-7 and release-5 |
 | Static IR drop at the top's real taps, 0.96% at the workload | 0.34% at 389.4 mW | 0.34% at 392.7 mW | 0.34% (VDD and VSS) at 392.7 mW | release-10, release-7 and release-5 |
 | Current density under 70% of the DC limit at 125 C, at 1.25 times the workload | partition 0.64; top 0.61 | partition 0.64; top 0.84 | partition 0.64 of it; top 0.84 of it | release-10, release-7 and release-5 (`make current-density`) |
-| DRC and LVS clean | both levels clean; the kit's extra rules on the partition, and on the top but for eight M3.d markers that the sign-off command's black box makes (open) | both levels clean; the kit's extra rules too (full-deck-2, full-deck-3) | both levels clean | release-10, release-7 and release-5 |
+| DRC and LVS clean | both levels clean; the kit's extra rules too (release-9's GDS) | both levels clean; the kit's extra rules too (full-deck-2, full-deck-3) | both levels clean | release-10, release-7 and release-5 |
 | Antennas: no gate over 220 on the stricter deck, those over 200 listed | none over 200 at either level | the same 203.5 | worst 203.5 at both levels (one partition gate, listed below) | release-10, release-7 and release-5 (`make strict-antenna`) |
 | Scan and BIST shown on the final netlists | four-state, BIST fault and scan shift checks pass | pass on 1.2's top | four-state, BIST fault and scan shift checks pass | release-10, release-7 and release-5 (`make checks`) |
 | Spare cells, about 1.5% of each level's cell area | 52 groups a partition, 15 at the top | 8 of the top's spare cells used by the ECO | 52 groups a partition, 15 at the top | release-10 (`make spare-cells`); spares-1; eco-1 |
@@ -152,17 +152,12 @@ and final netlist, the ECO stage with its digest stop (shown stopping on a build
 ECO's sign-off and project checks in eco-1 and in the release run release-7, and the kit's extra DRC
 rules on the partition's layout and 1.2's top (full-deck-2, full-deck-3). For release 1.3: every bar of
 the table above, from both levels' release runs (release-9 and release-10, the same digests), the kit's
-extra DRC rules on the partition's release GDS, and the views' clock tree paths compared like with like.
+extra DRC rules on both levels' release GDS, and the views' clock tree paths compared like with like.
 
 Open:
 
-- The top's run of the kit's extra DRC rules reads eight M3.d markers that stand on a partition wire
-  which the sign-off command's black box cuts away (above). The item is open in `tb/pending` with a
-  `tool:` reason, and `make full-deck-markers` stands in for it.
-- `make full-deck` on release 1.3's top started at 01:10 beside the release runs, and its rule set
-  extra4 had not ended at 04:35, when this README was last written. The other five rule sets read no
-  marker but the eight M3.d markers above. No run checked density, since the block is delivered without
-  fill.
+- No run checked density, since the block is delivered without fill. `make full-deck` on the top takes
+  nearly four hours (13,844 s beside the release runs).
 - The ECO rounds split nets from 90% of their limit in the parasitics from before the round, and
   nothing measures the nets after the last round's reroute except sign-off. In release-9 the second
   round found no net near a limit and rerouted 26 nets, and sign-off's `electrical` check passed.
