@@ -26,7 +26,7 @@ clocks' spread and current density) at its causes, with a designed top clock tre
 clocking section, [runs/top-tree-1.rst](runs/top-tree-1.rst)), and clears the partition's stricter
 antenna reading with memory-pin diodes from 150 um. Its timing and power bars are sign-off goals in
 `signoff/tone_engine.toml` and `signoff/opah_trk.toml`, and the rest are held by the project's checks.
-The project's open list, which the sign-off command reads, is `tb/pending`.
+The project's open list, which the sign-off command reads, is `tb/pending`, and it is empty.
 
 Its release run is release-10 ([runs/release-10.rst](runs/release-10.rst)): `make signoff` with the
 release bars from a clean clone of b8973d4, which gave SIGNOFF PASS at both levels with every project
