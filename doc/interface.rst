@@ -544,15 +544,22 @@ sure that the APB side sees every core reset, are given in the integration notes
    * - Event
      - Outcome
    * - ``rst_n`` falls
-     - The core reset asserts at E2, and the first cycle in which a partition's ``rst_n`` is low (k) is the
-       cycle after E2. From cycle k on there is no ``upd_*``, ``rpt_*`` or ``cfg_ack``, and an outstanding
-       partition access gets no ``cfg_ack``.
+     - The core reset asserts at E2, so a partition's ``rst_n`` is low from the cycle after E2. The partition
+       registers it once at the pin, and k below is the second cycle in which its ``rst_n`` is low (at the
+       top, the cycle after E3). From cycle k on there is no ``cfg_ack``, and an outstanding partition access
+       gets none. ``upd_*`` and ``rpt_*`` show for the last time in cycle k.
    * - Write-backs kept across the reset, for a slot on the partition pins in cycle c
      - phase if c + 4 <= k, circle fit (host write) if c + 3 + R/2 <= k, tone word if c + 10 + R <= k, loop
        state if c + 11 + R <= k. Other write-backs of visits in flight are lost.
+   * - Tone updates and reports across the reset
+     - A tone update is sent on ``upd_*`` exactly when its tone word is kept, in cycle c + 10 + R, and a report
+       on ``rpt_*`` exactly when its loop state is kept, in cycle c + 11 + R. At the top, ``tone_*`` carries
+       the updates of cycle k in the cycle that begins at E4, so a tone word is kept exactly when its update
+       leaves on ``tone_*``, and ``tone_valid`` is low from E5.
    * - During the reset
-     - Samples are discarded, ``tone_valid`` and ``res_valid`` are low, ``res_ready`` is ignored, and a result
-       frame in progress stops without ``res_last``. Every APB access ends with ``apb_pslverr``.
+     - Samples are discarded, ``tone_valid`` is low from E5 and ``res_valid`` is low, ``res_ready`` is
+       ignored, and a result frame in progress stops without ``res_last``. Every APB access ends with
+       ``apb_pslverr``.
    * - ``rst_n`` rises
      - The core reset releases at E2. A partition processes the slot on its pins in the first cycle its
        ``rst_n`` is high. At the top this is the slot presented at the sample ports in the cycle ending at E2,

@@ -78,7 +78,13 @@ A core reset (``rst_n`` alone) does the following:
   are not processed. Every tone with such a slot keeps its old NCO phase, which is then one interval behind
   the synthesizer. The interface document gives the cycle rule for each memory, and the integration notes
   say how to recover.
-* No sample, tone update or result is transferred, and every APB access ends with ``apb_pslverr``.
+* A tone word is kept exactly when its tone update is sent, so the NCO and the synthesizer keep the same
+  word for every tone. The last updates leave on ``tone_*`` in the cycle that begins at E4, where E1 is the
+  ``clk`` edge that ends the cycle in which ``rst_n`` falls, and their words are written back. Later
+  visits neither send an update nor write back a word. Likewise a report leaves a partition exactly when
+  the loop state of its visit is written back.
+* From E5 until the release no sample, tone update or result is transferred, and every APB access ends with
+  ``apb_pslverr``.
 
 An APB reset (``presetn`` alone) returns the APB slave to idle. The core keeps running, tracking continues and
 results keep streaming. An access that the core has already taken is finished by the core and its answer is

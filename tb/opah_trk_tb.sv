@@ -109,6 +109,11 @@ module opah_trk_tb;
   logic [15:0] synth_reference[ALL_TONES];
   int synth_checks;
 
+  // Last tone word sent on tone_* per tone
+  logic [31:0] sent_word[ALL_TONES];
+  bit sent_any[ALL_TONES];
+  longint last_update_cycle;
+
   // Core reset windows
   longint reset_assert_cycle;
   longint reset_release_cycle;
@@ -830,6 +835,17 @@ module opah_trk_tb;
         check_results();
       end
       drive_slots();
+    end
+  end
+
+  // Note the last word sent for each tone
+  always @(negedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      if (tone_valid[k] === 1'b1) begin
+        sent_word[k * TONES + int'(tone_index[10*k +: 8])] = tone_word[32*k +: 32];
+        sent_any[k * TONES + int'(tone_index[10*k +: 8])] = 1'b1;
+        last_update_cycle = cycle;
+      end
     end
   end
 
@@ -1704,6 +1720,88 @@ module opah_trk_tb;
     end
     $display("[cycle %0d] %0d tones were split by the reset, %0d still have more than one consistent state", cycle,
              split_tones, open_tones);
+  endtask
+
+  // Reset the core in mid-traffic with every loop closed, then read back the word of every tone
+  // presented in the 40 cycles before rst_n fell, which covers every visit in flight. The NCO
+  // advances a tone by its word in memory and the synthesizer by the last word sent on tone_*, so
+  // the two must agree. The lanes present their slots in step, so the reads take one interval each.
+  task automatic check_words_across_reset(int resets);
+    logic [31:0] rdata;
+    int tones[$];
+    int best;
+    int distance;
+    int best_distance;
+    int g;
+    int mismatches;
+    for (int r = 0; r < resets; r++) begin
+      traffic_valid = 1'b0;
+      wait_cycles(QUIET + 2);
+      for (int k = 0; k < LANES; k++) begin
+        reg_write(apb_address(k, REGION_REGS, REG_KP), 32'd2000);
+        reg_write(apb_address(k, REGION_REGS, REG_KI), 32'd300);
+        reg_write(apb_address(k, REGION_REGS, REG_DISS_SHIFT), 32'd2);
+        reg_write(apb_address(k, REGION_REGS, REG_CTRL), 32'd1);
+      end
+      wait_cycles(QUIET + 2);
+      traffic_valid = 1'b1;
+      wait_cycles(2 * TONES + 50 + 37 * r);
+
+      // Assert rst_n in the middle of a clk cycle for 20 cycles
+      @(negedge clk);
+      rst_n = 1'b0;
+      reset_assert_cycle = cycle;
+      reset_release_cycle = -1;
+      reset_entered = 1'b0;
+      core_held = 1'b1;
+      $display("[cycle %0d] rst_n asserted with every loop closed", cycle);
+      wait_cycles(2);
+      last_update_cycle = -1;
+      tones.delete();
+      for (g = 0; g < ALL_TONES; g++) begin
+        if (slot_seen[g] >= reset_assert_cycle - 40 && slot_seen[g] <= reset_assert_cycle) tones.push_back(g);
+      end
+      while (cycle < reset_assert_cycle + 20) wait_cycles(1);
+
+      // Expect the last updates in the cycle that begins at E4, while every lane sends one each cycle
+      if (last_update_cycle != reset_assert_cycle + 4) begin
+        fail($sformatf("last tone update came %0d cycles after rst_n fell, expected 4",
+                       last_update_cycle - reset_assert_cycle));
+      end
+      @(negedge clk);
+      rst_n = 1'b1;
+      reset_release_cycle = cycle;
+      while (cycle < reset_release_cycle + 8) wait_cycles(1);
+      core_held = 1'b0;
+      wait_cycles(40);
+
+      // Read the words, each time the tone whose slot comes soonest after the access can reach it
+      mismatches = 0;
+      $display("[cycle %0d] reading the words of %0d tones presented before the reset", cycle, tones.size());
+      while (tones.size() > 0) begin
+        best = 0;
+        best_distance = 2 * TONES;
+        for (int i = 0; i < tones.size(); i++) begin
+          distance = (tones[i] % TONES - next_tone[tones[i] / TONES] + TONES) % TONES;
+          if (distance < GUARD + 16) distance += TONES;
+          if (distance < best_distance) begin
+            best = i;
+            best_distance = distance;
+          end
+        end
+        g = tones[best];
+        tones.delete(best);
+        tone_access(g / TONES, g % TONES, REGION_WORD, 1'b0, '0, rdata);
+        if (!sent_any[g]) begin
+          fail($sformatf("lane %0d tone %0d sent no update before the reset", g / TONES, g % TONES));
+        end else if (rdata != sent_word[g]) begin
+          mismatches++;
+          fail($sformatf("lane %0d tone %0d holds word 0x%08h after the reset, last word sent 0x%08h",
+                         g / TONES, g % TONES, rdata, sent_word[g]));
+        end
+      end
+      $display("[cycle %0d] reset %0d: %0d tone words differ from the last word sent", cycle, r, mismatches);
+    end
   endtask
 
   // Apply a core reset to the model
@@ -2670,7 +2768,10 @@ module opah_trk_tb;
       synth_word[g] = '0;
       synth_reference_set[g] = 1'b0;
       slot_seen[g] = -1;
+      sent_word[g] = '0;
+      sent_any[g] = 1'b0;
     end
+    last_update_cycle = -1;
     model_clear_memories();
     model_reset_registers();
 
@@ -2734,7 +2835,10 @@ module opah_trk_tb;
       "host_slots": test_host_slots();
       "host_absent": test_host_absent();
       "fit_write": test_fit_write();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        check_words_across_reset(1);
+      end
       "apb_reset": test_apb_reset();
       "drain_stall": test_drain_stall();
       "long_drain": test_long_drain();

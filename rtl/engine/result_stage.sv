@@ -23,7 +23,9 @@ module result_stage (
   logic         first_visit;
 
   // Send the tone update
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clear synchronously, as the tone-word macro's write enable is, so that across a core reset an
+  // update leaves in exactly the cycle whose end writes its word back.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       upd_valid <= 1'b0;
     end else begin
@@ -54,7 +56,8 @@ module result_stage (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clear the report as the loop-state write enable is cleared, for the same reason
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       rpt_valid <= 1'b0;
     end else begin

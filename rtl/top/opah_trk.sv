@@ -144,7 +144,6 @@ module opah_trk (
 
   tone_merge u_tone_merge (
     .clk        (clk),
-    .reset_n    (core_reset_n),
     .upd_valid  (upd_valid),
     .upd_tone   (upd_tone),
     .upd_word   (upd_word),

@@ -2,7 +2,6 @@
 
 module tone_merge (
   input  logic         clk,
-  input  logic         reset_n,
   input  logic [3:0]   upd_valid,
   input  logic [31:0]  upd_tone,
   input  logic [127:0] upd_word,
@@ -14,15 +13,11 @@ module tone_merge (
   logic [31:0] tone_low;
 
   // Register every lane beside its notch pins
+  // tone_valid has no reset. A partition still sends updates for two cycles after the top's core
+  // reset asserts, and writes back their words, so clearing here would drop updates whose words are
+  // kept. The partitions' own clear empties this register one cycle after theirs.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      tone_valid <= 4'b0;
-    end else begin
-      tone_valid <= upd_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    tone_valid <= upd_valid;
     tone_low <= upd_tone;
     tone_word <= upd_word;
   end
