@@ -359,10 +359,18 @@ synchronizer, so you can assert and release them at any time and in any order. F
 A core reset (``rst_n`` alone) stops tracking and the result stream, and every APB access ends with
 ``apb_pslverr`` until the APB side sees the core out of reset. The per-tone memories keep their contents.
 An APB reset (``presetn`` alone) returns only the APB slave to idle, and tracking and results go on. In
-``test_mode`` both synchronizers are bypassed and each reset acts at its clock's next edge.
+``test_mode`` both synchronizers are bypassed, so each reset comes straight from its pin and the partitions'
+asynchronous clears act at once. ``test_mode`` serves scan only, and functional operation needs it low.
 
 After a core reset the NCO phases of the tones whose slots fell in the reset are one interval behind the
-synthesizer. Reload the phases, or restart the synthesizer, before you enable the loop again.
+synthesizer, and the tone words are kept. A per-tone write is performed in the tone's next slot after the
+request reaches the partition, which software cannot place to the interval, and while a tone's word is not
+zero the phase of one visit differs from the next by the word. Recover each tone in this order before you
+enable the loop again, or restart the synthesizer:
+
+#. Write the tone word (region 1) as 0. The write also reaches the synthesizer, so both hold the phase.
+#. Write the NCO phase (region 0) to match the synthesizer's phase of the tone.
+#. Write the tone word again. It reaches the NCO and the synthesizer for the same interval.
 
 Obligations of the neighbours
 -----------------------------
@@ -426,8 +434,9 @@ Start-up
    word of every memory is zero.
 #. Program ``KP``, ``KI`` and ``DISS_SHIFT`` of each partition.
 #. Write the circle fit of each tone, the low half to region 3 and then the high half to region 4.
+#. Write the NCO phases (region 0) to match the synthesizer's phase of each tone, while the tone words are
+   still zero after the BIST, so that the phases do not depend on the visit that takes each write.
 #. Write the tone words (region 1). Each one is also sent to the synthesizer as a tone update.
-#. Write the NCO phases (region 0) to match the synthesizer's phase of each tone.
 #. Start the samples and set ``LOOP_ENABLE`` in each partition's ``CTRL``.
 #. Set ``FRAME_LENGTH`` if you need frames longer than 1,024 cycles, and then ``FRAME_ENABLE``. The first
    frame starts within one frame length.

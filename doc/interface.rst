@@ -198,7 +198,7 @@ Partition ports
    * - ``cfg_rdata``, ``cfg_error``
      - out
      - 32, 1
-     - valid in the ``cfg_ack`` cycle. ``cfg_rdata`` holds the last answer and is 0 after a write or an error.
+     - valid in the ``cfg_ack`` cycle only, and ``cfg_rdata`` is 0 in the answer to a write or an error
    * - ``bist_en``
      - in
      - 1
@@ -206,7 +206,8 @@ Partition ports
    * - ``bist_addr``, ``bist_write``, ``bist_read``, ``bist_pattern``, ``bist_compare``
      - in
      - 9, 1, 1, 2, 1
-     - broadcast BIST access, ignored with ``bist_addr[8]`` set
+     - broadcast BIST access, ignored with ``bist_addr[8]`` set. ``bist_pattern`` gives the data of every
+       word: 0 all zeros, 1 all ones, 2 0x5555_5555, 3 0xAAAA_AAAA.
    * - ``bist_fail``
      - out
      - 4
@@ -238,7 +239,8 @@ with ``apb_pready``. An access that ends with ``apb_pslverr`` changes nothing, e
 by a reset may or may not have been performed (see After a reset).
 
 In the partition, the top raises ``cfg_req`` for one cycle with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``,
-which the partition captures in that cycle. Only one access is outstanding.
+which the partition captures in that cycle. Only one access is outstanding, and a new ``cfg_req`` comes from
+the cycle after ``cfg_ack``.
 
 Partition timing
 ----------------
@@ -295,17 +297,22 @@ core reset.
 
    * - Access
      - Wait states
-   * - Top register (region 14 of lane 0)
-     - 4, from 3 to 5 with the synchronizers' phase
+   * - Top register, and any region 14 access (the top's error answers take the same path)
+     - 4
    * - Partition register, region 3 write, or an access answered with ``cfg_error`` at once
-     - 6 to 8
+     - 5
    * - Per-tone access
-     - as a partition register access, plus the partition's cycles from ``cfg_req`` to ``cfg_ack`` beyond the
-       first 2 (at most 511 ``clk`` cycles more, on a timeout)
+     - as a partition register access, plus the time of the partition's ``clk`` cycles from ``cfg_req`` to
+       ``cfg_ack`` beyond the first 2, in whole ``pclk`` cycles rounded either way (at most 511 ``clk`` cycles
+       more, on a timeout)
    * - Any access while the ``pclk`` side sees ``core_ready`` clear
-     - 0, with ``apb_pslverr``
+     - 0, with ``apb_pslverr``, or 1 if its setup phase falls in the ``presetn`` release
    * - An access after ``presetn`` while the core still holds an older access
      - as above, plus the time until the older access has finished
+
+The table holds at every phase of the two clocks when two or more idle ``pclk`` cycles precede the setup
+phase. An access waits up to 2 cycles more when fewer than two idle cycles precede it, because the ``pclk``
+side first sees the previous handshake's levels fall, and one more for each synchronizer that resolves late.
 
 APB address map
 ---------------
@@ -404,9 +411,12 @@ Partition map
    * - 15
      - partition registers
      - partition registers
-   * - 5 to 13
+   * - 5 to 14
      - ``cfg_error``
      - ``cfg_error``
+
+Region 14 at the partition pins is answered with ``cfg_error`` at r + 2, like regions 5 to 13. The top never
+sends it.
 
 A region 3 or 4 read and a region 4 write access the circle fit in their slot even when the slot has no
 sample. To write a circle fit, write the low half to region 3 (or ``FIT_LOW``) and then the high half to
@@ -444,7 +454,8 @@ region 4 of the tone.
      - ``REPEAT_DROPS``
      - read
      - 0
-     - slots dropped by the repeat detector, 16 bits, saturating
+     - slots dropped by the repeat detector, 16 bits, saturating. A read with ``cfg_req`` in cycle r counts
+       the dropped slots that were on the pins up to cycle r - 1.
    * - 5
      - ``TIMEOUTS``
      - read
@@ -557,14 +568,14 @@ sure that the APB side sees every core reset, are given in the integration notes
        the updates of cycle k in the cycle that begins at E4, so a tone word is kept exactly when its update
        leaves on ``tone_*``, and ``tone_valid`` is low from E5.
    * - During the reset
-     - Samples are discarded, ``tone_valid`` is low from E5 and ``res_valid`` is low, ``res_ready`` is
-       ignored, and a result frame in progress stops without ``res_last``. Every APB access ends with
-       ``apb_pslverr``.
+     - Samples are discarded, ``tone_valid`` is low from E5 and ``res_valid`` from the cycle after E3,
+       ``res_ready`` is ignored, and a result frame in progress stops without ``res_last``. Every APB access
+       ends with ``apb_pslverr``.
    * - ``rst_n`` rises
-     - The core reset releases at E2. A partition processes the slot on its pins in the first cycle its
-       ``rst_n`` is high. At the top this is the slot presented at the sample ports in the cycle ending at E2,
-       which is processed without its sample, and the first sample taken is the one presented in the cycle
-       ending at E3.
+     - The core reset releases at E2, so a partition's ``rst_n`` is high from the cycle after E2. The
+       partition processes slots and takes ``cfg_req`` from the second cycle in which its ``rst_n`` is high,
+       and ``cfg_req`` must stay low in the first (the top never raises it then). At the top the first slot
+       processed is the one presented at the sample ports in the cycle ending at E3, with its sample.
    * - Frame counter after the release
      - The count is 0 in the cycle ending at E3 and every ``FRAME_LENGTH`` cycles after while the length is
        unchanged. A frame starts with the slot presented at the sample ports in a cycle in which the count is
@@ -572,9 +583,12 @@ sure that the APB side sees every core reset, are given in the integration notes
    * - APB after the release
      - Accesses end with ``apb_pslverr`` until the ``pclk`` side sees ``core_ready`` set, about 2 ``clk`` plus 2
        to 3 ``pclk`` cycles after the release. An access that starts in the first ``pclk`` cycle after
-       ``rst_n`` rises therefore ends with ``apb_pslverr``.
+       ``rst_n`` rises therefore ends with ``apb_pslverr``. When ``presetn`` is released at the same time, the
+       slave takes such an access up when it leaves its own reset, and refuses it only if it still sees
+       ``core_ready`` clear then.
    * - An APB access in progress when the reset starts
-     - It ends with ``apb_pslverr``, and may or may not have been performed.
+     - It ends with ``apb_pslverr``, unless the core had already answered it, in which case it ends with that
+       answer. An access that ends with ``apb_pslverr`` may or may not have been performed.
 
 .. list-table:: APB reset (``presetn``)
    :header-rows: 1

@@ -63,9 +63,11 @@ The two clocks are asynchronous. Each reset is synchronized into its own domain 
 synchronizer without asynchronous set or clear, so the internal reset asserts and releases on clock edges,
 and the clock must run while its reset is low. The partitions receive the synchronized core reset on their
 ``rst_n`` port and have no other clock or reset. In ``test_mode`` every reset synchronizer output and every
-clock gate is bypassed from its port, so that scan controls every flop. With ``scan_en`` low the design
-still works in ``test_mode``, with resets that take effect at the port's next clock edge and clock gates
-held open.
+clock gate is bypassed from its port, so that scan controls every flop. The resets then come straight from
+the pins, and the partition's asynchronous clears act at once. Every clock gate takes ``test_mode`` as its
+test enable and the partition's registers load only through their gates, so with the gates open every
+register loads and every counter counts in every cycle. With ``scan_en`` low, ``test_mode`` therefore
+defines a capture cycle only, and functional operation needs ``test_mode`` low.
 
 A core reset (``rst_n`` alone) does the following:
 
@@ -254,7 +256,8 @@ Port A of each two-port macro reads, at the stage that needs the word, and port 
 fit is read in every slot that has a valid sample or a host fit access. A tone word of W moves the tone by
 W / 2^32 x 468.75 kHz, the sample rate of one tone.
 
-The loop state is written back on every valid slot as {phase, diss_filt'}. The tone word is written back,
+The loop state is written back on every valid slot as {phase, diss_filt'}. A host loop-state write must keep
+diss_filt in 0 to 32,767, so that no report can carry the absent marker. The tone word is written back,
 and a tone update sent, on every valid slot while ``LOOP_ENABLE`` is set, and on every slot in which the host
 writes the word.
 
@@ -516,7 +519,8 @@ Ingress and tone merge
 Lane k of the sample ports feeds ``u_engine``\ k through one register at the west edge. The ingress compares
 each lane's ``smp_tone`` with its previous value plus one, modulo 256, and counts each break in
 ``SLOT_ERRORS`` (8 bits a lane, saturating), which you clear for all four lanes with a write. Comparisons
-start between the first two slots taken after a core reset. The slot is passed on regardless.
+start between the slots presented in the cycles ending at E3 and E4 of the release of a core reset. The slot
+is passed on regardless.
 
 The tone updates of lane k leave through one register near the lane's notch-edge pins, with the global index
 ``tone_index`` = {k, ``upd_tone``}.
@@ -571,9 +575,10 @@ Result drain
 
 The drain sends FULL buffers in the order they were filled, 1,024 words each in global tone order (bank 0
 tones 0 to 255, then bank 1, and so on), with ``res_last`` on the last word. When the drain is idle,
-``res_valid`` rises 6 cycles after the buffer closes, in cycle s + T_close + 6. The drain keeps up to six reads in
-flight, so while ``res_ready`` is high the stream has no idle cycle inside a frame or between two FULL
-buffers.
+``res_valid`` rises 6 cycles after the buffer closes, in cycle s + T_close + 6. The drain issues one read a cycle
+while fewer than six of its words are read and not yet transferred, a transfer freeing its place two cycles
+after it. While ``res_ready`` is high the stream therefore has no idle cycle inside a frame or between two
+FULL buffers.
 
 Stall allowance
 ~~~~~~~~~~~~~~~
@@ -609,7 +614,8 @@ macro at zero.
      - Value
    * - Start
      - Only a rising edge of ``mbist_en`` starts a run, after a two-flop synchronizer. A run always completes.
-       If ``mbist_en`` is held high through a core reset, a run starts after the release. A core reset
+       If ``mbist_en`` is held high through a core reset, a run starts after the release, and ``mbist_done``
+       rises 10,252 ``clk`` edges after ``rst_n`` rises. A core reset
        stops a run and leaves every word as the run had written it.
    * - Duration
      - ``mbist_done`` rises 10,252 ``clk`` edges after ``mbist_en`` rises, at the same edge as the broadcast
@@ -629,10 +635,11 @@ The controller drives a broadcast bus (``bist_en``, ``bist_addr[8:0]``, ``bist_w
 ``bist_pattern[1:0]``, ``bist_compare``), registered once at each partition's pins. ``bist_compare`` is set
 with every read. Each partition ignores accesses with ``bist_addr[8]`` set, since its macros have 256 words,
 compares read data locally against the pattern sent with the read, and returns sticky fail bits in the order
-NCO phase, tone word, loop state, circle fit, cleared in the first cycle ``bist_en`` is high at its pins. The
+NCO phase, tone word, loop state, circle fit, read as 0 from the second cycle in which ``bist_en`` is high
+at its pins. The
 fail bit of a read on the partition pins in cycle k shows from cycle k + 4. Each partition holds its
-functional memory enables low while ``bist_en`` or its registered copy is high, so no write-back is lost in
-the cycle in which the macros are still in BIST mode. Two-port macros are written on port B and read on port
+functional memory enables low while ``bist_en`` or its registered copy is high, so write-backs that fall
+in those cycles are dropped. Two-port macros are written on port B and read on port
 A. Every macro's BIST clock pins are tied to its clock pins inside its wrapper.
 
 Size and floorplan
