@@ -5,7 +5,8 @@ The plan was reviewed before design work against the requirements alone, by work
 it. Every fault that was shown with a failing case is listed below with its fix and the test or run that
 covers it. A second review of the fixed plan added cases R1 to R6, cases C1 and C2 came from the
 closure of the physical design, cases E1 to E5 from the review of release 1.2's plan, cases F1 to F5
-from the review of release 1.3's plan, and F6 to F13 from 1.3's development build and its first release run. Bench runs are selected with ``+test=NAME`` on the top-level testbench,
+from the review of release 1.3's plan, F6 to F13 from 1.3's development build and its first release run, and F14 from a core reset test after
+release 1.3. Bench runs are selected with ``+test=NAME`` on the top-level testbench,
 and model tests are in ``model/tests``. Every bench run passes on the RTL and the final netlists in the
 sign-off runs signoff-te-7 and signoff-top-8 and in the release run release-2, and every model test in CI. Cycle figures are at R = 14.
 
@@ -302,3 +303,14 @@ sign-off runs signoff-te-7 and signoff-top-8 and in the release run release-2, a
        full-deck-markers`` measures each marker's polygon in the merged final GDS (commits fb7fd5d,
        caadc7d).
      - ``make full-deck-markers`` on release-9's top: eight polygons of 1.594 and 3.514 um2
+   * - F14
+     - A core reset in mid-traffic with every loop closed leaves, in every lane, two tones whose word in
+       memory never left on ``tone_*``, so the NCO and the synthesizer advance them by different words from
+       then on. The partition cleared ``upd_valid`` asynchronously while the tone-word write enable, cleared
+       synchronously, still wrote the word, and the top cleared ``tone_valid`` one cycle before the
+       partition stopped sending.
+     - high
+     - ``upd_valid`` and ``rpt_valid`` clear synchronously, in step with the write enables, and
+       ``tone_valid`` has no reset (commit eb75301). A tone word is kept exactly when its update leaves.
+     - ``+test=core_reset``, which reads back the word of every tone presented in the 40 cycles before the
+       reset and fails on 1.3's RTL with eight words (two a lane)
