@@ -436,6 +436,17 @@ proc clear_other_nets {net layer x0 y0 x1 y1 space} {
   }
 }
 
+# Return the instance of a pin that STA names, or NULL for a port
+# The database keeps the brackets of generated names escaped (g_bank\[1\].u_bank), and STA prints
+# them bare, so a bare lookup misses every frame-buffer memory.
+proc pin_instance {block name} {
+  if {[string first / $name] < 0} { return NULL }
+  set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+  if {$inst eq "NULL"} { set inst [$block findInst [file dirname $name]] }
+  if {$inst eq "NULL"} { error "eco: no instance for $name" }
+  return $inst
+}
+
 # Buffer each memory output whose extracted load exceeds a limit (pF), beside the pin and just
 # outside its keep-out. repair_design misses these on a routed database, since it judges wires
 # by its own estimate rather than by the parasitics that were read.
@@ -450,7 +461,7 @@ proc buffer_macro_outputs {limit} {
   foreach line [split $report "\n"] {
     if {[llength $line] < 4 || ![string match *VIOLATED* $line]} continue
     set name [lindex $line 0]
-    set inst [$block findInst [file dirname $name]]
+    set inst [pin_instance $block $name]
     if {$inst eq "NULL" || ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
     set pin [[$inst findITerm [file tail $name]] getBBox]
     set macro [$inst getBBox]
@@ -484,7 +495,7 @@ proc buffer_macro_inputs {limit} {
   foreach line [split $report "\n"] {
     if {[llength $line] < 4 || ![string match *VIOLATED* $line]} continue
     set name [lindex $line 0]
-    set inst [$block findInst [file dirname $name]]
+    set inst [pin_instance $block $name]
     if {$inst eq "NULL" || ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
     set iterm [$inst findITerm [file tail $name]]
     if {![$iterm isInputSignal]} continue
@@ -493,7 +504,7 @@ proc buffer_macro_inputs {limit} {
   set count 0
   dict for {net pins} $loads {
     set first [lindex $pins 0]
-    set inst [$block findInst [file dirname $first]]
+    set inst [pin_instance $block $first]
     set pin [[$inst findITerm [file tail $first]] getBBox]
     set macro [$inst getBBox]
     set x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
@@ -626,10 +637,8 @@ proc split_loaded_nets {{share 0.9}} {
     incr listed
     set last_near [expr {$value >= $share * $limit}]
     if {!$last_near} continue
-    if {[string first / $name] < 0} continue
-    set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
-    if {$inst eq "NULL"} { set inst [$block findInst [file dirname $name]] }
-    if {$inst eq "NULL"} { error "eco: no instance for $name" }
+    set inst [pin_instance $block $name]
+    if {$inst eq "NULL"} continue
     set net [[$inst findITerm [file tail $name]] getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
     dict set nets [$net getName] $net

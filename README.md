@@ -17,6 +17,43 @@ The picture is the top of release 1.3 after routing and its two ECO rounds, draw
 column, along its north and south edges, and the four frame-buffer memories in the east arm. Release
 1.1's top, which 1.2 keeps, is drawn in [runs/opah_trk_routed.png](runs/opah_trk_routed.png).
 
+## Core reset repair after 1.3
+
+Commit eb75301 changes the RTL of both levels after release 1.3. Across a core reset, a tone update now
+leaves exactly when its tone word is kept, as the specification's section on clocks, resets and modes and
+the interface's core reset table state. In 1.3 a core reset in mid-traffic left two tones a lane with a
+word in memory that never left on `tone_*`, so the NCO and the synthesizer advanced them by different
+words from then on (design review F14). The partition now clears `upd_valid` and `rpt_valid`
+synchronously, in step with the write enables of the word and loop-state memories, and the top's
+`tone_valid` has no reset. The bench run `core_reset` reads back the word of every tone presented in the
+40 cycles before a reset with every loop closed. On 1.3's RTL it fails with eight words that were never
+sent and the last update 2 cycles after `rst_n` fell, where it must be 4; on eb75301 it passes. No
+register changes, so `ID` keeps revision 0x02.
+
+Both levels are rebuilt from synthesis with 1.3's flow and constraints. The run is release-11
+([runs/release-11.rst](runs/release-11.rst)): `make signoff` with the release bars from a clean clone of
+eb75301, whose later commits change only documents and run records.
+
+The partition signed off with the release bars. The top did not: sign-off failed one memory output's
+capacitance (64.69 fF against 64) and the clock slew at three frame-buffer registers at the typical corner
+(204.46 ps against 150), so release-11 is not a release and 1.3 stays the last one. The first miss comes
+from a fault that every earlier top had: the ECO rounds looked up the frame-buffer memories by a name
+without the database's escaped brackets and never buffered their pins. `flow/lib.tcl` now finds them
+(after eb75301), which no layout run has used yet. The second has not been traced.
+
+| Figure (1.3's bar) | 1.3 (release-10) | eb75301 (release-11) | Met |
+|---|---|---|---|
+| Sign-off with the release bars, partition / top | PASS / PASS | PASS / FAIL (`clocks`, `electrical`) | no |
+| Partition setup / hold, at least +0.174 / +0.046 ns | +0.249 / +0.062 ns | +0.340 / +0.062 ns | yes |
+| Top setup / hold, at least +0.18 / +0.05 ns | +0.402 / +0.057 ns | +0.383 / +0.062 ns | yes |
+| Power, top / partition, at most 396.6 / 90.7 mW | 389.39 / 89.80 mW | 393.25 / 90.19 mW | yes |
+| IR drop, top / partition | 0.34% / 0.05% | 0.35% / 0.07% | yes |
+| Stricter antenna deck, no gate over 200 | none | none at either level | yes |
+| Kit's extra DRC rules, partition | pass | pass (4,367 s) | yes |
+| Flat timing, register clocks, current density, clock tree paths, digests, top's extra rules | pass | not finished or not run | open |
+
+![opah_trk of release-11](runs/release-11_opah_trk.png)
+
 ## Release 1.3
 
 Release 1.3 is commit b8973d4. It rebuilds both levels from synthesis on new base layers, with 1.2's RTL
@@ -156,6 +193,16 @@ extra DRC rules on both levels' release GDS, and the views' clock tree paths com
 
 Open:
 
+- The core reset repair (eb75301) is not signed off at the top (release-11, above): one frame-buffer
+  output over its capacitance limit, which the ECO rounds' lookup fault caused and `flow/lib.tcl` now
+  mends without a layout run yet, and the clock slew at three registers on one far leaf of the east
+  tree, not yet traced. The top must be closed again, and flat timing, register clocks, current
+  density, the views' clock tree paths, the digests and the kit's extra rules rerun on the result.
+- The integration notes keep 1.3's figures (release-9). The metal-only ECO scripts in `eco/` ran at
+  a407636, where they made release 1.2 from 1.1's top, and `make eco-base-check` still holds a build to
+  1.3's digests (`runs/release-10_digests.txt`).
+- The bench run `core_reset` reads 164 tone words one interval each, since all four lanes present their
+  slots in step, and takes 6.5 s of the bench's 21.8 s on the RTL.
 - No run checked density, since the block is delivered without fill. `make full-deck` on the top takes
   nearly four hours (13,844 s beside the release runs).
 - The ECO rounds split nets from 90% of their limit in the parasitics from before the round, and
