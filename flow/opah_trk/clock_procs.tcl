@@ -145,6 +145,21 @@ proc trim_buffer {buffer masters pins target} {
 # from them onto the register nearest their centre, for detailed placement to legalize.
 # A cluster in a channel between two memories can have its buffer legalized onto the rows past
 # the memory, and its wire then crosses the memory.
+# The tree builder's dummy loads (a cell whose outputs are left open) on such a leaf move with it,
+# and the centre is the registers' alone. In release-11 every leaf of tap_east_3_2 that had a dummy
+# stayed past frame buffer bank 1, since a dummy is no register, and one of them, 369 um from its
+# three registers, gave their clock pins 204 ps of slew at the typical corner (sign-off allows 150).
+# A dummy load: a standard cell with no connected output
+proc is_dummy_load {inst} {
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    incr outputs
+    if {[$iterm getNet] ne "NULL"} { return 0 }
+  }
+  expr {$outputs > 0}
+}
+
 proc move_far_leaves {distance} {
   set block [ord::get_db_block]
   set limit [ord::microns_to_dbu $distance]
@@ -154,11 +169,19 @@ proc move_far_leaves {distance} {
     set net [[$inst findITerm X] getNet]
     if {$net eq "NULL"} continue
     set sinks {}
+    set dummies {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set sink [$iterm getInst]
-      if {[$sink findITerm Q] eq "NULL" || [[$sink getMaster] isBlock]} { set sinks {}; break }
-      lappend sinks $sink
+      if {[[$sink getMaster] isBlock]} { set sinks {}; break }
+      if {[$sink findITerm Q] ne "NULL"} {
+        lappend sinks $sink
+      } elseif {[is_dummy_load $sink]} {
+        lappend dummies $sink
+      } else {
+        set sinks {}
+        break
+      }
     }
     if {![llength $sinks]} continue
     set sum_x 0
@@ -182,10 +205,13 @@ proc move_far_leaves {distance} {
       }
     }
     lassign [$nearest getLocation] to_x to_y
-    puts [format "clock leaves: %s moved %.0f um to %s, beside its %d sinks" [$inst getName] \
-      [ord::dbu_to_microns [expr {abs($x - $to_x) + abs($y - $to_y)}]] [$nearest getName] [llength $sinks]]
-    $inst setLocation $to_x $to_y
-    $inst setPlacementStatus PLACED
+    puts [format "clock leaves: %s moved %.0f um to %s, beside its %d sinks and with %d dummy loads" [$inst getName] \
+      [ord::dbu_to_microns [expr {abs($x - $to_x) + abs($y - $to_y)}]] [$nearest getName] [llength $sinks] \
+      [llength $dummies]]
+    foreach cell [concat [list $inst] $dummies] {
+      $cell setLocation $to_x $to_y
+      $cell setPlacementStatus PLACED
+    }
     incr moved
   }
   puts "clock leaves: $moved leaf buffers moved to their sinks"
