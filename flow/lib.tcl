@@ -436,15 +436,16 @@ proc clear_other_nets {net layer x0 y0 x1 y1 space} {
   }
 }
 
-# Return the instance of a pin that STA names, or NULL for a port
-# The database keeps the brackets of generated names escaped (g_bank\[1\].u_bank), and STA prints
-# them bare, so a bare lookup misses every frame-buffer memory.
+# Return the instance of a pin that STA's reports name, or NULL for a port
+# The reports print names bare, while the database escapes the brackets of generated names
+# (g_bank\[1\].u_bank) and the slashes that the tree builder copies from a net's name into a
+# buffer's (clkbuf_3_0_1_u_mbist_controller\/controller_clk), so the report's name is looked up by
+# STA itself. A bare lookup in the database missed every frame-buffer memory.
 proc pin_instance {block name} {
   if {[string first / $name] < 0} { return NULL }
-  set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
-  if {$inst eq "NULL"} { set inst [$block findInst [file dirname $name]] }
-  if {$inst eq "NULL"} { error "eco: no instance for $name" }
-  return $inst
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] != 1} { error "eco: [llength $pins] pins for $name" }
+  return [sta::sta_to_db_inst [[lindex $pins 0] instance]]
 }
 
 # Buffer each memory output whose extracted load exceeds a limit (pF), beside the pin and just
