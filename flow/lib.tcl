@@ -551,10 +551,13 @@ proc capture_register_arrival {macro} {
   return $earliest
 }
 
-# Move each memory's clock pins up its chain of tree buffers until the memory is clocked at
+# Move each memory's clock pins up their chain of tree buffers until the memory is clocked at
 # least a margin (ns) ahead of the registers that capture its read data
 # The tree builder balances the memories on a tree of their own with delay buffers, and a
 # memory clocked after its capture registers loses that skew from the read path and hold.
+# Each clock net of a memory climbs on its own, since the tree builder can give a single-port
+# memory's A_CLK and A_BIST_CLK chains of their own. In release-11 the partition's fit memory
+# was skipped so and stayed 51 ps behind its capture registers at the slow corner.
 proc advance_macro_clocks {margin} {
   set block [ord::get_db_block]
   set count 0
@@ -563,39 +566,50 @@ proc advance_macro_clocks {margin} {
     set target [capture_register_arrival $macro]
     if {$target eq ""} continue
     set target [expr {$target - $margin}]
-    set pins {}
-    set arrival ""
+
+    # Group the clock pins by net
+    set groups {}
     foreach iterm [$macro getITerms] {
       if {![string match *CLK [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-      lappend pins $iterm
-      set pin_arrival [clock_arrival [$macro getName]/[[$iterm getMTerm] getName]]
-      if {$arrival eq "" || $pin_arrival > $arrival} { set arrival $pin_arrival }
+      dict lappend groups [[$iterm getNet] getName] $iterm
     }
-    if {![llength $pins] || $arrival <= $target} continue
-    set old [[lindex $pins 0] getNet]
-    if {[llength [lsort -unique [lmap iterm $pins {[$iterm getNet] getName}]]] != 1} continue
-    set best $old
-    set net $old
-    for {set depth 0} {$depth < 30} {incr depth} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+
+    set moved 0
+    dict for {name pins} $groups {
+      set arrival ""
+      foreach iterm $pins {
+        set pin_arrival [clock_arrival [$macro getName]/[[$iterm getMTerm] getName]]
+        if {$arrival eq "" || $pin_arrival > $arrival} { set arrival $pin_arrival }
       }
-      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
-      set net [[$driver findITerm A] getNet]
-      set best $net
-      if {[clock_arrival [$driver getName]/A] <= $target} break
+      if {$arrival <= $target} continue
+
+      # Climb the buffer chain to the first net that is early enough
+      set old [[lindex $pins 0] getNet]
+      set best $old
+      set net $old
+      for {set depth 0} {$depth < 30} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+        set best $net
+        if {[clock_arrival [$driver getName]/A] <= $target} break
+      }
+      if {$best eq $old} continue
+
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $best
+      }
+      remove_dangling_buffers_from $old
+      if {[$best getWire] ne "NULL"} { odb::dbWire_destroy [$best getWire] }
+      puts [format "eco: %s clock pins %s moved to %s, %.3f ns after its capture registers before" [$macro getName] \
+        [join [lmap iterm $pins {[$iterm getMTerm] getName}] ,] [$best getName] [expr {$arrival - $target - $margin}]]
+      set moved 1
     }
-    if {$best eq $old} continue
-    foreach iterm $pins {
-      $iterm disconnect
-      $iterm connect $best
-    }
-    remove_dangling_buffers_from $old
-    if {[$best getWire] ne "NULL"} { odb::dbWire_destroy [$best getWire] }
-    puts [format "eco: [$macro getName] clock pins moved to [$best getName], %.3f ns after its capture registers before" \
-      [expr {$arrival - $target - $margin}]]
-    incr count
+    incr count $moved
   }
   puts "eco: advanced the clocks of $count memories"
 }
