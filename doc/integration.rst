@@ -8,28 +8,26 @@ feeds it through supply taps on TopMetal2 on the west and south edges. This note
 needs from the chip around it. The ports, registers and cycle numbers are specified in the interface
 document, and the function in the specification.
 
-Every figure below names the run that made it. Unless a figure names another run, it is release 1.3's,
-from run release-9 (``make signoff`` from a clean clone, with the sign-off command's release bars at both
-levels), and most of those were printed by ``make integration-figures`` on its build. A figure that
-release-9 did not measure keeps the earlier run that did, most often release 1.1's release run release-5
-or release 1.0's release-3, which repeated the first release run, release-2, to the last figure.
+Every figure below names the run that made it. Unless a figure names another run, it comes from run
+top-route-14, the build of the core reset repair with the RTL of commit eb75301 and the flow of commit
+7eb3867, and most of those were printed by ``make integration-figures`` on its build. Top-route-14 rebuilt
+the top from its clock tree on release-11's placement, beside release-11's partition, and ran ``make
+signoff`` with the sign-off command's release bars at both levels. A few figures still come from older
+runs, because top-route-14 did not measure them: the kit's extra DRC rules on the top and their Metal3
+markers (release-9), the partition's run of those rules (release-11), the boundary layer of the GDS
+(release-3), the drain over 1,000 frames (long-drain-1) and the spare cells' share of the cell area
+(spares-1). The kit's extra DRC rules have not run on this build's top.
 
-Release 1.3 is commit b8973d4. It keeps 1.2's ports and registers (``ID`` reads revision 0x02) and
-rebuilds both levels on new base layers. The outline, the pins and the supply taps are 1.1's. Its release
-run, release-10, gave SIGNOFF PASS at both levels with every project check passing, and built the same
-databases, views and GDS as release-9 (of 76f7db2, in another folder) to the digest, so release-9's
-figures are 1.3's. The top's setup slack is +0.402 ns and its hold slack +0.057 ns, the partition's are +0.249 ns and
-+0.062 ns, and flat timing across both levels gives +0.421 ns and +0.061 ns. What 1.3 has not met is
-listed in the project's open list, ``tb/pending``, a row an item with its reason, and in the README (see
-Open items).
+The core reset repair keeps release 1.3's ports and registers (``ID`` reads revision 0x02) and changes what
+a core reset does to the tone updates. A tone update now leaves on the ``tone_*`` pins exactly when its tone
+word is kept, as the interface document specifies. The outline follows release-11's partition, whose die is
+a little smaller than 1.3's, so the outline, the pins and the taps lie up to 2 um from where 1.3 had them.
+Both levels gave SIGNOFF PASS in top-route-14. The top's setup slack is +0.354 ns and its hold slack
++0.061 ns, the partition's are +0.340 ns and +0.062 ns, and flat timing across both levels gives +0.396 ns
+and +0.060 ns. What this build has not met is listed under Open items.
 
-Release 1.2 changed 25 nets of 1.1's top in metal and nothing else. The outline, the pins, the placement,
-the base layers, the clock tree and the supply grid were 1.1's. In its sign-off (run eco-1, and the same
-figures in its release run release-7) the top's setup slack was +0.088 ns against 1.1's +0.093 ns, the
-hold slack +0.027 ns, and flat timing's hold +0.011 ns against +0.009 ns. The register clocks of its
-views moved by 1 ps at most, and the memory clocks, the current density and the IR drop read as 1.1's in
-release-5. For you, the difference from 1.1 is in the registers (``ID``, ``FRAMES_DROPPED`` and
-``SLOT_ERRORS``, see the interface document), and 1.3 keeps it.
+For you, the difference from release 1.1 is in the registers (``ID``, ``FRAMES_DROPPED`` and
+``SLOT_ERRORS``, see the interface document), which release 1.2 brought and the repair keeps.
 
 The block is delivered without metal fill at either level. Metal and active density are checked on the
 filled chip, where you fill the block's area with the rest of the die.
@@ -37,18 +35,18 @@ filled chip, where you fill the block's area with the rest of the die.
 Outline
 -------
 
-The block is a rectangle of 3298.32 x 3725.76 um with a notch of 1319.33 x 1676.59 um cut from its
-northeast corner, 40% of the width by 45% of the height (release-9). The notch's inner corner lies at
-(1978.99, 2049.17) um from the block's lower left corner, so the outline runs through these corners:
+The block is a rectangle of 3296.80 x 3724.00 um with a notch of 1318.72 x 1675.80 um cut from its
+northeast corner, 40% of the width by 45% of the height (top-route-14). The notch's inner corner lies at
+(1978.08, 2048.20) um from the block's lower left corner, so the outline runs through these corners:
 
 .. code-block:: text
 
-   (0, 0)  (3298.32, 0)  (3298.32, 2049.17)  (1978.99, 2049.17)  (1978.99, 3725.76)  (0, 3725.76)
+   (0, 0)  (3296.80, 0)  (3296.80, 2048.20)  (1978.08, 2048.20)  (1978.08, 3724.00)  (0, 3724.00)
 
-The floorplan scripts derive the outline from the partition's die (1819.0 x 881.4 um, release-9). The four
+The floorplan scripts derive the outline from the partition's die (1818.08 x 881.0 um, top-route-14). The four
 partitions stand in one column at the west side, ``u_engine0`` at the top, with 40 um channels between them
-and 40 um strips to the west, below and above. Placed on the site grid, the channels come out at 40.88 um
-(release-9, ``make check-floorplan``). The notch's west edge lies 120 um east of the column and sets the
+and 40 um strips to the west, below and above. Placed on the site grid, the channels come out at 41.32 um
+(top-route-14, ``make check-floorplan``). The notch's west edge lies 120 um east of the column and sets the
 width at 60% of it. The four frame buffers stand at the east side of the arm below the notch.
 
 Pins
@@ -56,11 +54,11 @@ Pins
 
 Every signal pin is a rectangle 0.3 um wide and 0.6 um deep, on Metal3 on the vertical edges and on Metal2
 on the horizontal edges. The flow places each pin with its outer side on the edge, so every pin's metal lies
-inside the outline, on the notch's edges too. In release-9, for example, ``smp_valid[0]`` is the Metal3
+inside the outline, on the notch's edges too. In top-route-14, for example, ``smp_valid[0]`` is the Metal3
 box from x 0 to 0.6 um and y 3197.31 to 3197.61 um, so its outer side lies on the west die edge (x 0), and
-``tone_valid[0]`` spans x 1978.39 to 1978.99 um, ending on the notch's west edge (x 1978.99).
+``tone_valid[0]`` spans x 1977.48 to 1978.08 um, ending on the notch's west edge (x 1978.08).
 
-.. list-table:: Pins (positions are pin centres along the edge, release-9)
+.. list-table:: Pins (positions are pin centres along the edge, top-route-14)
    :header-rows: 1
 
    * - Group
@@ -79,36 +77,36 @@ box from x 0 to 0.6 um and y 3197.31 to 3197.61 um, so its outer side lies on th
        y 430.50 to 531.30
    * - Tone updates, lanes 0 and 1
      - ``tone_valid[k]``, ``tone_index[10k+9:10k]``, ``tone_word[32k+31:32k]``, from north to south
-     - notch west edge (x 1978.99)
+     - notch west edge (x 1978.08)
      - Metal3
      - 2.52
-     - lane 0: y 3630.06 to 3524.22, lane 1: y 2707.74 to 2601.90
+     - lane 0: y 3629.64 to 3523.80, lane 1: y 2707.32 to 2601.48
    * - Tone updates, lanes 2 and 3
      - as lanes 0 and 1, from west to east
-     - notch south edge (y 2049.17)
+     - notch south edge (y 2048.20)
      - Metal2
      - 2.40
-     - lane 2: x 2008.80 to 2109.60, lane 3: x 2142.24 to 2243.04
+     - lane 2: x 2008.32 to 2109.12, lane 3: x 2141.28 to 2242.08
    * - Clocks, resets and test
      - ``clk``, ``mbist_done``, ``mbist_en``, ``mbist_fail``, ``pclk``, ``presetn``, ``rst_n``, ``scan_en``,
        ``scan_in[4:0]``, ``scan_out[4:0]``, ``test_mode``, from west to east
      - south
      - Metal2
      - 2.40
-     - x 1828.80 to 1872.00
+     - x 1828.32 to 1871.52
    * - Results
      - ``res_data[31:0]``, ``res_last``, ``res_ready``, ``res_valid``, from west to east
      - south
      - Metal2
      - 2.40
-     - x 2039.04 to 2120.64
+     - x 2038.08 to 2119.68
    * - APB
      - ``apb_paddr[15:0]``, ``apb_penable``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_psel``,
        ``apb_pslverr``, ``apb_pwdata[31:0]``, ``apb_pwrite``, from west to east
      - south
      - Metal2
      - 2.40
-     - x 2239.20 to 2440.80
+     - x 2238.24 to 2439.84
 
 Bus bits follow in ascending order within each port. There are no pins on the north and east edges.
 Signals inside the block use Metal1 to TopMetal1, and TopMetal2 carries power only.
@@ -166,9 +164,10 @@ The block is fed from the chip's core ring through five taps a rail, all on TopM
 edge at the middles of the partitions, which draw nine tenths of the power, and one is on the south edge at
 the middle of the arm. There are none at the notch. Each tap is a pin 20 um deep from the edge on the end of
 a TopMetal2 supply strap. A west tap is as wide as its strap (24 um) and a south tap is 10 um wide. Connect
-your ring to every tap on TopMetal2. The taps stand where they stood in top-route-5.
+your ring to every tap on TopMetal2. Against release-9, the west taps lie 0.22 um lower and the south taps
+2 um further west.
 
-.. list-table:: Supply taps (centres, release-9)
+.. list-table:: Supply taps (centres, top-route-14)
    :header-rows: 1
 
    * - Tap
@@ -179,41 +178,41 @@ your ring to every tap on TopMetal2. The taps stand where they stood in top-rout
      - Width x depth (um)
    * - W0
      - west edge, middle of ``u_engine0``
-     - y 3263.76
-     - y 3234.76
+     - y 3263.54
+     - y 3234.54
      - TopMetal2
      - 24 x 20
    * - W1
      - west edge, middle of ``u_engine1``
-     - y 2341.44
-     - y 2312.44
+     - y 2341.22
+     - y 2312.22
      - TopMetal2
      - 24 x 20
    * - W2
      - west edge, middle of ``u_engine2``
-     - y 1419.12
-     - y 1390.12
+     - y 1418.90
+     - y 1389.90
      - TopMetal2
      - 24 x 20
    * - W3
      - west edge, middle of ``u_engine3``
-     - y 496.80
-     - y 467.80
+     - y 496.58
+     - y 467.58
      - TopMetal2
      - 24 x 20
    * - S
      - south edge, middle of the arm
-     - x 2639.00
-     - x 2679.00
+     - x 2637.00
+     - x 2677.00
      - TopMetal2
      - 10 x 20
 
 Peak power is drawn with all 1,024 tones tracking full-scale uncorrelated input while 1,024-cycle frames
-drain at full rate. Sign-off measured 389.4 mW on that workload at the typical corner on release 1.3's top
-(release-9). The table gives the current of each rail at 1.25 times that power and the share that each tap
-carries, as ``scripts/current_density.py`` reads them from release-9's current maps.
+drain at full rate. Sign-off measured 393.1 mW on that workload at the typical corner on this build's top
+(top-route-14). The table gives the current of each rail at 1.25 times that power and the share that each
+tap carries, as ``scripts/current_density.py`` reads them from top-route-14's current maps.
 
-.. list-table:: Tap currents at 1.25 x peak (release-9)
+.. list-table:: Tap currents at 1.25 x peak (top-route-14)
    :header-rows: 1
 
    * - Rail
@@ -224,28 +223,28 @@ carries, as ``scripts/current_density.py`` reads them from release-9's current m
      - W3 (mA)
      - S (mA)
    * - ``VDD``
-     - 405.6
-     - 96.4
-     - 98.0
-     - 99.7
-     - 94.9
+     - 409.5
+     - 96.9
+     - 98.5
+     - 100.8
+     - 96.6
      - 16.6
    * - ``VSS``
-     - 405.6
-     - 96.7
-     - 98.1
-     - 100.5
-     - 97.3
-     - 13.1
+     - 409.5
+     - 97.2
+     - 98.7
+     - 101.7
+     - 99.0
+     - 12.9
 
 Static IR drop is limited to 2% of the 1.2 V supply per rail at 1.25 times peak power, and the drops in
-your ring, the top's grid and a partition's grid add. At that power the top's grid of release 1.3 drops
-0.425% (``VDD``) and 0.380% (``VSS``) from the taps and a partition's own grid 0.052% and 0.062% (release-9),
-so 1.523% of ``VDD`` (18.3 mV) and 1.558% of ``VSS`` (18.7 mV) are left to your ring and its connection to the
+your ring, the top's grid and a partition's grid add. At that power the top's grid drops 0.419%
+(``VDD``) and 0.389% (``VSS``) from the taps and a partition's own grid 0.049% and 0.085% (top-route-14),
+so 1.532% of ``VDD`` (18.4 mV) and 1.526% of ``VSS`` (18.3 mV) are left to your ring and its connection to the
 taps.
 At the same power every supply wire and via carries under 70% of its DC limit at 125 C, the worst at
-0.608 of that figure in the top and 0.638 in a partition (``scripts/current_density.py`` on the maps of
-release-9).
+0.661 of that figure in the top and 0.569 in a partition (``scripts/current_density.py`` on the maps of
+top-route-14).
 
 Treat TopMetal2 over the whole block as blocked for chip signals, because it carries the block's own grid.
 
@@ -263,9 +262,9 @@ own clock driver adds its delay on top of these paths, and you can balance your 
 directly (see Views and modes). Sign-off's register clocks start at the input of the driving cell that the
 SDC puts on each clock port (``sg13g2_buf_2``), so they come later than the views' by that cell's delay,
 which the last column gives. Sign-off lists the top's own registers only, in mode ``func`` with 5% OCV.
-All the figures in the table are release-9's, the driving cell's delay from ``make clock-tree-paths`` on
-its build. At the slow corner both ends of the views' ``clk`` range are registers of the top. At the
-typical and fast corners the earliest is one of the top's and the latest a partition register.
+All the figures in the table are top-route-14's, the driving cell's delay from ``make clock-tree-paths``
+on its build. At every corner the earliest end of the views' ``clk`` range is a partition register and the
+latest is one of the top's.
 
 .. list-table:: Clock insertion delay (ns)
    :header-rows: 1
@@ -279,70 +278,70 @@ typical and fast corners the earliest is one of the top's and the latest a parti
      - Driving cell's delay
    * - ``clk``
      - slow
-     - 2.709, 2.836
-     - 3.070, 3.213
-     - 2.837 to 3.198
-     - 3.040
-     - 0.1286
+     - 2.879, 2.955
+     - 3.299, 3.388
+     - 3.064 to 3.434
+     - 3.165
+     - 0.1349
    * - ``clk``
      - typical
-     - 1.741, 1.851
-     - 1.985, 2.116
-     - 1.817 to 2.058
-     - 1.938
-     - 0.0765
+     - 1.870, 1.942
+     - 2.136, 2.216
+     - 1.962 to 2.216
+     - 2.020
+     - 0.0803
    * - ``clk``
      - fast
-     - 1.217, 1.275
-     - 1.404, 1.471
-     - 1.261 to 1.428
-     - 1.337
-     - 0.0439
+     - 1.312, 1.346
+     - 1.495, 1.534
+     - 1.363 to 1.540
+     - 1.396
+     - 0.0458
    * - ``pclk``
      - slow
-     - 0.820, 0.873
-     - 0.883, 0.914
-     - 1.090 to 1.151
-     - 1.124
-     - 0.2682 to 0.2702
+     - 0.821, 0.853
+     - 0.865, 0.906
+     - 1.055 to 1.098
+     - 1.077
+     - 0.2329 to 0.2336
    * - ``pclk``
      - typical
-     - 0.529, 0.568
-     - 0.572, 0.598
-     - 0.690 to 0.732
-     - 0.713
-     - 0.1598 to 0.1613
+     - 0.530, 0.554
+     - 0.560, 0.592
+     - 0.671 to 0.701
+     - 0.686
+     - 0.1409 to 0.1415
    * - ``pclk``
      - fast
-     - 0.376, 0.391
-     - 0.398, 0.412
-     - 0.470 to 0.492
-     - 0.483
-     - 0.0940 to 0.0946
+     - 0.376, 0.379
+     - 0.389, 0.408
+     - 0.459 to 0.472
+     - 0.466
+     - 0.0833 to 0.0835
 
-Each partition's own tree takes 1.495 to 1.664 ns of a rising ``clk`` at the slow corner (0.973 to 1.085 ns
-typical, 0.690 to 0.771 ns fast), as the partition's views of release-9 give it. In the top's view session
-``clk`` reaches the four partitions' clock pins at 1.383 to 1.395 ns (0.893 to 0.900 ns typical, 0.626 to
-0.633 ns fast), so the partitions' registers see it at 2.878 to 3.059 ns (1.866 to 1.985 ns typical, 1.316
-to 1.404 ns fast), and the top's own 1,441 registers at 2.709 to 3.070 ns (1.741 to 1.981 ns typical, 1.217
-to 1.384 ns fast). These figures are release-9's, from ``make clock-tree-paths``, and all of them are
+Each partition's own tree takes 1.494 to 1.665 ns of a rising ``clk`` at the slow corner (0.974 to 1.089 ns
+typical, 0.681 to 0.777 ns fast), as the partition's views of top-route-14 give it. In the top's view session
+``clk`` reaches the four partitions' clock pins at 1.385 to 1.391 ns (0.897 to 0.902 ns typical, 0.631 to
+0.636 ns fast), so the partitions' registers see it at 2.879 to 3.056 ns (1.870 to 1.991 ns typical, 1.312
+to 1.412 ns fast), and the top's own 1,441 registers at 2.929 to 3.299 ns (1.881 to 2.136 ns typical, 1.317
+to 1.495 ns fast). These figures are top-route-14's, from ``make clock-tree-paths``, and all of them are
 measured without a driver at the clock pin. The top's tree reaches the partitions' clock pins early and
-delays the top's own registers to match them, so the latest registers of the two levels come within
-0.02 ns of each other at every corner. The top's earliest registers, in ``u_sample_ingress``, see ``clk``
-0.10 to 0.17 ns before the partitions' earliest. The partition's own views leave out the driving cell on
-its ``clk`` port in the same way, and the partition's sign-off, with that cell, sees its registers 0.486 to
-0.495 ns later at the slow corner (0.274 to 0.280 ns typical, 0.152 to 0.155 ns fast). The ``pclk`` paths
-of the views span the top's 92 ``pclk`` registers.
+delays the top's own registers behind them. The top's earliest registers, in ``u_sample_ingress``, see
+``clk`` at most 0.05 ns after the partitions' earliest, and its latest, in ``u_frame_buffers``, 0.08 to
+0.24 ns after the partitions' latest. The partition's own views leave out the driving cell on its ``clk``
+port in the same way, and the partition's sign-off, with that cell, sees its registers 0.474 to 0.480 ns
+later at the slow corner (0.267 to 0.272 ns typical, 0.148 to 0.152 ns fast). The ``pclk`` paths of the
+views span the top's 92 ``pclk`` registers.
 
 The port budgets count from sign-off's mean register clock, driving cell included, through the register
-nearest it, which ``-reference_pin`` names in each mode's SDC file. At the slow corner that mean is 3.04 ns
-on ``clk``, of which the driving cell takes 0.13 ns, so it lies 2.91 ns behind the block's ``clk`` pin. On
-``pclk`` it is 1.12 ns, of which the driving cell takes 0.27 ns, so it lies 0.85 ns behind the ``pclk`` pin.
-Balance your tree so that the registers that exchange data with the block see ``clk`` 2.91 ns after your
-tree, with its own driver, delivers the edge to the block's ``clk`` pin at the slow corner, and ``pclk``
-likewise 0.85 ns after the ``pclk`` pin. Any difference comes out of the budgets or adds to them. The top
-keeps every port register within 0.202 ns of the mean on ``clk`` and within 0.034 ns on ``pclk`` at the
-slow corner (release-9), where sign-off allows 0.5 ns and 0.6 ns.
+nearest it, which ``-reference_pin`` names in each mode's SDC file. At the slow corner that mean is
+3.165 ns on ``clk``, of which the driving cell takes 0.135 ns, so it lies 3.03 ns behind the block's ``clk``
+pin. On ``pclk`` it is 1.077 ns, of which the driving cell takes 0.233 ns, so it lies 0.84 ns behind the
+``pclk`` pin. Balance your tree so that the registers that exchange data with the block see ``clk`` 3.03 ns
+after your tree, with its own driver, delivers the edge to the block's ``clk`` pin at the slow corner, and
+``pclk`` likewise 0.84 ns after the ``pclk`` pin. Any difference comes out of the budgets or adds to them.
+The top keeps every port register within 0.234 ns of the mean on ``clk`` and within 0.022 ns on ``pclk`` at
+the slow corner (top-route-14), where sign-off allows 0.5 ns and 0.6 ns.
 
 Resets
 ------
@@ -381,7 +380,7 @@ interval, as seen at the channelizer's output. The block's NCOs assume this timi
 applies words at another point makes the demodulated phase drift after every retune. ``tone_index`` of lane
 k is {k, tone}, and ``tone_word`` is in turns per sample interval x 2^32. A slot presented at the sample pins
 in cycle c gives its tone update on the ``tone_*`` pins in cycle c + 12 + R, 26 cycles at R = 14 (the
-testbench's run in sign-off, release-9). The retune bound of 32 cycles runs from the sample pins to the
+testbench's run in sign-off, top-route-14). The retune bound of 32 cycles runs from the sample pins to the
 synthesizer's port, so at most 6 register stages may stand between the ``tone_*`` pins and that port.
 
 The channelizer must present each lane's tones 0 to 255 in ascending cyclic order, one tone every cycle,
@@ -405,7 +404,8 @@ Start-up
      - Use
    * - ``ID``
      - 0x3800
-     - 0x4F54_020E at R = 14 on releases 1.2 and 1.3 (0x4F54_010E on 1.1), read without ``apb_pslverr``
+     - 0x4F54_020E at R = 14 on releases 1.2 and 1.3 and on the core reset repair (0x4F54_010E on 1.1),
+       read without ``apb_pslverr``
        once the core is out of reset
    * - ``CTRL``
      - 0x3804
@@ -458,7 +458,7 @@ east edges in the lowest 150 um, and each partition chain covers one horizontal 
 Chain 4 holds the top's ``pclk`` flops. Every chain and segment ends on a flop that reset clears, so
 ``scan_out`` is known from the end of a reset in functional mode too.
 
-.. list-table:: Scan chains (release-9, from ``make check-floorplan``)
+.. list-table:: Scan chains (top-route-14, from ``make check-floorplan``)
    :header-rows: 1
 
    * - Chain
@@ -492,17 +492,17 @@ Chain 4 holds the top's ``pclk`` flops. Every chain and segment ends on a flop t
      - 92
      - 92
 
-The spare flops are added after stitching and stay off the chains, so the final databases of release-9
+The spare flops are added after stitching and stay off the chains, so the final databases of top-route-14
 trace the same lengths. One load of the longest chain takes 4,153 shift cycles, 166 us at 25 MHz. The scan
 shift check (``scripts/scan_shift.sh``, run by ``make checks``) shifted 256 bits through every chain of
-release-9's final databases of both levels in 908 s, with none wrong or unknown. A capture cycle
+top-route-14's final databases of both levels in 1,249 s, with none wrong or unknown. A capture cycle
 (``test_mode`` high, ``scan_en`` low) is not a timing mode of its own, and only shift is signed off.
 
 Spare cells
 -----------
 
 Each partition holds 52 groups of spare cells and the top's own logic holds 15, 223 groups in the block
-(release-9, ``make spare-cells``), so that a late fix can be made in metal alone. A group has two
+(top-route-14, ``make spare-cells``), so that a late fix can be made in metal alone. A group has two
 ``sg13g2_inv_1``, an ``sg13g2_nand2_1``, an ``sg13g2_nor2_1``, an ``sg13g2_a21oi_1``, an ``sg13g2_mux2_1``,
 an ``sg13g2_buf_1`` and an ``sg13g2_sdfrbp_1`` scan flop. The partition's groups cover 1.49% of its cell
 area and the top's 1.48% of its own (run spares-1). Their instances are named ``spare_N_ROLE``
@@ -528,7 +528,7 @@ down r0 w1, down r1 w0, up r0). That is 10 operations an address, one a cycle, o
 the frame buffers (the partitions' 256-word macros skip the upper half) for each of two backgrounds, or
 10,240 operations. With the start synchronizer and the guard cycles around the broadcast, ``mbist_done``
 rises 10,252 ``clk`` edges after ``mbist_en`` rises, 85.4 us at 120 MHz. The BIST fault check
-(``scripts/bist_fault.sh``, run by ``make checks``) measured 10,252 cycles in release-9, on the RTL and on
+(``scripts/bist_fault.sh``, run by ``make checks``) measured 10,252 cycles in top-route-14, on the RTL and on
 the final netlists, both for clean memories and with a stuck cell in one macro.
 
 ``mbist_done``, ``mbist_fail`` and ``MBIST_STATUS`` hold until the next rising edge of ``mbist_en`` or a core
@@ -591,35 +591,38 @@ view's ``comment`` gives the same split for each clock. ``make clock-tree-paths`
 its own session's register clocks without the drivers, and the same session's register clocks with the
 drivers applied against sign-off's, register by register, within 5 ps. It takes the arrival at the
 partitions' clock pins from the session that wrote the view, since sign-off does not report it.
-Release-9's views passed both checks at both levels and all three corners (see Open items for the run of
-the check).
+Top-route-14's views passed both checks at both levels and all three corners (see Open items for the run
+of the check).
 
 The Liberty views are written with ``test_mode``, ``scan_en`` and the BIST enable left
 free, so that one view holds the arcs of all three modes, and you set each mode's case analysis in your own
 constraints.
 
 The top's LEF gives the notched outline on the OVERLAP layer, with obstructions over the L-shaped area only,
-so the notch is free (release-9). In the GDS the boundary layer (prBoundary, 189/4) holds the same notched
+so the notch is free (top-route-14). In the GDS the boundary layer (prBoundary, 189/4) holds the same notched
 outline (release-3). Every pin's metal lies inside the outline, with its outer side on the edge, so keep the
 synthesizer's metal at least the layer's minimum spacing from the notch's edges.
 
 Open items
 ----------
 
-* Both levels passed sign-off with the release bars in release-10, from a clean clone of b8973d4, and so
-  did every project check on the same databases: scan shift, four-state, BIST fault, floorplan, flat
-  timing, memory clocks, register clocks, current density, the views' clock tree paths, spare cells and
-  the stricter antenna deck. Release 1.2 passed in release-7, release 1.1 in release-5, and release 1.0
-  in release-2 and again in release-3.
-* The open list, ``tb/pending``, is empty. The kit's extra DRC rules passed on both levels' GDS of
-  release-9, which release-10 rebuilt to the digest. On the top, where each partition is read as a black
-  box, one rule set prints eight Metal3 minimum-area markers (M3.d) inside the partitions' east edges,
-  which sign-off does not count. Each marks the Metal3 landing of a partition via whose 7.9 um Metal3
-  wire the black box cuts away. In the final GDS, landing and wire are one polygon of 1.594 or 3.514 um2,
-  over the rule's 0.144 um2 (``make full-deck-markers``, release-9), so a DRC run on your merged layout
-  should not find them. The partition's own run of the same rules reads no marker there.
+* Both levels passed sign-off with the release bars in top-route-14, and so did these project checks on
+  the same databases: scan shift, four-state, BIST fault, floorplan, flat timing, register clocks, current
+  density, the views' clock tree paths, spare cells and the stricter antenna deck. The memory clock check
+  (``make macro-clocks``) failed at the partition. The clock of the circle fit memory (``u_fit_memory``)
+  arrives 51 ps after that of the earliest register that captures its read data at the slow corner, and
+  16 ps after it at the fast corner. Every other memory of both levels passes. Release 1.3 passed every
+  check in release-10, release 1.2 in release-7, release 1.1 in release-5, and release 1.0 in release-2
+  and again in release-3.
+* The kit's extra DRC rules have not run on this build's top. They passed on release-11's partition, which
+  this build uses (release-11), and on both levels' GDS of release-9. On release-9's top, where each
+  partition is read as a black box, one rule set prints eight Metal3 minimum-area markers (M3.d) inside the
+  partitions' east edges, which sign-off does not count. Each marks the Metal3 landing of a partition via
+  whose 7.9 um Metal3 wire the black box cuts away. In the final GDS, landing and wire are one polygon of
+  1.594 or 3.514 um2, over the rule's 0.144 um2 (``make full-deck-markers``, release-9), so a DRC run on
+  your merged layout should not find them. The partition's own run of the same rules reads no marker there.
 * A stricter copy of the kit's antenna deck, which counts a diode or driver only where the metal up to the
-  gate's own layer joins it, reads no gate over 200 at either level of release-9. Releases 1.1 and 1.2
+  gate's own layer joins it, reads no gate over 200 at either level of top-route-14. Releases 1.1 and 1.2
   read 203.5 on Metal2 at two gate shapes inside the partition's ``u_phase_memory`` (release-5), on a net
   that joins the memory's ``A_REN`` and ``A_MEN`` pins and runs 180 um on Metal2 from its driver. Release
   1.3 puts a diode beside a memory pin from 150 um of wire, where 1.1 did from 300 um. Sign-off's own

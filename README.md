@@ -30,29 +30,43 @@ synchronously, in step with the write enables of the word and loop-state memorie
 sent and the last update 2 cycles after `rst_n` fell, where it must be 4; on eb75301 it passes. No
 register changes, so `ID` keeps revision 0x02.
 
-Both levels are rebuilt from synthesis with 1.3's flow and constraints. The run is release-11
-([runs/release-11.rst](runs/release-11.rst)): `make signoff` with the release bars from a clean clone of
-eb75301, whose later commits change only documents and run records.
+Both levels were rebuilt from synthesis with 1.3's flow and constraints in release-11
+([runs/release-11.rst](runs/release-11.rst)), `make signoff` with the release bars from a clean clone of
+eb75301. The partition signed off. The top failed on one frame-buffer output's load (64.69 fF against 64)
+and on the clock slew at three frame-buffer registers (204.46 ps against 150 at the typical corner).
+Both came from flow faults that every earlier top had as well. The ECO rounds looked the frame buffers up
+by a name without the database's escaped brackets and never buffered their pins (fixed in 174c16a and
+7eb3867), and the clock stage left every leaf buffer that drove one of the tree builder's dummy loads on
+the far side of frame buffer bank 1 (fixed in 76cca8d).
 
-The partition signed off with the release bars. The top did not: sign-off failed one memory output's
-capacitance (64.69 fF against 64) and the clock slew at three frame-buffer registers at the typical corner
-(204.46 ps against 150), so release-11 is not a release and 1.3 stays the last one. The first miss comes
-from a fault that every earlier top had: the ECO rounds looked up the frame-buffer memories by a name
-without the database's escaped brackets and never buffered their pins. `flow/lib.tcl` now finds them
-(after eb75301), which no layout run has used yet. The second has not been traced.
+top-route-14 ([runs/top-route-14.rst](runs/top-route-14.rst)) rebuilt the top from its clock tree with
+the flow of 7eb3867, on release-11's placement and beside release-11's partition, whose flow 7eb3867 does
+not change, and ran `make signoff` with the release bars. Both levels gave SIGNOFF PASS. Every project
+check passed except `make macro-clocks`, which found the partition's fit memory clocked 51 ps after its
+capture registers at the slow corner (16 ps at the fast), against the specification's rule that a memory
+is clocked no later than they are. The ECO rounds skipped that memory because its two clock pins hang on
+separate delay chains. fb6fb9a moves each chain on its own, and a trial of the partition's rounds with it
+moved the fit memory, but both levels must be built again with it, so the core reset repair is not yet a
+release and 1.3 stays the last one. The miss stands in `tb/pending`. A release run of 7eb3867 from a
+clean clone (release-12) started beside top-route-14 and had not finished when these figures were taken.
 
-| Figure (1.3's bar) | 1.3 (release-10) | eb75301 (release-11) | Met |
-|---|---|---|---|
-| Sign-off with the release bars, partition / top | PASS / PASS | PASS / FAIL (`clocks`, `electrical`) | no |
-| Partition setup / hold, at least +0.174 / +0.046 ns | +0.249 / +0.062 ns | +0.340 / +0.062 ns | yes |
-| Top setup / hold, at least +0.18 / +0.05 ns | +0.402 / +0.057 ns | +0.383 / +0.062 ns | yes |
-| Power, top / partition, at most 396.6 / 90.7 mW | 389.39 / 89.80 mW | 393.25 / 90.19 mW | yes |
-| IR drop, top / partition | 0.34% / 0.05% | 0.35% / 0.07% | yes |
-| Stricter antenna deck, no gate over 200 | none | none at either level | yes |
-| Kit's extra DRC rules, partition | pass | pass (4,367 s) | yes |
-| Flat timing, register clocks, current density, clock tree paths, digests, top's extra rules | pass | not finished or not run | open |
+| Figure (1.3's bar) | 1.3 (release-10) | eb75301 (release-11) | 7eb3867 (top-route-14) | Met |
+|---|---|---|---|---|
+| Sign-off with the release bars, partition / top | PASS / PASS | PASS / FAIL (`clocks`, `electrical`) | PASS / PASS | yes |
+| Partition setup / hold, at least +0.174 / +0.046 ns | +0.249 / +0.062 ns | +0.340 / +0.062 ns | the same partition | yes |
+| Top setup / hold, at least +0.18 / +0.05 ns | +0.402 / +0.057 ns | +0.383 / +0.062 ns | +0.354 / +0.061 ns | yes |
+| Top clock slew at the typical corner, at most 150 ps | pass | 204.46 ps | 89.57 ps | yes |
+| Power, top / partition, at most 396.6 / 90.7 mW | 389.39 / 89.80 mW | 393.25 / 90.19 mW | 393.09 / 90.19 mW | yes |
+| IR drop, top / partition | 0.34% / 0.05% | 0.35% / 0.07% | 0.34% / 0.07% | yes |
+| Flat timing setup / hold, at least +0.18 / +0.04 ns | +0.421 / +0.061 ns | not run | +0.396 / +0.060 ns | yes |
+| Top register clock skew at most 0.40 ns, slow | 0.366 ns | not run | 0.358 ns | yes |
+| Current density at most 0.70 of the limit, top / partition | 0.608 / 0.638 | not run | 0.661 / 0.569 | yes |
+| Memories clocked no later than their capture registers (`make macro-clocks`) | 31 ps ahead or more | not run | partition fit memory 51 ps late | no |
+| Stricter antenna deck, views' clock tree paths, spare cells | pass | antenna pass, the rest not run | pass | yes |
+| Kit's extra DRC rules, partition / top | pass / pass | pass (4,367 s) / not run | release-11's partition / not finished | open |
+| The build repeats in a second folder | yes | not run | release-12 not finished | open |
 
-![opah_trk of release-11](runs/release-11_opah_trk.png)
+![opah_trk of top-route-14](runs/top-route-14_opah_trk.png)
 
 ## Release 1.3
 
@@ -63,7 +77,7 @@ clocks' spread and current density) at its causes, with a designed top clock tre
 clocking section, [runs/top-tree-1.rst](runs/top-tree-1.rst)), and clears the partition's stricter
 antenna reading with memory-pin diodes from 150 um. Its timing and power bars are sign-off goals in
 `signoff/tone_engine.toml` and `signoff/opah_trk.toml`, and the rest are held by the project's checks.
-The project's open list, which the sign-off command reads, is `tb/pending`, and it is empty.
+The project's open list, which the sign-off command reads, is `tb/pending`. It was empty at 1.3.
 
 Its release run is release-10 ([runs/release-10.rst](runs/release-10.rst)): `make signoff` with the
 release bars from a clean clone of b8973d4, which gave SIGNOFF PASS at both levels with every project
@@ -135,8 +149,8 @@ Release 1.3 is commit b8973d4, release 1.2 is commit a407636 and release 1.1 is 
 release run (release-10, release-7 and release-5) ran `make signoff` from a clean clone of its commit in an empty build folder, with the
 sign-off command's release bars (`--release`) at every configuration, and every project check passed
 on the same databases. 1.2 keeps 1.1's partition and 1.1's top on its base layers, so most figures are
-the same in both. 1.3 rebuilds both levels. The integration notes take 1.3's figures (from release-9,
-whose digests release-10 repeated), and
+the same in both. 1.3 rebuilds both levels. The integration notes take the core reset repair's figures from
+top-route-14, which is not a release, and
 [runs/](runs/) holds a record of each run. Release 1.0's figures are kept in the release list below.
 Physical figures are sign-off's unless marked as the flow's.
 
@@ -176,7 +190,7 @@ at both levels above 99% of lines and 98% of branches, in CI), the constraints o
 levels, both levels signed off with the release bars from a clean checkout (release 1.0 in release-2 and
 release-3, release 1.1 in release-5, release 1.2 in release-7, release 1.3 in release-10), the hand-off views with one SDC a mode and the top's notched LEF
 (`make handoff`, read back by `make handoff-readback`), the integration notes with their figures from
-release 1.3's run release-9, and the project's own checks: four-state, BIST fault, scan shift, flat timing, memory clocks,
+the core reset repair's build top-route-14, and the project's own checks: four-state, BIST fault, scan shift, flat timing, memory clocks,
 current density at 125 C, the stricter antenna deck, the views' supply pins and the views' clock tree
 paths, each shown failing on a bad input. Release 1.1 adds to 1.0: the build
 repeats in any folder and on any host (repeat-1, rc-1, release-5), the specification's notch rule and the
@@ -193,14 +207,16 @@ extra DRC rules on both levels' release GDS, and the views' clock tree paths com
 
 Open:
 
-- The core reset repair (eb75301) is not signed off at the top (release-11, above): one frame-buffer
-  output over its capacitance limit, which the ECO rounds' lookup fault caused and `flow/lib.tcl` now
-  mends without a layout run yet, and the clock slew at three registers on one far leaf of the east
-  tree, not yet traced. The top must be closed again, and flat timing, register clocks, current
-  density, the views' clock tree paths, the digests and the kit's extra rules rerun on the result.
-- The integration notes keep 1.3's figures (release-9). The metal-only ECO scripts in `eco/` ran at
-  a407636, where they made release 1.2 from 1.1's top, and `make eco-base-check` still holds a build to
-  1.3's digests (`runs/release-10_digests.txt`).
+- The core reset repair is not a release. top-route-14 signs off both levels, but the partition's fit
+  memory is clocked 51 ps after its capture registers (`make macro-clocks`, listed in `tb/pending`).
+  fb6fb9a mends the ECO rounds, and both levels must be built again with it from a clean clone and every
+  check rerun, the kit's extra rules on the top too.
+- The integration notes take top-route-14's figures, whose partition will change with that build. The
+  metal-only ECO scripts in `eco/` ran at a407636, where they made release 1.2 from 1.1's top, and `make
+  eco-base-check` still holds a build to 1.3's digests (`runs/release-10_digests.txt`).
+- Sign-off's mutant draw leaves three survivors at the top and two in the partition (listed in
+  [runs/top-route-14.rst](runs/top-route-14.rst)). Two only add unused memory reads or capture the same
+  memory output again. The others have not been traced, and no test was added.
 - The bench run `core_reset` reads 164 tone words one interval each, since all four lanes present their
   slots in step, and takes 6.5 s of the bench's 21.8 s on the RTL.
 - No run checked density, since the block is delivered without fill. `make full-deck` on the top takes
@@ -208,12 +224,11 @@ Open:
 - The ECO rounds split nets from 90% of their limit in the parasitics from before the round, and
   nothing measures the nets after the last round's reroute except sign-off. In release-9 the second
   round found no net near a limit and rerouted 26 nets, and sign-off's `electrical` check passed.
-- The designed tree hangs frame buffer banks 0 and 1 on trunk ribs that clock them 1.20 and 1.36 ns
-  ahead of their capture registers at the slow corner (banks 2 and 3 0.18 and 0.22 ns, the partitions'
-  memories 0.04 to 0.16 ns), which `make macro-clocks` allows. Their write paths lose that time, and
-  the top still meets setup with +0.402 ns, but the spread between banks has not been traced.
-- The top's register clocks at the slow corner spread 0.366 ns (bar 0.40), 0.057 ns wider than
-  release-8's, since the tree stage now moves far leaf buffers back onto their registers.
+- In 1.3 the designed tree hung frame buffer banks 0 and 1 on trunk ribs that clocked them 1.20 and
+  1.36 ns ahead of their capture registers at the slow corner, which `make macro-clocks` allows, and the
+  spread between banks was never traced. In top-route-14 the four banks are 0.17 to 0.32 ns ahead.
+- The top's register clocks at the slow corner spread 0.358 ns in top-route-14 (bar 0.40, 1.3 0.366 ns),
+  close to the bar since the tree stage moves far leaf buffers back onto their registers.
 - 1.2's first release run, of fdd3c30 (release-6, [runs/release-6.rst](runs/release-6.rst)), stopped
   at `make handoff`, which did not depend on the ECO's views because the Makefile defined their name
   after the rule. a407636 fixes it, and its release run is release-7. `make handoff` also runs the ECO
