@@ -6,7 +6,8 @@ beside release-11's partition, and ``make signoff SIGNOFF_ARGS="--release -j 6" 
 result. The build folder was a copy of release-11's (``/var/cache/opah-trk/dev17/main``), brought to
 7eb3867 with ``git pull``, with the top's results from ``4_1_cts`` on removed. The partition's flow is the
 same at eb75301 and at 7eb3867 (see the ECO name lookup below), so its databases are those that 7eb3867
-builds. Both levels passed sign-off with the release bars. The project's ``make macro-clocks`` failed on
+builds. The release run of 7eb3867 from a clean clone (release-12, started beside this one) gave the same
+digest for every stage of the partition. Both levels passed sign-off with the release bars. The project's ``make macro-clocks`` failed on
 the partition's fit memory, which release-11 had not reached, so this build is not a release.
 
 .. code-block:: text
@@ -64,8 +65,18 @@ memory's ``A_CLK`` and ``A_BIST_CLK`` delay chains of their own (``delaynet_4_cl
 spare, and whether its tree split the two pins was not checked. The next commit moves each clock net of a memory on
 its own. In a trial of the partition's ECO rounds on this build's partition (``make tone_engine-closed``
 from its routed database, in a copy of the folder) the first round moved both fit memory nets one buffer up,
-from 0.054 ns behind its capture registers, and the loop and phase memories as before. The trial's result
-was not checked further, and a new build of both levels must follow, since the partition's views change.
+from 0.054 ns behind its capture registers, and the loop and phase memories as before. On the trial's partition after
+its second round, ``make macro-clocks`` (``MACRO_CLOCKS_LEVELS=tone_engine``) passed, with the fit memory
+51 ps ahead of its capture registers at the slow corner and 31 ps at the fast, and the other three memories
+as above. Nothing else was checked on the trial, and a new build of both levels must follow, since the
+partition's views change with it.
+
+.. code-block:: text
+
+   eco: u_fit_memory/u_sram/u_macro clock pins A_CLK moved to u_fit_memory/u_sram/delaynet_3_clk, 0.054 ns after its capture registers before
+   eco: u_fit_memory/u_sram/u_macro clock pins A_BIST_CLK moved to u_fit_memory/u_sram/delaynet_9_clk, 0.054 ns after its capture registers before
+   tone_engine slow   u_fit_memory/u_sram/u_macro   2.085   2.136   -0.051   64 PASS
+   tone_engine fast   u_fit_memory/u_sram/u_macro   0.931   0.962   -0.031   64 PASS
 
 Figures
 -------

@@ -45,10 +45,12 @@ not change, and ran `make signoff` with the release bars. Both levels gave SIGNO
 check passed except `make macro-clocks`, which found the partition's fit memory clocked 51 ps after its
 capture registers at the slow corner (16 ps at the fast), against the specification's rule that a memory
 is clocked no later than they are. The ECO rounds skipped that memory because its two clock pins hang on
-separate delay chains. fb6fb9a moves each chain on its own, and a trial of the partition's rounds with it
-moved the fit memory, but both levels must be built again with it, so the core reset repair is not yet a
+separate delay chains. fb6fb9a moves each chain on its own. In a trial of the partition's rounds with it the fit
+memory came 51 ps ahead at the slow corner and 31 ps at the fast, and `make macro-clocks` passed on the
+partition, but both levels must be built again with it, so the core reset repair is not yet a
 release and 1.3 stays the last one. The miss stands in `tb/pending`. A release run of 7eb3867 from a
-clean clone (release-12) started beside top-route-14 and had not finished when these figures were taken.
+clean clone (release-12), started beside top-route-14, built the same partition to the digest. Its top had
+not finished when these figures were taken.
 
 | Figure (1.3's bar) | 1.3 (release-10) | eb75301 (release-11) | 7eb3867 (top-route-14) | Met |
 |---|---|---|---|---|
@@ -64,7 +66,7 @@ clean clone (release-12) started beside top-route-14 and had not finished when t
 | Memories clocked no later than their capture registers (`make macro-clocks`) | 31 ps ahead or more | not run | partition fit memory 51 ps late | no |
 | Stricter antenna deck, views' clock tree paths, spare cells | pass | antenna pass, the rest not run | pass | yes |
 | Kit's extra DRC rules, partition / top | pass / pass | pass (4,367 s) / not run | release-11's partition / not finished | open |
-| The build repeats in a second folder | yes | not run | release-12 not finished | open |
+| The build repeats in a second folder | yes | not run | partition yes (release-12), top not finished | open |
 
 ![opah_trk of top-route-14](runs/top-route-14_opah_trk.png)
 
