@@ -306,13 +306,16 @@ core reset.
        ``cfg_ack`` beyond the first 2, in whole ``pclk`` cycles rounded either way (at most 511 ``clk`` cycles
        more, on a timeout)
    * - Any access while the ``pclk`` side sees ``core_ready`` clear
-     - 0, with ``apb_pslverr``, or 1 if its setup phase falls in the ``presetn`` release
+     - 0, with ``apb_pslverr``
    * - An access after ``presetn`` while the core still holds an older access
      - as above, plus the time until the older access has finished
 
 The table holds at every phase of the two clocks when two or more idle ``pclk`` cycles precede the setup
 phase. An access waits up to 2 cycles more when fewer than two idle cycles precede it, because the ``pclk``
 side first sees the previous handshake's levels fall, and one more for each synchronizer that resolves late.
+An access whose setup phase falls in the ``pclk`` cycle in which ``presetn`` rises waits 2 cycles more than
+the table gives, and one whose setup phase is the first ``pclk`` cycle after it 1 more, since the slave takes
+it up only once it has left reset.
 
 APB address map
 ---------------
