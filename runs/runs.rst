@@ -321,6 +321,16 @@ included.
      - 0
      - 0
      - 59%
+   * - top-route-15
+     - opah_trk (core reset repair)
+     - RTL of eb75301 from synthesis, flow of fb6fb9a, beside the partition of fb6fb9a's ECO rounds
+     - GDS, signed off
+     - +0.354
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 59%
 
 The flow scripts of the placement and clock-tree runs up to top-cts-3 are the ones committed in c869af1,
 those of te-route-1 the ones committed in ff8930c, those of te-route-2 and top-cts-4 the ones of ffea1af,
@@ -330,7 +340,7 @@ top-route-4 the ones of 10be975, those of top-route-5 the ones of 4d0c6c1, and t
 top-route-6 the ones of 4648985 (the ECO round of cf659a4), both built by ``make`` in new build folders,
 those of top-route-7 the ones of cce1eda (trial 1) and a working copy of it (trial 2), and those of
 top-route-8 the ones of 65cf196, from top-route-6's clock-tree database, and those of spares-1 the ones of 44f07f2. The figures of top-route-3 and later are the flow's after the last ECO
-round, except eco-1's, te-route-4's, top-route-9's, top-route-10's and top-route-14's, which are sign-off's (setup, hold and DRC), with the ECO router's global overflow for eco-1. The records below explain the runs
+round, except eco-1's, te-route-4's, top-route-9's, top-route-10's, top-route-14's and top-route-15's, which are sign-off's (setup, hold and DRC), with the ECO router's global overflow for eco-1. The records below explain the runs
 that decided something: :doc:`te-place-1`, :doc:`te-place-2`, :doc:`te-place-3`, :doc:`te-route-1`,
 :doc:`signoff-te-1`, :doc:`signoff-te-2`, :doc:`te-route-2`, :doc:`signoff-te-4`, :doc:`top-place-1`,
 :doc:`top-cts-2`, :doc:`top-cts-3`, :doc:`top-cts-4`, :doc:`top-route-1`, :doc:`signoff-top-1` and
@@ -366,4 +376,6 @@ did not repeat in a second build folder, is :doc:`release-8`. The trials that mo
 tree stage in two folders, are :doc:`top-route-13`. The release runs of 1.3 are :doc:`release-9` and :doc:`release-10`. The
 release run of the core reset repair (eb75301), whose partition signed off and whose top failed on a far
 clock leaf and one memory output, is :doc:`release-11`, and the top closed again from its clock tree with
-the fixes of 76cca8d and 7eb3867, beside release-11's partition, is :doc:`top-route-14`.
+the fixes of 76cca8d and 7eb3867, beside release-11's partition, is :doc:`top-route-14`. Both levels built with
+the fit memory's clock moved in the partition's ECO rounds (fb6fb9a), which passed every check, are
+:doc:`top-route-15`.

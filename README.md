@@ -30,45 +30,41 @@ synchronously, in step with the write enables of the word and loop-state memorie
 sent and the last update 2 cycles after `rst_n` fell, where it must be 4; on eb75301 it passes. No
 register changes, so `ID` keeps revision 0x02.
 
-Both levels were rebuilt from synthesis with 1.3's flow and constraints in release-11
-([runs/release-11.rst](runs/release-11.rst)), `make signoff` with the release bars from a clean clone of
-eb75301. The partition signed off. The top failed on one frame-buffer output's load (64.69 fF against 64)
-and on the clock slew at three frame-buffer registers (204.46 ps against 150 at the typical corner).
-Both came from flow faults that every earlier top had as well. The ECO rounds looked the frame buffers up
-by a name without the database's escaped brackets and never buffered their pins (fixed in 174c16a and
-7eb3867), and the clock stage left every leaf buffer that drove one of the tree builder's dummy loads on
-the far side of frame buffer bank 1 (fixed in 76cca8d).
+The first release run of the repair (release-11, [runs/release-11.rst](runs/release-11.rst)) signed off
+the partition but not the top, on one frame-buffer output's load and on the clock slew at three
+frame-buffer registers. Both came from flow faults that every earlier top had as well, and 174c16a,
+7eb3867 and 76cca8d mend them. With those fixes the top signed off in top-route-14
+([runs/top-route-14.rst](runs/top-route-14.rst)), but `make macro-clocks` found the partition's fit
+memory clocked 51 ps after its capture registers, because the ECO rounds skipped a memory whose two clock
+pins hang on separate delay chains. fb6fb9a moves each chain on its own.
 
-top-route-14 ([runs/top-route-14.rst](runs/top-route-14.rst)) rebuilt the top from its clock tree with
-the flow of 7eb3867, on release-11's placement and beside release-11's partition, whose flow 7eb3867 does
-not change, and ran `make signoff` with the release bars. Both levels gave SIGNOFF PASS. Every project
-check passed except `make macro-clocks`, which found the partition's fit memory clocked 51 ps after its
-capture registers at the slow corner (16 ps at the fast), against the specification's rule that a memory
-is clocked no later than they are. The ECO rounds skipped that memory because its two clock pins hang on
-separate delay chains. fb6fb9a moves each chain on its own. In a trial of the partition's rounds with it the fit
-memory came 51 ps ahead at the slow corner and 31 ps at the fast, and `make macro-clocks` passed on the
-partition, but both levels must be built again with it, so the core reset repair is not yet a
-release and 1.3 stays the last one. The miss stands in `tb/pending`. A release run of 7eb3867 from a
-clean clone (release-12), started beside top-route-14, built the same partition to the digest. Its top had
-not finished when these figures were taken.
+top-route-15 ([runs/top-route-15.rst](runs/top-route-15.rst)) built both levels with fb6fb9a's flow: the
+partition by its ECO rounds from release-11's routed partition, and the top from synthesis. Both levels
+gave SIGNOFF PASS with the release bars, and every project check passed, with the fit memory 51 ps ahead
+of its capture registers at the slow corner and 31 ps at the fast. The top's databases are
+top-route-14's file for file, so its figures are too. release-13 is the release run of 802c15f (whose flow
+is fb6fb9a's) from a clean clone. Its partition gave top-route-15's digest at every stage, and its top
+had matched top-route-15's up to the routed database before the ECO rounds when these figures were taken.
+Until that run ends with every check passing, the repair is not a release and 1.3 stays the last one.
 
-| Figure (1.3's bar) | 1.3 (release-10) | eb75301 (release-11) | 7eb3867 (top-route-14) | Met |
-|---|---|---|---|---|
-| Sign-off with the release bars, partition / top | PASS / PASS | PASS / FAIL (`clocks`, `electrical`) | PASS / PASS | yes |
-| Partition setup / hold, at least +0.174 / +0.046 ns | +0.249 / +0.062 ns | +0.340 / +0.062 ns | the same partition | yes |
-| Top setup / hold, at least +0.18 / +0.05 ns | +0.402 / +0.057 ns | +0.383 / +0.062 ns | +0.354 / +0.061 ns | yes |
-| Top clock slew at the typical corner, at most 150 ps | pass | 204.46 ps | 89.57 ps | yes |
-| Power, top / partition, at most 396.6 / 90.7 mW | 389.39 / 89.80 mW | 393.25 / 90.19 mW | 393.09 / 90.19 mW | yes |
-| IR drop, top / partition | 0.34% / 0.05% | 0.35% / 0.07% | 0.34% / 0.07% | yes |
-| Flat timing setup / hold, at least +0.18 / +0.04 ns | +0.421 / +0.061 ns | not run | +0.396 / +0.060 ns | yes |
-| Top register clock skew at most 0.40 ns, slow | 0.366 ns | not run | 0.358 ns | yes |
-| Current density at most 0.70 of the limit, top / partition | 0.608 / 0.638 | not run | 0.661 / 0.569 | yes |
-| Memories clocked no later than their capture registers (`make macro-clocks`) | 31 ps ahead or more | not run | partition fit memory 51 ps late | no |
-| Stricter antenna deck, views' clock tree paths, spare cells | pass | antenna pass, the rest not run | pass | yes |
-| Kit's extra DRC rules, partition / top | pass / pass | pass (4,367 s) / not run | release-11's partition / not finished | open |
-| The build repeats in a second folder | yes | not run | partition yes (release-12), top not finished | open |
+| Figure (1.3's bar) | 1.3 (release-10) | eb75301 (release-11) | 7eb3867 (top-route-14) | fb6fb9a (top-route-15) | Met |
+|---|---|---|---|---|---|
+| Sign-off with the release bars, partition / top | PASS / PASS | PASS / FAIL (`clocks`, `electrical`) | PASS / PASS | PASS / PASS | yes |
+| Partition setup / hold, at least +0.174 / +0.046 ns | +0.249 / +0.062 ns | +0.340 / +0.062 ns | the same partition | +0.340 / +0.065 ns | yes |
+| Top setup / hold, at least +0.18 / +0.05 ns | +0.402 / +0.057 ns | +0.383 / +0.062 ns | +0.354 / +0.061 ns | +0.354 / +0.061 ns | yes |
+| Top clock slew at the typical corner, at most 150 ps | pass | 204.46 ps | 89.57 ps | 89.57 ps | yes |
+| Power, top / partition, at most 396.6 / 90.7 mW | 389.39 / 89.80 mW | 393.25 / 90.19 mW | 393.09 / 90.19 mW | 392.93 / 90.15 mW | yes |
+| IR drop, top / partition | 0.34% / 0.05% | 0.35% / 0.07% | 0.34% / 0.07% | 0.335% / 0.068% | yes |
+| Flat timing setup / hold, at least +0.18 / +0.04 ns | +0.421 / +0.061 ns | not run | +0.396 / +0.060 ns | +0.396 / +0.060 ns | yes |
+| Top register clock skew at most 0.40 ns, slow | 0.366 ns | not run | 0.358 ns | 0.358 ns | yes |
+| Current density at most 0.70 of the limit, top / partition | 0.608 / 0.638 | not run | 0.661 / 0.569 | 0.661 / 0.569 | yes |
+| Memories clocked no later than their capture registers (`make macro-clocks`) | 31 ps ahead or more | not run | partition fit memory 51 ps late | 31 ps ahead or more | yes |
+| Stricter antenna deck, views' clock tree paths, spare cells | pass | antenna pass, the rest not run | pass | pass | yes |
+| Four-state, BIST fault and scan shift checks | pass | pass | pass | pass | yes |
+| Kit's extra DRC rules, partition / top | pass / pass | pass (4,367 s) / not run | release-11's partition / not finished | pass (4,348 s) / running | open |
+| The build repeats in a second folder | yes | not run | partition yes (release-12) | partition yes, top up to routing (release-13) | open |
 
-![opah_trk of top-route-14](runs/top-route-14_opah_trk.png)
+![opah_trk of top-route-15](runs/top-route-15_opah_trk.png)
 
 ## Release 1.3
 
@@ -152,7 +148,7 @@ release run (release-10, release-7 and release-5) ran `make signoff` from a clea
 sign-off command's release bars (`--release`) at every configuration, and every project check passed
 on the same databases. 1.2 keeps 1.1's partition and 1.1's top on its base layers, so most figures are
 the same in both. 1.3 rebuilds both levels. The integration notes take the core reset repair's figures from
-top-route-14, which is not a release, and
+top-route-14, which is not a release and whose top top-route-15 repeats file for file, and
 [runs/](runs/) holds a record of each run. Release 1.0's figures are kept in the release list below.
 Physical figures are sign-off's unless marked as the flow's.
 
@@ -209,12 +205,12 @@ extra DRC rules on both levels' release GDS, and the views' clock tree paths com
 
 Open:
 
-- The core reset repair is not a release. top-route-14 signs off both levels, but the partition's fit
-  memory is clocked 51 ps after its capture registers (`make macro-clocks`, listed in `tb/pending`).
-  fb6fb9a mends the ECO rounds, and both levels must be built again with it from a clean clone and every
-  check rerun, the kit's extra rules on the top too.
-- The integration notes take top-route-14's figures, whose partition will change with that build. The
-  metal-only ECO scripts in `eco/` ran at a407636, where they made release 1.2 from 1.1's top, and `make
+- The core reset repair is not a release yet. top-route-15 passes every check at both levels, and its
+  release run from a clean clone (release-13) had not ended when these figures were taken. The kit's
+  extra rules on the top run on top-route-15's GDS and had not ended either. `tb/pending` is empty.
+- The integration notes take top-route-14's figures. top-route-15's top is the same database, and `make
+  integration-figures` prints the same figures on it, but the notes' partition-level figures were not
+  compared with the new partition one by one. The metal-only ECO scripts in `eco/` ran at a407636, where they made release 1.2 from 1.1's top, and `make
   eco-base-check` still holds a build to 1.3's digests (`runs/release-10_digests.txt`).
 - Sign-off's mutant draw leaves three survivors at the top and two in the partition (listed in
   [runs/top-route-14.rst](runs/top-route-14.rst)). Two only add unused memory reads or capture the same
@@ -228,8 +224,8 @@ Open:
   round found no net near a limit and rerouted 26 nets, and sign-off's `electrical` check passed.
 - In 1.3 the designed tree hung frame buffer banks 0 and 1 on trunk ribs that clocked them 1.20 and
   1.36 ns ahead of their capture registers at the slow corner, which `make macro-clocks` allows, and the
-  spread between banks was never traced. In top-route-14 the four banks are 0.17 to 0.32 ns ahead.
-- The top's register clocks at the slow corner spread 0.358 ns in top-route-14 (bar 0.40, 1.3 0.366 ns),
+  spread between banks was never traced. In top-route-15 the four banks are 0.17 to 0.32 ns ahead.
+- The top's register clocks at the slow corner spread 0.358 ns in top-route-15 (bar 0.40, 1.3 0.366 ns),
   close to the bar since the tree stage moves far leaf buffers back onto their registers.
 - 1.2's first release run, of fdd3c30 (release-6, [runs/release-6.rst](runs/release-6.rst)), stopped
   at `make handoff`, which did not depend on the ECO's views because the Makefile defined their name
