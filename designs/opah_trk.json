@@ -68,6 +68,7 @@
     "top": "opah_trk_tb",
     "files": [
       "tb/tone_reference.sv",
+      "tb/macro_rules.sv",
       "tb/opah_trk_tb.sv"
     ],
     "inc": [],

@@ -56,6 +56,7 @@
       "rtl/top/mbist_controller.sv",
       "rtl/top/opah_trk.sv",
       "tb/tone_reference.sv",
+      "tb/macro_rules.sv",
       "tb/opah_trk_tb.sv"
     ],
     "inc": [],

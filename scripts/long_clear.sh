@@ -6,7 +6,7 @@ check=long_clear
 cd "$(dirname "$0")/.."
 source scripts/sim_common.sh
 require verilator stdbuf python3 sha256sum designs/opah_trk.json tb/opah_trk_tb.sv \
-  tb/tone_reference.sv $cell_models $(macro_models)
+  tb/tone_reference.sv $cell_models $(bench_models)
 
 drops=${1:-65535}
 [[ $drops =~ ^[0-9]+$ ]] && [ "$drops" -ge 4 ] && [ "$drops" -le 65535 ] ||
@@ -23,7 +23,7 @@ done
 
 # Build the testbench as sign-off's bench check does, unless the last build had the same sources
 # A fresh checkout gives the sources new times, so their contents decide and not their times.
-sources="$cell_models $(macro_models) $rtl tb/tone_reference.sv tb/opah_trk_tb.sv"
+sources="$cell_models $(bench_models) $rtl tb/tone_reference.sv tb/opah_trk_tb.sv"
 digest=$(cat $sources scripts/long_clear.sh | sha256sum | cut -d' ' -f1)
 if [ -x $work/obj/bench ] && [ "$(cat $work/obj/sources.sha256 2> /dev/null)" = "$digest" ]; then
   echo "$check: $work/obj/bench was built from these sources"

@@ -5,7 +5,7 @@ set -o pipefail
 check=long_drain
 cd "$(dirname "$0")/.."
 source scripts/sim_common.sh
-require verilator stdbuf python3 tb/opah_trk_tb.sv tb/tone_reference.sv $cell_models $(macro_models)
+require verilator stdbuf python3 tb/opah_trk_tb.sv tb/tone_reference.sv $cell_models $(bench_models)
 
 frames=${1:-1000}
 [[ $frames =~ ^[0-9]+$ ]] && [ "$frames" -ge 2 ] || give_up "give a frame count of at least 2, not '$frames'"
@@ -15,9 +15,9 @@ work=${LONG_DRAIN_WORK:-build/checks/long_drain}
 jobs=${LONG_DRAIN_JOBS:-4}
 mkdir -p $work
 
-# Build the testbench on the RTL as sign-off's bench check does, with the kit's cell and macro models,
-# unless the last build is newer than every source
-sources="$cell_models $(macro_models) $(rtl_files) tb/tone_reference.sv tb/opah_trk_tb.sv"
+# Build the testbench on the RTL as sign-off's bench check does, with the kit's cell models and the
+# testbench's macro models, unless the last build is newer than every source
+sources="$cell_models $(bench_models) $(rtl_files) tb/tone_reference.sv tb/opah_trk_tb.sv"
 if [ -x $work/obj/bench ] && [ -z "$(find $sources scripts/long_drain.sh -newer $work/obj/bench)" ]; then
   echo "$check: $work/obj/bench is newer than its sources"
 else

@@ -34,6 +34,13 @@ macro_models() {
   done
 }
 
+# List the testbench's macro models, which check the interface's pin rules, with the kit's cores they use
+bench_models() {
+  echo tb/macro_rules.sv tb/memory_models.sv
+  echo "$sram_models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  echo "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+}
+
 # Copy the kit's cell models with 100 ps on every flop and latch output
 # At zero delay a flop behind a clock gate or a clock buffer takes the new value of the flop
 # that feeds it, so a netlist shifts or counts wrongly in Icarus.

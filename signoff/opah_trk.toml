@@ -9,12 +9,15 @@ gds = "build/opah_trk/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/memory_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/memory_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/memory_models.sv"]
 
 [[macro]]
 name = "tone_engine"

@@ -9,13 +9,16 @@ gds = "build/tone_engine/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/memory_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/memory_models.sv"]
 
 # The partition is tested where it stands, in the top's testbench with the frame buffers
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/memory_models.sv"]
 
 # Modes, each holding every test input by case analysis
 [[mode]]

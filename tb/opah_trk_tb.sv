@@ -247,6 +247,24 @@ module opah_trk_tb;
 
   always @(posedge clk) clk_edge_ns = $realtime;
 
+  // Macro pin rules
+  // Reset window: from edge E5 after rst_n falls to edge E3 after it rises (the partitions clear at E4).
+  // Collisions count from the first core reset on, but not from test_mode up to the next core reset,
+  // because test_mode loads every register and is not functional operation.
+  logic [3:0] reset_samples;
+  bit judge_collisions;
+
+  always @(posedge clk) reset_samples <= {reset_samples[2:0], rst_n};
+
+  always @(negedge clk) begin
+    macro_rules::cycle = cycle;
+    macro_rules::reset_held = reset_samples[3:2] == 2'b00;
+    if (macro_rules::reset_held && !test_mode) judge_collisions = 1'b1;
+    if (test_mode) judge_collisions = 1'b0;
+    macro_rules::functional = judge_collisions;
+    while (macro_rules::faults.size() > 0) fail(macro_rules::faults.pop_front());
+  end
+
   // Clear the model to the state that a passing BIST leaves
   function automatic void model_clear_memories();
     for (int g = 0; g < ALL_TONES; g++) begin
@@ -2701,6 +2719,10 @@ module opah_trk_tb;
     apb_start_cycle = 0;
     apb_end_cycle = 0;
     first_error = "";
+    reset_samples = '1;
+    judge_collisions = 1'b0;
+    macro_rules::reset_held = 1'b0;
+    macro_rules::functional = 1'b0;
     rst_n = 1'b1;
     presetn = 1'b1;
     smp_valid = '0;
