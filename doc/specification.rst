@@ -982,6 +982,13 @@ BIST run, which leaves every memory word at zero. Its runs are chosen with ``+te
      - a tone without valid samples reports the absent marker and the frame still closes, and tones visited
        twice after a frame start, first without a sample, report the first visit
 
+Every run also holds each memory macro to two rules at its pins, through a model of each kit macro
+(``tb/memory_models.sv``) that keeps the words in the kit's own behavioural core. Port A of a two-port
+macro never reads the address that port B writes at the same edge, from the first core reset on and
+outside ``test_mode``. No enable is high with a changing address from edge E5 after ``rst_n`` falls to
+edge E3 after it rises, since the partitions clear their enables at E4 and the top's come back first.
+The same models serve the netlist runs and the mutant runs of sign-off.
+
 RTL freeze
 ----------
 

@@ -212,9 +212,13 @@ Open:
   integration-figures` prints the same figures on it, but the notes' partition-level figures were not
   compared with the new partition one by one. The metal-only ECO scripts in `eco/` ran at a407636, where they made release 1.2 from 1.1's top, and `make
   eco-base-check` still holds a build to 1.3's digests (`runs/release-10_digests.txt`).
-- Sign-off's mutant draw leaves three survivors at the top and two in the partition (listed in
-  [runs/top-route-14.rst](runs/top-route-14.rst)). Two only add unused memory reads or capture the same
-  memory output again. The others have not been traced, and no test was added.
+- Sign-off's mutant draw on the RTL leaves two survivors at the top and none in the partition, since the
+  testbench holds every memory macro to the specification's pin rules (commit 2536f89,
+  [runs/mutants-4.rst](runs/mutants-4.rst)). Top 4 loads a partition's answer register half a cycle early,
+  and top 102 re-captures a frame buffer output that the drain never uses uncaptured. No test written
+  from the specification tells either from the design, and neither was proved equivalent. The builds
+  above ran sign-off with the testbench before that commit, and their draws left the five survivors
+  that the record lists.
 - The bench run `core_reset` reads 164 tone words one interval each, since all four lanes present their
   slots in step, and takes 6.5 s of the bench's 21.8 s on the RTL.
 - No run checked density, since the block is delivered without fill. `make full-deck` on the top takes
@@ -246,7 +250,8 @@ Open:
 - The views' `min_clock_tree_path` and `max_clock_tree_path` span the registers of both levels, but the
   memories, clocked earlier on purpose, lie below that span.
 - Mutants that no pin-level test can see are listed in [runs/mutants-1.rst](runs/mutants-1.rst),
-  [runs/mutants-2.rst](runs/mutants-2.rst) and [runs/mutants-3.rst](runs/mutants-3.rst).
+  [runs/mutants-2.rst](runs/mutants-2.rst), [runs/mutants-3.rst](runs/mutants-3.rst) and
+  [runs/mutants-4.rst](runs/mutants-4.rst).
 - The locked cell counts are twice the requirements' estimates; the partition holds 33,112 cells at
   R = 14.
 
