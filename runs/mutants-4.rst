@@ -94,9 +94,11 @@ commit whose build folder pointed at top-route-15's):
 
    SIGNOFF PASS tone_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The partition's run took 46 minutes on three cores, and its bench, gatesim and mutant checks passed with
-the new models (control mutants 20 of 20). The top's run had passed every check up to ``lvs`` and
-``power`` and was still running its gate-level, mutant and DRC checks when this record was written. CI
+   SIGNOFF PASS opah_trk: 31 passed; not applicable: frozen, rebuilt, faults
+
+The partition's run took 46 minutes and the top's 62 minutes, on three cores, and their bench, gatesim
+and mutant checks passed with the new models. The top's draw caught 19 of 20 control mutants, with
+survivors 4 and 102 left, and the partition's 20 of 20. CI
 (``.ci/run`` on a clean clone of the testbench commit, 12 steps) passed in 41 minutes. ``make
 long-drain`` and ``make long-clear``, which build the same testbench with the new models, were only
 linted.

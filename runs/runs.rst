@@ -378,5 +378,6 @@ release run of the core reset repair (eb75301), whose partition signed off and w
 clock leaf and one memory output, is :doc:`release-11`, and the top closed again from its clock tree with
 the fixes of 76cca8d and 7eb3867, beside release-11's partition, is :doc:`top-route-14`. Both levels built with
 the fit memory's clock moved in the partition's ECO rounds (fb6fb9a), which passed every check, are
-:doc:`top-route-15`. The memory pin rules that the testbench checks, and the mutants that they catch, are in
+:doc:`top-route-15`, which also holds release-13, the release run of 802c15f, stopped before the top's
+sign-off with every stage's digest equal to top-route-15's. The memory pin rules that the testbench checks, and the mutants that they catch, are in
 :doc:`mutants-4`.

@@ -114,7 +114,7 @@ Figures
 The kit's extra rules (862 rules) ran on the partition's final GDS in the trial's folder, whose file is
 byte for byte this build's, on cores 4 to 7 from 04:08 to 05:21 (``PASS drc 3 of 3 items passed, 4348 s``,
 density not checked). The same rules on the top started on this build's final GDS at 06:50 and had not
-finished when this record was written.
+finished when the runs were stopped (see below).
 
 Sign-off's mutant draw left the same survivors as in top-route-14 (three at the top, two in the
 partition). The stage digests are in ``top-route-15_digests.txt`` (``make digests`` on this build).
@@ -124,8 +124,12 @@ Release run
 
 release-13 is the release run of 802c15f from a clean clone (``/var/cache/opah-trk/rel18/main``,
 ``make signoff SIGNOFF_ARGS="--release -j 6" CPUS=8-11``, started at 04:06). Its partition gave this
-build's digest for every stage, views included, and its top gave the same digests as this build up to the
-routed database before the ECO rounds, the last that it had reached when this record was written.
+build's digest for every stage, views included, and its top gave this build's digest for every stage from
+the synthesized netlist to the final database, DEF and GDS after the antenna round (09:30). Its top's
+views, sign-off and project checks had not run when the session's runs were stopped at 09:50, so it is
+no release run, and its figures are this build's only as far as the digests go. The kit's extra rules on
+the top had finished the rule sets ``extra1``, ``extra2``, ``extra3``, ``extra5``, ``wells``, ``front`` and
+``back``, each with an empty marker list, and were still in ``extra0`` and ``extra4``, the two longest.
 
 Pictures: ``top-route-15_opah_trk.png`` and ``top-route-15_tone_engine.png`` (``make pictures`` on this
 build's final GDS).

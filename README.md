@@ -43,9 +43,11 @@ partition by its ECO rounds from release-11's routed partition, and the top from
 gave SIGNOFF PASS with the release bars, and every project check passed, with the fit memory 51 ps ahead
 of its capture registers at the slow corner and 31 ps at the fast. The top's databases are
 top-route-14's file for file, so its figures are too. release-13 is the release run of 802c15f (whose flow
-is fb6fb9a's) from a clean clone. Its partition gave top-route-15's digest at every stage, and its top
-had matched top-route-15's up to the routed database before the ECO rounds when these figures were taken.
-Until that run ends with every check passing, the repair is not a release and 1.3 stays the last one.
+is fb6fb9a's) from a clean clone. It gave top-route-15's digest at every stage of both levels, the
+partition's views and the top's final GDS included, but it was stopped before the top's views, sign-off
+and project checks had run. Until a release run ends with every check passing, the repair is not a
+release and 1.3 stays the last one. With the testbench's memory pin rules (2536f89, below), sign-off with
+the release bars passed again at both levels on top-route-15's build.
 
 | Figure (1.3's bar) | 1.3 (release-10) | eb75301 (release-11) | 7eb3867 (top-route-14) | fb6fb9a (top-route-15) | Met |
 |---|---|---|---|---|---|
@@ -62,7 +64,7 @@ Until that run ends with every check passing, the repair is not a release and 1.
 | Stricter antenna deck, views' clock tree paths, spare cells | pass | antenna pass, the rest not run | pass | pass | yes |
 | Four-state, BIST fault and scan shift checks | pass | pass | pass | pass | yes |
 | Kit's extra DRC rules, partition / top | pass / pass | pass (4,367 s) / not run | release-11's partition / not finished | pass (4,348 s) / running | open |
-| The build repeats in a second folder | yes | not run | partition yes (release-12) | partition yes, top up to routing (release-13) | open |
+| The build repeats in a second folder | yes | not run | partition yes (release-12) | yes, every stage of both levels to the GDS (release-13, stopped before sign-off) | open |
 
 ![opah_trk of top-route-15](runs/top-route-15_opah_trk.png)
 
@@ -206,8 +208,9 @@ extra DRC rules on both levels' release GDS, and the views' clock tree paths com
 Open:
 
 - The core reset repair is not a release yet. top-route-15 passes every check at both levels, and its
-  release run from a clean clone (release-13) had not ended when these figures were taken. The kit's
-  extra rules on the top run on top-route-15's GDS and had not ended either. `tb/pending` is empty.
+  release run from a clean clone (release-13) built the same databases but was stopped before its
+  top's sign-off. The kit's extra rules on top-route-15's top (the same GDS) were stopped in their two
+  longest rule sets, with the other seven sets clean. `tb/pending` is empty.
 - The integration notes take top-route-14's figures. top-route-15's top is the same database, and `make
   integration-figures` prints the same figures on it, but the notes' partition-level figures were not
   compared with the new partition one by one. The metal-only ECO scripts in `eco/` ran at a407636, where they made release 1.2 from 1.1's top, and `make
