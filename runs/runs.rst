@@ -380,4 +380,5 @@ the fixes of 76cca8d and 7eb3867, beside release-11's partition, is :doc:`top-ro
 the fit memory's clock moved in the partition's ECO rounds (fb6fb9a), which passed every check, are
 :doc:`top-route-15`, which also holds release-13, the release run of 802c15f, stopped before the top's
 sign-off with every stage's digest equal to top-route-15's. The memory pin rules that the testbench checks, and the mutants that they catch, are in
-:doc:`mutants-4`.
+:doc:`mutants-4`. The drain over 1,000 frames and the clear at saturation, run again with the memory pin rules, are
+:doc:`long-drain-2` and :doc:`long-clear-3`.
