@@ -10,63 +10,60 @@ registers and the memory BIST. The specification is [doc/specification.rst](doc/
 the ports and registers are in [doc/interface.rst](doc/interface.rst), and the chip team's notes are in
 [doc/integration.rst](doc/integration.rst).
 
-![opah_trk routed: four partitions in the west column, each with its four memories, the four frame-buffer memories in the east arm, notch at the northeast](runs/release-9_opah_trk.png)
+![opah_trk routed: four partitions in the west column, each with its four memories, the four frame-buffer memories in the east arm, notch at the northeast](runs/top-route-15_opah_trk.png)
 
-The picture is the top of release 1.3 after routing and its two ECO rounds, drawn by `make pictures`
-(KLayout with the kit's layer colours) from release-9's final GDS, which release-10 rebuilt to the same digest. Each memory shows as two yellow arrays beside its decoder: four in each partition of the west
-column, along its north and south edges, and the four frame-buffer memories in the east arm. Release
-1.1's top, which 1.2 keeps, is drawn in [runs/opah_trk_routed.png](runs/opah_trk_routed.png).
+The picture is the top of release 1.4 after routing, its two ECO rounds and its antenna round, drawn by
+`make pictures` (KLayout with the kit's layer colours) from top-route-15's final GDS. release-14's GDS has
+the same digest, and `make pictures` on it drew the same file. Each memory shows as two yellow arrays
+beside its decoder: four in each partition of the west column, along its north and south edges, and the
+four frame-buffer memories in the east arm. The partition alone is drawn in
+[runs/top-route-15_tone_engine.png](runs/top-route-15_tone_engine.png), and release 1.3's top in
+[runs/release-9_opah_trk.png](runs/release-9_opah_trk.png).
 
-## Core reset repair after 1.3
+## Release 1.4
 
-Commit eb75301 changes the RTL of both levels after release 1.3. Across a core reset, a tone update now
-leaves exactly when its tone word is kept, as the specification's section on clocks, resets and modes and
-the interface's core reset table state. In 1.3 a core reset in mid-traffic left two tones a lane with a
-word in memory that never left on `tone_*`, so the NCO and the synthesizer advanced them by different
-words from then on (design review F14). The partition now clears `upd_valid` and `rpt_valid`
+Release 1.4 is commit 93ceaa2. It changes what a core reset does to the tone updates: a tone update now
+leaves on `tone_*` exactly when its tone word is kept, as the specification's section on clocks, resets
+and modes and the interface's core reset table state. In 1.3 a core reset in mid-traffic left two tones a
+lane with a word in memory that never left on `tone_*`, so the NCO and the synthesizer advanced them by
+different words from then on (design review F14). The partition now clears `upd_valid` and `rpt_valid`
 synchronously, in step with the write enables of the word and loop-state memories, and the top's
-`tone_valid` has no reset. The bench run `core_reset` reads back the word of every tone presented in the
-40 cycles before a reset with every loop closed. On 1.3's RTL it fails with eight words that were never
-sent and the last update 2 cycles after `rst_n` fell, where it must be 4; on eb75301 it passes. No
-register changes, so `ID` keeps revision 0x02.
+`tone_valid` has no reset (commit eb75301). The bench run `core_reset` reads back the word of every tone
+presented in the 40 cycles before a reset with every loop closed. On 1.3's RTL it fails with eight words
+that were never sent and the last update 2 cycles after `rst_n` fell, where it must be 4. On 1.4 it
+passes on the RTL and on both final netlists. No register changes, so `ID` keeps revision 0x02. The
+testbench also holds every memory macro to the specification's two pin rules (commit 2536f89).
 
-The first release run of the repair (release-11, [runs/release-11.rst](runs/release-11.rst)) signed off
-the partition but not the top, on one frame-buffer output's load and on the clock slew at three
-frame-buffer registers. Both came from flow faults that every earlier top had as well, and 174c16a,
-7eb3867 and 76cca8d mend them. With those fixes the top signed off in top-route-14
-([runs/top-route-14.rst](runs/top-route-14.rst)), but `make macro-clocks` found the partition's fit
-memory clocked 51 ps after its capture registers, because the ECO rounds skipped a memory whose two clock
-pins hang on separate delay chains. fb6fb9a moves each chain on its own.
+Both levels were laid out again. The first release run of the RTL change (release-11,
+[runs/release-11.rst](runs/release-11.rst)) signed off the partition but not the top, on one
+frame-buffer output's load and on the clock slew at three frame-buffer registers. Both came from flow
+faults that every earlier top had as well, and 174c16a, 7eb3867 and 76cca8d mend them
+([runs/top-route-14.rst](runs/top-route-14.rst)). fb6fb9a then moves each clock net of a memory on its
+own in the ECO rounds, since `make macro-clocks` had found the partition's fit memory clocked 51 ps after
+its capture registers ([runs/top-route-15.rst](runs/top-route-15.rst)).
 
-top-route-15 ([runs/top-route-15.rst](runs/top-route-15.rst)) built both levels with fb6fb9a's flow: the
-partition by its ECO rounds from release-11's routed partition, and the top from synthesis. Both levels
-gave SIGNOFF PASS with the release bars, and every project check passed, with the fit memory 51 ps ahead
-of its capture registers at the slow corner and 31 ps at the fast. The top's databases are
-top-route-14's file for file, so its figures are too. release-13 is the release run of 802c15f (whose flow
-is fb6fb9a's) from a clean clone. It gave top-route-15's digest at every stage of both levels, the
-partition's views and the top's final GDS included, but it was stopped before the top's views, sign-off
-and project checks had run. Until a release run ends with every check passing, the repair is not a
-release and 1.3 stays the last one. With the testbench's memory pin rules (2536f89, below), sign-off with
-the release bars passed again at both levels on top-route-15's build.
+Its release run is release-14 ([runs/release-14.rst](runs/release-14.rst)): `make signoff` with the
+release bars from a clean clone of 93ceaa2, which gave SIGNOFF PASS at both levels with every project
+check passing. Its databases are top-route-15's, digest for digest at every stage of both levels
+([runs/release-14_digests.txt](runs/release-14_digests.txt)), so top-route-15's figures are 1.4's too.
 
-| Figure (1.3's bar) | 1.3 (release-10) | eb75301 (release-11) | 7eb3867 (top-route-14) | fb6fb9a (top-route-15) | Met |
-|---|---|---|---|---|---|
-| Sign-off with the release bars, partition / top | PASS / PASS | PASS / FAIL (`clocks`, `electrical`) | PASS / PASS | PASS / PASS | yes |
-| Partition setup / hold, at least +0.174 / +0.046 ns | +0.249 / +0.062 ns | +0.340 / +0.062 ns | the same partition | +0.340 / +0.065 ns | yes |
-| Top setup / hold, at least +0.18 / +0.05 ns | +0.402 / +0.057 ns | +0.383 / +0.062 ns | +0.354 / +0.061 ns | +0.354 / +0.061 ns | yes |
-| Top clock slew at the typical corner, at most 150 ps | pass | 204.46 ps | 89.57 ps | 89.57 ps | yes |
-| Power, top / partition, at most 396.6 / 90.7 mW | 389.39 / 89.80 mW | 393.25 / 90.19 mW | 393.09 / 90.19 mW | 392.93 / 90.15 mW | yes |
-| IR drop, top / partition | 0.34% / 0.05% | 0.35% / 0.07% | 0.34% / 0.07% | 0.335% / 0.068% | yes |
-| Flat timing setup / hold, at least +0.18 / +0.04 ns | +0.421 / +0.061 ns | not run | +0.396 / +0.060 ns | +0.396 / +0.060 ns | yes |
-| Top register clock skew at most 0.40 ns, slow | 0.366 ns | not run | 0.358 ns | 0.358 ns | yes |
-| Current density at most 0.70 of the limit, top / partition | 0.608 / 0.638 | not run | 0.661 / 0.569 | 0.661 / 0.569 | yes |
-| Memories clocked no later than their capture registers (`make macro-clocks`) | 31 ps ahead or more | not run | partition fit memory 51 ps late | 31 ps ahead or more | yes |
-| Stricter antenna deck, views' clock tree paths, spare cells | pass | antenna pass, the rest not run | pass | pass | yes |
-| Four-state, BIST fault and scan shift checks | pass | pass | pass | pass | yes |
-| Kit's extra DRC rules, partition / top | pass / pass | pass (4,367 s) / not run | release-11's partition / not finished | pass (4,348 s) / running | open |
-| The build repeats in a second folder | yes | not run | partition yes (release-12) | yes, every stage of both levels to the GDS (release-13, stopped before sign-off) | open |
-
-![opah_trk of top-route-15](runs/top-route-15_opah_trk.png)
+| 1.3's bar | 1.3 (release-10) | 1.4 (release-14) | Met |
+|---|---|---|---|
+| Sign-off with the release bars, partition / top | PASS / PASS | PASS / PASS | yes |
+| Partition setup / hold, at least +0.174 / +0.046 ns | +0.249 / +0.062 ns | +0.340 / +0.065 ns | yes |
+| Top setup / hold, at least +0.18 / +0.05 ns | +0.402 / +0.057 ns | +0.354 / +0.061 ns | yes |
+| Top clock slew at the typical corner, at most 150 ps | pass | 89.57 ps | yes |
+| Power, top / partition, at most 396.6 / 90.7 mW | 389.39 / 89.80 mW | 392.93 / 90.15 mW | yes |
+| IR drop, top / partition, within the locked limits | 0.34% / 0.05% | 0.335% / 0.068% | yes |
+| Flat timing setup / hold, at least +0.18 / +0.04 ns | +0.421 / +0.061 ns | +0.396 / +0.060 ns | yes |
+| Top register clock skew at most 0.40 ns, slow | 0.366 ns | 0.358 ns | yes |
+| Current density at most 0.70 of the limit, top / partition | 0.608 / 0.638 | 0.661 / 0.569 | yes |
+| Memories clocked no later than their capture registers (`make macro-clocks`) | 31 ps ahead or more | 31 ps ahead or more | yes |
+| Stricter antenna deck, views' clock tree paths, spare cells | pass | pass | yes |
+| Four-state, BIST fault and scan shift checks | pass | pass | yes |
+| `FRAMES_DROPPED` cleared after 65,535 real drops, and 1,000 shortest frames drained, on `rtl/` | pass (long-clear-2, long-drain-1) | pass with the memory pin rules (long-clear-3, long-drain-2) | yes |
+| Kit's extra DRC rules, partition / top | pass / pass | pass (4,348 s) / eight of nine rule sets without a marker, `extra4` running | open |
+| The build repeats in a second folder | yes | yes, release-14 gives top-route-15's digests | yes |
 
 ## Release 1.3
 
@@ -145,37 +142,37 @@ The kit's extra DRC rules (862 rules) passed on the partition's layout (full-dec
 
 ## Targets and results
 
-Release 1.3 is commit b8973d4, release 1.2 is commit a407636 and release 1.1 is commit d82376e. Each
-release run (release-10, release-7 and release-5) ran `make signoff` from a clean clone of its commit in an empty build folder, with the
-sign-off command's release bars (`--release`) at every configuration, and every project check passed
-on the same databases. 1.2 keeps 1.1's partition and 1.1's top on its base layers, so most figures are
-the same in both. 1.3 rebuilds both levels. The integration notes take the core reset repair's figures from
-top-route-14, which is not a release and whose top top-route-15 repeats file for file, and
-[runs/](runs/) holds a record of each run. Release 1.0's figures are kept in the release list below.
-Physical figures are sign-off's unless marked as the flow's.
+Release 1.4 is commit 93ceaa2, release 1.3 is commit b8973d4 and release 1.2 is commit a407636. Each
+release run (release-14, release-10 and release-7) ran `make signoff` from a clean clone of its commit
+in an empty build folder, with the sign-off command's release bars (`--release`) at every configuration,
+and every project check passed on the same databases. 1.2 keeps 1.1's partition and 1.1's top on its
+base layers, and 1.3 and 1.4 each rebuild both levels. The integration notes take 1.4's figures from
+top-route-15, whose databases release-14 repeats digest for digest, and [runs/](runs/) holds a record of
+each run. The figures of 1.0 and 1.1 are kept in the release list below and in
+[runs/release-5.rst](runs/release-5.rst). Physical figures are sign-off's unless marked as the flow's.
 
-| Target (specification) | 1.3 (release-10) | 1.2 (release-7) | 1.1 (release-5) | Run |
+| Target (specification) | 1.4 (release-14) | 1.3 (release-10) | 1.2 (release-7) | Run |
 |---|---|---|---|---|
-| Throughput 4 samples a cycle | 4.0 | 4.0 | 4.0 | release-10, release-7 and release-5 (sign-off goals, `+test=workload`) |
-| Retune latency at most 32 cycles | 26 cycles | 26 cycles | 26 cycles (R = 14) | release-10, release-7 and release-5 (sign-off goals, `+test=workload`) |
-| Core clock 8.333 ns at slow 1.08 V 125 C with 5% OCV, partition | setup +0.249 ns in every mode | the same partition | setup +0.184 ns in every mode | release-10, release-7 and release-5 |
-| Core clock, top | setup +0.402 ns in every mode | setup +0.088 ns in every mode | setup +0.093 ns in every mode | release-10, release-7 and release-5 |
-| Hold at every corner | partition +0.062 ns; top +0.057 ns | partition +0.056 ns; top +0.027 ns | partition +0.056 ns; top +0.026 ns | release-10, release-7 and release-5 |
-| Flat timing across the hierarchy | setup +0.421 ns (slow corner), hold +0.061 ns (fast corner), every mode | setup +0.317 ns, hold +0.011 ns (the same places) | setup +0.317 ns (slow corner), hold +0.009 ns (fast corner, inside the top), every mode | release-10, release-7 and release-5 (`make flat-timing`) |
-| Memories clocked no later than their capture registers | 31 ps (partition memories) to 1,362 ps (frame buffer bank 1) ahead | the same | 29 ps (partition memories) to 230 ps (frame buffers) ahead | release-10, release-7 and release-5 (`make macro-clocks`) |
-| Partition start utilization 54% | the same | the same | core sized at 54%, 1802 x 862 um | release-10, release-7 and release-5 (`make check-floorplan`) |
-| Channels between partitions at most 50 um | the same | the same | 40.88 um | release-10, release-7 and release-5 (`make check-floorplan`) |
-| Notched outline, 40% of width by 45% of height, at most 12.30 mm2 | the same | the same | die 3298.3 x 3725.8 um, 12.289 mm2 | release-10, release-7 and release-5 (`make check-floorplan`, sign-off goals) |
-| Five TopMetal2 taps a rail, west and south, none at the notch | the same | the same | 4 west (one a partition) and 1 south a rail | release-10, release-7 and release-5 (`make check-floorplan`) |
-| Partition cells, estimate 17,000 | 33,112 at R = 14 | the same | 33,112 at R = 14 | release-10, release-7 and release-5 (synthesis) |
-| Top cells, estimate 11,000 | 5,455, partitions and macros counted as cells | 5,455 from 1.2's RTL; the layout keeps 1.1's cells | 5,472, partitions and macros counted as cells | release-10, release-7 and release-5 (synthesis) |
-| Static IR drop, partition share 0.64% at the workload | 0.05% at 89.8 mW | the same | 0.05% over the block pins at 89.8 mW | release-10, release-7 and release-5 |
-| Static IR drop at the top's real taps, 0.96% at the workload | 0.34% at 389.4 mW | 0.34% at 392.7 mW | 0.34% (VDD and VSS) at 392.7 mW | release-10, release-7 and release-5 |
-| Current density under 70% of the DC limit at 125 C, at 1.25 times the workload | partition 0.64; top 0.61 | partition 0.64; top 0.84 | partition 0.64 of it; top 0.84 of it | release-10, release-7 and release-5 (`make current-density`) |
-| DRC and LVS clean | both levels clean; the kit's extra rules too (release-9's GDS) | both levels clean; the kit's extra rules too (full-deck-2, full-deck-3) | both levels clean | release-10, release-7 and release-5 |
-| Antennas: no gate over 220 on the stricter deck, those over 200 listed | none over 200 at either level | the same 203.5 | worst 203.5 at both levels (one partition gate, listed below) | release-10, release-7 and release-5 (`make strict-antenna`) |
-| Scan and BIST shown on the final netlists | four-state, BIST fault and scan shift checks pass | pass on 1.2's top | four-state, BIST fault and scan shift checks pass | release-10, release-7 and release-5 (`make checks`) |
-| Spare cells, about 1.5% of each level's cell area | 52 groups a partition, 15 at the top | 8 of the top's spare cells used by the ECO | 52 groups a partition, 15 at the top | release-10 (`make spare-cells`); spares-1; eco-1 |
+| Throughput 4 samples a cycle | 4.0 | 4.0 | 4.0 | release-14, release-10 and release-7 (sign-off goals, `+test=workload`) |
+| Retune latency at most 32 cycles | 26 cycles (R = 14) | 26 cycles | 26 cycles | release-14, release-10 and release-7 (sign-off goals, `+test=workload`) |
+| Core clock 8.333 ns at slow 1.08 V 125 C with 5% OCV, partition | setup +0.340 ns in every mode | setup +0.249 ns in every mode | setup +0.184 ns, 1.1's partition | release-14, release-10 and release-7 |
+| Core clock, top | setup +0.354 ns in every mode | setup +0.402 ns in every mode | setup +0.088 ns in every mode | release-14, release-10 and release-7 |
+| Hold at every corner | partition +0.065 ns; top +0.061 ns | partition +0.062 ns; top +0.057 ns | partition +0.056 ns; top +0.027 ns | release-14, release-10 and release-7 |
+| Flat timing across the hierarchy | setup +0.396 ns (slow corner), hold +0.060 ns (fast corner), every mode | setup +0.421 ns, hold +0.061 ns (the same corners) | setup +0.317 ns, hold +0.011 ns (the same corners) | release-14, release-10 and release-7 (`make flat-timing`) |
+| Memories clocked no later than their capture registers | 31 ps (partition memories) to 318 ps (frame buffers) ahead | 31 ps (partition memories) to 1,362 ps (frame buffer bank 1) ahead | 29 ps (partition memories) to 230 ps (frame buffers) ahead | release-14, release-10 and release-7 (`make macro-clocks`) |
+| Partition start utilization 54% | core sized at 54%, 1801.9 x 858.1 um | core sized at 54%, 1802 x 862 um | the same | release-14, release-10 and release-7 (`make check-floorplan`) |
+| Channels between partitions at most 50 um | 41.32 um | 40.88 um | the same | release-14, release-10 and release-7 (`make check-floorplan`) |
+| Notched outline, 40% of width by 45% of height, at most 12.30 mm2 | die 3296.8 x 3724.0 um, 12.277 mm2 | die 3298.3 x 3725.8 um, 12.289 mm2 | the same | release-14, release-10 and release-7 (`make check-floorplan`, sign-off goals) |
+| Five TopMetal2 taps a rail, west and south, none at the notch | 4 west (one a partition) and 1 south a rail | the same | the same | release-14, release-10 and release-7 (`make check-floorplan`) |
+| Partition cells, estimate 17,000 | 33,054 at R = 14 | 33,112 at R = 14 | 33,112 at R = 14 | release-14, release-10 and release-7 (sign-off's synthesis) |
+| Top cells, estimate 11,000 | 5,443, partitions and macros counted as cells | 5,455, partitions and macros counted as cells | 5,455 from 1.2's RTL; the layout keeps 1.1's cells | release-14, release-10 and release-7 (sign-off's synthesis) |
+| Static IR drop, partition share 0.64% at the workload | 0.07% at 90.2 mW | 0.05% at 89.8 mW | 0.05% at 89.8 mW | release-14, release-10 and release-7 |
+| Static IR drop at the top's real taps, 0.96% at the workload | 0.34% at 392.9 mW | 0.34% at 389.4 mW | 0.34% at 392.7 mW | release-14, release-10 and release-7 |
+| Current density under 70% of the DC limit at 125 C, at 1.25 times the workload | partition 0.57; top 0.66 | partition 0.64; top 0.61 | partition 0.64; top 0.84 | release-14, release-10 and release-7 (`make current-density`) |
+| DRC and LVS clean | both levels clean; the kit's extra rules on the partition (top-route-15's GDS, the same file) | both levels clean; the kit's extra rules too (release-9's GDS) | both levels clean; the kit's extra rules too (full-deck-2, full-deck-3) | release-14, release-10 and release-7 |
+| Antennas: no gate over 220 on the stricter deck, those over 200 listed | none over 200 at either level | none over 200 at either level | 203.5 (one partition gate, listed below) | release-14, release-10 and release-7 (`make strict-antenna`) |
+| Scan and BIST shown on the final netlists | four-state, BIST fault and scan shift checks pass | four-state, BIST fault and scan shift checks pass | pass on 1.2's top | release-14, release-10 and release-7 (`make checks`) |
+| Spare cells, about 1.5% of each level's cell area | 52 groups a partition, 15 at the top | 52 groups a partition, 15 at the top | 8 of the top's spare cells used by the ECO | release-14 and release-10 (`make spare-cells`); spares-1; eco-1 |
 
 The current-density limit at 125 C is the process specification's 105 C figure derated by Black's
 equation (0.500, derived in the specification's power grid section), and `scripts/current_density.py`
@@ -188,9 +185,10 @@ Closed: the specification, the bit-exact reference model and its phase error bud
 (frozen from commit 2fca6d5, see the specification's last section), the self-checking testbench (coverage
 at both levels above 99% of lines and 98% of branches, in CI), the constraints of the three modes at both
 levels, both levels signed off with the release bars from a clean checkout (release 1.0 in release-2 and
-release-3, release 1.1 in release-5, release 1.2 in release-7, release 1.3 in release-10), the hand-off views with one SDC a mode and the top's notched LEF
-(`make handoff`, read back by `make handoff-readback`), the integration notes with their figures from
-the core reset repair's build top-route-14, and the project's own checks: four-state, BIST fault, scan shift, flat timing, memory clocks,
+release-3, release 1.1 in release-5, release 1.2 in release-7, release 1.3 in release-10, release 1.4 in
+release-14), the hand-off views with one SDC a mode and the top's notched LEF (`make handoff`, read back
+by `make handoff-readback`), the integration notes with 1.4's figures (top-route-15, which release-14
+repeats), and the project's own checks: four-state, BIST fault, scan shift, flat timing, memory clocks,
 current density at 125 C, the stricter antenna deck, the views' supply pins and the views' clock tree
 paths, each shown failing on a bad input. Release 1.1 adds to 1.0: the build
 repeats in any folder and on any host (repeat-1, rc-1, release-5), the specification's notch rule and the
@@ -204,24 +202,25 @@ ECO's sign-off and project checks in eco-1 and in the release run release-7, and
 rules on the partition's layout and 1.2's top (full-deck-2, full-deck-3). For release 1.3: every bar of
 the table above, from both levels' release runs (release-9 and release-10, the same digests), the kit's
 extra DRC rules on both levels' release GDS, and the views' clock tree paths compared like with like.
+For release 1.4: the core reset rule at both levels, with the bench run `core_reset` that fails on 1.3's
+RTL, the testbench's memory pin rules, every bar of 1.3 met again by the release run release-14 (the
+digests of top-route-15), and the memory clocks moved chain by chain in the ECO rounds.
 
 Open:
 
-- The core reset repair is not a release yet. top-route-15 passes every check at both levels, and its
-  release run from a clean clone (release-13) built the same databases but was stopped before its
-  top's sign-off. The kit's extra rules on top-route-15's top (the same GDS) were stopped in their two
-  longest rule sets, with the other seven sets clean. `tb/pending` is empty.
-- The integration notes take top-route-14's figures. top-route-15's top is the same database, and `make
-  integration-figures` prints the same figures on it, but the notes' partition-level figures were not
-  compared with the new partition one by one. The metal-only ECO scripts in `eco/` ran at a407636, where they made release 1.2 from 1.1's top, and `make
-  eco-base-check` still holds a build to 1.3's digests (`runs/release-10_digests.txt`).
+- The kit's extra DRC rules (`make full-deck`) on 1.4's top GDS, which top-route-15 and release-14 both
+  built, had finished eight of their nine rule sets without a marker when this was written, and `extra4`,
+  the longest, was still running. They passed on 1.4's partition GDS in 4,348 s (top-route-15).
+- The metal-only ECO scripts in `eco/` ran at a407636, where they made release 1.2 from 1.1's top. `make
+  eco-base-check` holds a build to 1.4's digests (`runs/release-14_digests.txt`), and the scripts have
+  not run on 1.4's top.
 - Sign-off's mutant draw on the RTL leaves two survivors at the top and none in the partition, since the
   testbench holds every memory macro to the specification's pin rules (commit 2536f89,
   [runs/mutants-4.rst](runs/mutants-4.rst)). Top 4 loads a partition's answer register half a cycle early,
   and top 102 re-captures a frame buffer output that the drain never uses uncaptured. No test written
   from the specification tells either from the design, and neither was proved equivalent. The builds
-  above ran sign-off with the testbench before that commit, and their draws left the five survivors
-  that the record lists.
+  up to top-route-15 ran sign-off with the testbench before that commit, and their draws left the
+  five survivors that the record lists. release-14's draw, with the pin rules, left top 4 and top 102 alone.
 - The bench run `core_reset` reads 164 tone words one interval each, since all four lanes present their
   slots in step, and takes 6.5 s of the bench's 21.8 s on the RTL.
 - No run checked density, since the block is delivered without fill. `make full-deck` on the top takes
@@ -231,8 +230,8 @@ Open:
   round found no net near a limit and rerouted 26 nets, and sign-off's `electrical` check passed.
 - In 1.3 the designed tree hung frame buffer banks 0 and 1 on trunk ribs that clocked them 1.20 and
   1.36 ns ahead of their capture registers at the slow corner, which `make macro-clocks` allows, and the
-  spread between banks was never traced. In top-route-15 the four banks are 0.17 to 0.32 ns ahead.
-- The top's register clocks at the slow corner spread 0.358 ns in top-route-15 (bar 0.40, 1.3 0.366 ns),
+  spread between banks was never traced. In 1.4 the four banks are 0.17 to 0.32 ns ahead.
+- The top's register clocks at the slow corner spread 0.358 ns in 1.4 (bar 0.40, 1.3 0.366 ns),
   close to the bar since the tree stage moves far leaf buffers back onto their registers.
 - 1.2's first release run, of fdd3c30 (release-6, [runs/release-6.rst](runs/release-6.rst)), stopped
   at `make handoff`, which did not depend on the ECO's views because the Makefile defined their name
@@ -255,8 +254,8 @@ Open:
 - Mutants that no pin-level test can see are listed in [runs/mutants-1.rst](runs/mutants-1.rst),
   [runs/mutants-2.rst](runs/mutants-2.rst), [runs/mutants-3.rst](runs/mutants-3.rst) and
   [runs/mutants-4.rst](runs/mutants-4.rst).
-- The locked cell counts are twice the requirements' estimates; the partition holds 33,112 cells at
-  R = 14.
+- The locked cell counts are twice the requirements' estimates; the partition holds 33,054 cells at
+  R = 14 in 1.4.
 
 ## Releases
 
@@ -266,6 +265,7 @@ Open:
 | 1.1 | d82376e | release-5 | +0.184 / +0.056 ns | +0.093 / +0.026 ns |
 | 1.2 | a407636 | release-7 | +0.184 / +0.056 ns, 1.1's partition | +0.088 / +0.027 ns |
 | 1.3 | b8973d4 | release-10, repeated by release-9 | +0.249 / +0.062 ns | +0.402 / +0.057 ns |
+| 1.4 | 93ceaa2 | release-14, repeating top-route-15 | +0.340 / +0.065 ns | +0.354 / +0.061 ns |
 
 1.0's other figures: power 89.98 mW (partition) and 391.55 mW (top), current density 0.51 and 0.63 of the
 limit, flat timing +0.190 ns setup and +0.053 ns hold, and 214.4 as the worst gate on the stricter antenna
@@ -279,8 +279,9 @@ levels, at two paths on two sets of cores. 1.0's flow has a similar fault in its
 top differs between build folders ([runs/repeat-1.rst](runs/repeat-1.rst)), and rc-1 and release-5 (on
 another host) repeated 1.1. The databases are not committed. A release is kept as its commit, and `make
 digests` on a rebuild is compared with the release's list in `runs/` (`runs/release-3_digests.txt` for
-1.0, `runs/release-5_digests.txt` for 1.1 and `runs/release-10_digests.txt` for 1.3). A metal-only
-change starts from a rebuild that matches the list, and `make eco-base-check` holds the build to 1.3's.
+1.0, `runs/release-5_digests.txt` for 1.1, `runs/release-10_digests.txt` for 1.3 and
+`runs/release-14_digests.txt` for 1.4). A metal-only change starts from a rebuild that matches the list,
+and `make eco-base-check` holds the build to 1.4's.
 
 ## Spare cells
 
@@ -338,8 +339,8 @@ Python 3.11 with pytest and matplotlib.
   hand-off views, the sign-off command at the partition and the top (the partition's beside the top's
   build), then the project's own checks on the final databases, those that read only the built files
   beside the top's sign-off, with their logs in `build/logs/`. `SIGNOFF_ARGS` passes options to the
-  sign-off command: release-5 ran `make signoff SIGNOFF_ARGS="--release -j 8"`, which took 3 hours
-  6 minutes with four-thread tools beside two other builds.
+  sign-off command: release-14 ran `make signoff SIGNOFF_ARGS="--release -j 6" CPUS=8-11`, which took
+  5 hours 33 minutes with four-thread tools.
 - A metal-only change after a release is made on the release's routed top, rebuilt and held to the
   release's digests (`make eco-base-check`): its RTL and testbench changes go in `eco/` as patches that
   make applies to a copy, the change itself in `eco/change.tcl` (spare and tie cells reconnected by the
