@@ -64,6 +64,7 @@ check passing. Its databases are top-route-15's, digest for digest at every stag
 | `FRAMES_DROPPED` cleared after 65,535 real drops, and 1,000 shortest frames drained, on `rtl/` | pass (long-clear-2, long-drain-1) | pass with the memory pin rules (long-clear-3, long-drain-2) | yes |
 | Kit's extra DRC rules, partition / top | pass / pass | pass (4,348 s) / eight of nine rule sets without a marker, `extra4` running | open |
 | The build repeats in a second folder | yes | yes, release-14 gives top-route-15's digests | yes |
+| CI on a clean clone | 12 passed on b67a88a | 12 passed, 0 failed, on 798ce1c, in 41 minutes on four cores | yes |
 
 ## Release 1.3
 
@@ -199,8 +200,8 @@ as supply pins and clock tree paths that span both levels' registers (each check
 For release 1.2: the RTL and testbench patches, whose new tests fail on 1.1's RTL and pass on 1.2's RTL
 and final netlist, the ECO stage with its digest stop (shown stopping on a build that differs), the
 ECO's sign-off and project checks in eco-1 and in the release run release-7, and the kit's extra DRC
-rules on the partition's layout and 1.2's top (full-deck-2, full-deck-3). For release 1.3: every bar of
-the table above, from both levels' release runs (release-9 and release-10, the same digests), the kit's
+rules on the partition's layout and 1.2's top (full-deck-2, full-deck-3). For release 1.3: every bar of its
+table in its section, from both levels' release runs (release-9 and release-10, the same digests), the kit's
 extra DRC rules on both levels' release GDS, and the views' clock tree paths compared like with like.
 For release 1.4: the core reset rule at both levels, with the bench run `core_reset` that fails on 1.3's
 RTL, the testbench's memory pin rules, every bar of 1.3 met again by the release run release-14 (the
