@@ -17,9 +17,9 @@ from the synthesized netlist to the final DEF. It then ran ``make signoff`` with
 release bars at both levels. release-14, the release run of release 1.4 from a clean clone of commit
 93ceaa2, built the same databases, GDS and views, digest for digest, and passed the same checks, so these
 figures are release 1.4's. A few figures still come from older runs, because top-route-15 did not measure
-them: the kit's extra DRC rules on the top and their Metal3 markers (release-9), the boundary layer of the
+them: the Metal3 markers of the kit's extra DRC rules on 1.3's top (release-9), the boundary layer of the
 GDS (release-3), the drain over 1,000 frames (long-drain-1) and the spare cells' share of the cell area
-(spares-1). The kit's extra DRC rules had not finished on this build's top when this note was written.
+(spares-1).
 
 Release 1.4 keeps release 1.3's ports and registers (``ID`` reads revision 0x02) and changes what
 a core reset does to the tone updates. A tone update now leaves on the ``tone_*`` pins exactly when its tone
@@ -618,17 +618,15 @@ Open items
   Sign-off's ``lock`` check did not apply there, because the build folder held no copy of the locked
   limits. It passed in release-14, with every other check. Release 1.3 passed every check in release-10,
   release 1.2 in release-7, release 1.1 in release-5, and release 1.0 in release-2 and again in release-3.
-* The kit's extra DRC rules had not finished on 1.4's top GDS, which top-route-15 and release-14 both built,
-  when this note was written. The rule sets ``extra0``, ``extra1``, ``extra2``, ``extra3``, ``extra5``,
-  ``wells``, ``front`` and ``back`` finished without a marker (``extra5`` prints none of the Metal3 markers
-  described below), and ``extra4`` was still running. The rules
-  passed on 1.4's partition GDS (top-route-15, ``make full-deck FULL_DECK_LEVEL=tone_engine``) and on both
-  levels' GDS of release-9. On release-9's top, where each partition is read as
-  a black box, one rule set prints eight Metal3 minimum-area markers (M3.d) inside the partitions' east
-  edges, which sign-off does not count. Each marks the Metal3 landing of a partition via whose 7.9 um Metal3
-  wire the black box cuts away. In the final GDS, landing and wire are one polygon of 1.594 or 3.514 um2,
-  over the rule's 0.144 um2 (``make full-deck-markers``, release-9), so a DRC run on your merged layout
-  should not find them. The partition's own run of the same rules reads no marker there.
+* The kit's extra DRC rules (862 rules) passed on 1.4's top GDS, which top-route-15 and release-14 both
+  built, in 24,512 s (``make full-deck`` on top-route-15's build), with each partition read as a black box,
+  and on 1.4's partition GDS in 4,348 s (top-route-15, ``make full-deck FULL_DECK_LEVEL=tone_engine``).
+  Every rule set ended without a marker. On release 1.3's top (release-9) one rule set printed eight Metal3
+  minimum-area markers (M3.d) inside the partitions' east edges, which sign-off does not count. Each marked
+  the Metal3 landing of a partition via whose 7.9 um Metal3 wire the black box cut away, and in the final
+  GDS landing and wire were one polygon of 1.594 or 3.514 um2, over the rule's 0.144 um2 (``make
+  full-deck-markers``, release-9). 1.4's top prints none of them. Density was not checked, since the block
+  is delivered without fill.
 * A stricter copy of the kit's antenna deck, which counts a diode or driver only where the metal up to the
   gate's own layer joins it, reads no gate over 200 at either level of top-route-15. Releases 1.1 and 1.2
   read 203.5 on Metal2 at two gate shapes inside the partition's ``u_phase_memory`` (release-5), on a net

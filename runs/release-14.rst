@@ -92,10 +92,16 @@ The kit's extra DRC rules
 -------------------------
 
 ``make full-deck`` on the top read top-route-15's final GDS, which has this run's digest, on cores 0 to 3
-from 10:14 (``/var/cache/opah-trk/dev19/main``, at 93ceaa2). When this record was written the rule sets
-``extra0``, ``extra1``, ``extra2``, ``extra3``, ``extra5``, ``wells``, ``front`` and ``back`` had finished,
-each with an empty marker list, and ``extra4`` had run for more than five hours. ``extra5`` printed none
-of the eight M3.d markers that it printed on release-9's top. The partition's run of the same rules passed
+(``/var/cache/opah-trk/dev19/main``, at 93ceaa2, ``SIGNOFF_ARGS="-j 4"``), from 10:14 to 17:02:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 24512 s
+           note: black boxes, not checked inside: tone_engine (passed in build/signoff/tone_engine/report.json)
+
+All nine rule sets ended with an empty marker list, and ``extra5`` printed none of the eight M3.d markers
+that it printed on release-9's top. ``extra4`` ran from 10:34 to 17:02, against 11,934 s in full-deck-3,
+and the cause of the slower run was not looked into. The partition's run of the same rules passed
 on top-route-15's partition GDS, also this run's digest, in 4,348 s. Density was not checked, since the
 block is delivered without fill.
 

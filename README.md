@@ -62,7 +62,7 @@ check passing. Its databases are top-route-15's, digest for digest at every stag
 | Stricter antenna deck, views' clock tree paths, spare cells | pass | pass | yes |
 | Four-state, BIST fault and scan shift checks | pass | pass | yes |
 | `FRAMES_DROPPED` cleared after 65,535 real drops, and 1,000 shortest frames drained, on `rtl/` | pass (long-clear-2, long-drain-1) | pass with the memory pin rules (long-clear-3, long-drain-2) | yes |
-| Kit's extra DRC rules, partition / top | pass / pass | pass (4,348 s) / eight of nine rule sets without a marker, `extra4` running | open |
+| Kit's extra DRC rules, partition / top | pass / pass | pass (4,348 s) / pass (24,512 s) | yes |
 | The build repeats in a second folder | yes | yes, release-14 gives top-route-15's digests | yes |
 | CI on a clean clone | 12 passed on b67a88a | 12 passed, 0 failed, on 798ce1c, in 41 minutes on four cores | yes |
 
@@ -170,7 +170,7 @@ each run. The figures of 1.0 and 1.1 are kept in the release list below and in
 | Static IR drop, partition share 0.64% at the workload | 0.07% at 90.2 mW | 0.05% at 89.8 mW | 0.05% at 89.8 mW | release-14, release-10 and release-7 |
 | Static IR drop at the top's real taps, 0.96% at the workload | 0.34% at 392.9 mW | 0.34% at 389.4 mW | 0.34% at 392.7 mW | release-14, release-10 and release-7 |
 | Current density under 70% of the DC limit at 125 C, at 1.25 times the workload | partition 0.57; top 0.66 | partition 0.64; top 0.61 | partition 0.64; top 0.84 | release-14, release-10 and release-7 (`make current-density`) |
-| DRC and LVS clean | both levels clean; the kit's extra rules on the partition (top-route-15's GDS, the same file) | both levels clean; the kit's extra rules too (release-9's GDS) | both levels clean; the kit's extra rules too (full-deck-2, full-deck-3) | release-14, release-10 and release-7 |
+| DRC and LVS clean | both levels clean; the kit's extra rules too (top-route-15's GDS, the same files) | both levels clean; the kit's extra rules too (release-9's GDS) | both levels clean; the kit's extra rules too (full-deck-2, full-deck-3) | release-14, release-10 and release-7 |
 | Antennas: no gate over 220 on the stricter deck, those over 200 listed | none over 200 at either level | none over 200 at either level | 203.5 (one partition gate, listed below) | release-14, release-10 and release-7 (`make strict-antenna`) |
 | Scan and BIST shown on the final netlists | four-state, BIST fault and scan shift checks pass | four-state, BIST fault and scan shift checks pass | pass on 1.2's top | release-14, release-10 and release-7 (`make checks`) |
 | Spare cells, about 1.5% of each level's cell area | 52 groups a partition, 15 at the top | 52 groups a partition, 15 at the top | 8 of the top's spare cells used by the ECO | release-14 and release-10 (`make spare-cells`); spares-1; eco-1 |
@@ -205,13 +205,11 @@ table in its section, from both levels' release runs (release-9 and release-10, 
 extra DRC rules on both levels' release GDS, and the views' clock tree paths compared like with like.
 For release 1.4: the core reset rule at both levels, with the bench run `core_reset` that fails on 1.3's
 RTL, the testbench's memory pin rules, every bar of 1.3 met again by the release run release-14 (the
-digests of top-route-15), and the memory clocks moved chain by chain in the ECO rounds.
+digests of top-route-15), the kit's extra DRC rules on both levels' GDS, and the memory clocks moved
+chain by chain in the ECO rounds.
 
 Open:
 
-- The kit's extra DRC rules (`make full-deck`) on 1.4's top GDS, which top-route-15 and release-14 both
-  built, had finished eight of their nine rule sets without a marker when this was written, and `extra4`,
-  the longest, was still running. They passed on 1.4's partition GDS in 4,348 s (top-route-15).
 - The metal-only ECO scripts in `eco/` ran at a407636, where they made release 1.2 from 1.1's top. `make
   eco-base-check` holds a build to 1.4's digests (`runs/release-14_digests.txt`), and the scripts have
   not run on 1.4's top.
@@ -224,8 +222,8 @@ Open:
   five survivors that the record lists. release-14's draw, with the pin rules, left top 4 and top 102 alone.
 - The bench run `core_reset` reads 164 tone words one interval each, since all four lanes present their
   slots in step, and takes 6.5 s of the bench's 21.8 s on the RTL.
-- No run checked density, since the block is delivered without fill. `make full-deck` on the top takes
-  nearly four hours (13,844 s beside the release runs).
+- No run checked density, since the block is delivered without fill. `make full-deck` on the top took
+  24,512 s on 1.4's GDS (13,844 s on 1.3's), and its rule set `extra4` alone about 6.5 hours.
 - The ECO rounds split nets from 90% of their limit in the parasitics from before the round, and
   nothing measures the nets after the last round's reroute except sign-off. In release-9 the second
   round found no net near a limit and rerouted 26 nets, and sign-off's `electrical` check passed.
